@@ -24,6 +24,8 @@ a source holds valid and data until the beat transfers, and ready may change in 
 takes ``res_`` and ``ext_`` beats whenever it has room and never waits for one stream to take another.
 ``recon_valid`` stays high for every cycle in which a beat is ready, and a beat on the port is held
 until it is taken, whatever ``recon_ready`` did in the cycle before. The same holds for ``edge_``.
+``recon_last`` is low in every cycle in which ``recon_valid`` is low, from the first clock edge of a
+reset on.
 
 Throughput is one beat a cycle on every stream when no block waits for its neighbour. The block sends
 no ``recon_`` beat of a block before all of its residuals (and, for palette and filter-intra blocks,

@@ -49,13 +49,14 @@ module ipr_out_if #(
 
   assign next_data = skid_empty ? in_data : skid_head;
 
-  // the last flag in the top bit is control state and is reset
+  // The last flag in the top bit is control state. Besides its reset it loads only with a beat,
+  // because the data behind an idle port is never reset and would leave the flag unknown.
   if (LAST) begin : g_last
     always_ff @(posedge clk) begin
       if (rst) begin
         out_data[WIDTH-1] <= 1'b0;
       end else if (load) begin
-        out_data[WIDTH-1] <= next_data[WIDTH-1];
+        out_data[WIDTH-1] <= next_valid & next_data[WIDTH-1];
       end
     end
 

@@ -95,6 +95,10 @@ module tb_out_if #(
       $error("a beat that was not taken left the port");
       errors++;
     end
+    if (rst_n && !out_valid && out_data[WIDTH-1] !== 1'b0) begin
+      $error("last flag set on an idle port");
+      errors++;
+    end
     was_stuck <= out_valid && !out_ready;
     stuck_data <= out_data;
     if (dut.skid_count > SKID) begin
