@@ -851,7 +851,7 @@ macro                          size (um)      orientation  place
 ``u_line_y1``                  16.72 x 84.0   R0           20 um east of ``u_line_y0``, on the south edge
 ``u_line_c0``                  16.72 x 84.0   MY           20 um west of ``u_line_c1``, on the south edge
 ``u_line_c1``                  16.72 x 84.0   R0           flush with the core's south-east corner
-``u_cfl_buf0``                 8.36 x 28.0    MY           west edge at 62% of the core width, 8 um above
+``u_cfl_buf0``                 8.36 x 28.0    MY           west edge at 21% of the core width, 8 um above
                                                            the line SRAMs
 ``u_cfl_buf1``                 8.36 x 28.0    R0           12 um east of ``u_cfl_buf0``
 ============================== ============== ============ ===================================================
@@ -860,12 +860,14 @@ The pins of both macro types lie on the west edge of the unrotated macro, so the
 pair is mirrored and both face the channel between them. Each 20 um SRAM channel is kept for the
 cells at the macro pins of its pair and their hold buffers. A soft blockage covers the middle 10 um of
 the channel over the SRAM height, which keeps other logic out and leaves a 5 um lane beside each pin
-edge for these cells. The neighbour store has one address and one write data register for all four
-line SRAMs and one read capture register for the even and one for the odd word of a pair, each shared
-by the luma and the chroma pair. A hard blockage of 1.08 um around every macro keeps cells off the macro edges, where the pins
+edge for these cells. Each pair has its own address and write data register and each macro its own
+read capture register, so that they sit in their pair's channel. A hard blockage of 1.08 um around every macro keeps cells off the macro edges, where the pins
 need the M4 tracks. Tap insertion cuts the rows 2 um around each macro and places taps and end caps
 (TAPCELL_ASAP7_75t_R) 25 um apart, within the kit's reach of 30 um. The CfL buffers face each other
-across a 12 um channel for the CfL logic, east of the centre and just above the SRAM band. The
+across a 12 um channel for the CfL logic, just above the luma pair's east macro. Reconstruction sits
+on the west side beside the residual port, and the CfL logic beside it, so the buffers are placed
+there too. In the dense east half, where the edge unit lies, they blocked the horizontal wires
+over their 28 um and global routing overflowed above them. The
 full-height column between the two SRAM pairs is kept free of macros for the neighbour loop (edge
 unit, lanes, reconstruction and the neighbour store's flops). The flow puts no region constraint on
 these units, and placement arranges them from their connections.

@@ -72,9 +72,12 @@ place_macro -macro_name [[find_macro fakeram_256x128 u_line_c0] getName] \
 place_macro -macro_name [[find_macro fakeram_256x128 u_line_c1] getName] \
     -location [list [expr {$core_east - $line_width}] $margin] -orientation R0
 
-# CfL buffers, north-east of the centre above the chroma pair, facing each other across the CfL logic
+# CfL buffers, west of the centre above the luma pair, facing each other across the CfL logic
+# Reconstruction follows the residual port to the west side and the CfL logic follows it there.
+# At 62% of the width the buffers stood in the edge unit's dense east half, and global routing
+# overflowed over them.
 set cfl_channel 12.0
-set cfl_x [expr {$margin + round(0.62 * $core_width / $site_width) * $site_width}]
+set cfl_x [expr {$margin + round(0.21 * $core_width / $site_width) * $site_width}]
 set cfl_y [expr {$margin + $line_height + 8.0}]
 place_macro -macro_name [[find_macro fakeregfile_64x64 u_cfl_buf0] getName] \
     -location [list $cfl_x $cfl_y] -orientation MY
