@@ -1,0 +1,17 @@
+# Timing view of the final layout at one corner (CORNER slow, typical or fast)
+
+# Each view loads its own corner alone, so that no other corner's delays can reach its arcs.
+set corner $::env(CORNER)
+set corners [list $corner]
+set ::clock_tree_built 1
+set ::timing_view 1
+source flow/setup.tcl
+read_stage final
+
+# Functional mode without the driving cell, on extracted wires
+read_strict_sdc constraints/${design}_func.sdc
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+file mkdir $build/views
+write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
