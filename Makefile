@@ -15,8 +15,8 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts hold global_route route fill final gds routed_picture congestion_picture clock_report
-.PHONY: signoff signoff_run signoff_scripts final_floorplan scan_shift reset_x vt_mix
+.PHONY: cts hold global_route route eco fill final gds routed_picture congestion_picture clock_report
+.PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift reset_x vt_mix
 .PHONY: check check_model check_units check_signoff check_flow check_layout check_equivalence check_early check_placed
 all: place
 
@@ -49,7 +49,7 @@ cell_counts: $(BUILD)/synth/cell_counts.txt
 
 # Layout stages
 # Each stage reads the checkpoint of the one before and writes its own odb and DEF.
-STAGES = floorplan taps grid scan_swap global_place scan_chains repair place cts hold global_route route fill final
+STAGES = floorplan taps grid scan_swap global_place scan_chains repair place cts hold global_route route eco fill final
 floorplan_INPUT = $(NETLIST)
 taps_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 grid_INPUT = $(BUILD)/taps/$(DESIGN).odb
@@ -62,12 +62,14 @@ cts_INPUT = $(BUILD)/place/$(DESIGN).odb
 hold_INPUT = $(BUILD)/cts/$(DESIGN).odb
 global_route_INPUT = $(BUILD)/hold/$(DESIGN).odb
 route_INPUT = $(BUILD)/global_route/$(DESIGN).odb
-fill_INPUT = $(BUILD)/route/$(DESIGN).odb
+eco_INPUT = $(BUILD)/route/$(DESIGN).odb
+eco_HOOKS = tools/eco_repair.tcl
+fill_INPUT = $(BUILD)/eco/$(DESIGN).odb
 final_INPUT = $(BUILD)/fill/$(DESIGN).odb
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: FORCE | $($(1)_INPUT)
-	$$(call stamp,flow/setup.tcl flow/$(1).tcl $(SDC_FUNC) $($(1)_INPUT))
+	$$(call stamp,flow/setup.tcl flow/$(1).tcl $($(1)_HOOKS) $(SDC_FUNC) $($(1)_INPUT))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@echo "stage $(1)"
@@ -89,6 +91,48 @@ $(GDS): $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	@tail -3 $(BUILD)/gds/gds.log
 
 gds: $(GDS)
+
+# Hand-off views
+# The abstract, parasitics, netlist and GDS of the final layout, a timing view for each corner from a
+# session that loads that corner alone, and each mode's constraints as the timer writes them, read
+# back on the final netlist.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .spef .v .gds $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+
+# One session for the views: $(1) names its log, $(2) is the script, $(3) its settings and $(4) what it
+# writes, by default the target. A non-zero exit or an error in the log fails it and removes its output.
+define view_session
+	@mkdir -p $(VIEWS)
+	@$(3) /usr/bin/time -f "views $(1): %e s, %M kB" $(PNR) -log $(VIEWS)/$(1).log $(2) > /dev/null 2> $(VIEWS)/$(1).time \
+		&& ! grep -E '^(\[ERROR|Error)' $(VIEWS)/$(1).log \
+		|| { tail -20 $(VIEWS)/$(1).log; rm -f $(or $(4),$@); false; }
+	@cat $(VIEWS)/$(1).time
+endef
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views.tcl
+	$(call view_session,views,flow/views.tcl,,$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/timing_view.tcl $(SDC_FUNC)
+	$(call view_session,$*,flow/timing_view.tcl,CORNER=$*)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views_sdc.tcl flow/views_check.tcl \
+		constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v
+	$(call view_session,sdc_$*,flow/views_sdc.tcl,MODE=$*)
+	$(call view_session,check_$*,flow/views_check.tcl,MODE=$*)
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).v $@
+
+$(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	@for file in $^; do test -s $$file || { echo "missing or empty view $$file"; exit 1; }; done
+	@ls -l $^
 
 # Pictures, drawn large so that the cells show, then reduced
 runs/placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
@@ -176,7 +220,8 @@ reset_x: $(BUILD)/final/$(DESIGN).odb
 
 vt_mix: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(REPORTS)
-	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --report $(REPORTS)/vt_mix.rpt > /dev/null; status=$$?; \
+	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --report $(REPORTS)/vt_mix.rpt \
+		> /dev/null; status=$$?; \
 		tail -1 $(REPORTS)/vt_mix.rpt; exit $$status
 
 # Continuous integration

@@ -3,7 +3,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_stage route
+read_stage eco
 
 # Each threshold flavour has its own implant, so every gap needs fillers of its neighbours' flavour.
 set fillers {}

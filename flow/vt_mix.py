@@ -39,17 +39,12 @@ def typical_leakage():
     return leakage
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--report", required=True)
-    arguments = parser.parse_args()
-
-    with open(arguments.netlist) as text:
+def count_flavours(path, leakage):
+    """Cells and TT leakage (nW) by flavour in a netlist, and the cells without a leakage figure."""
+    with open(path) as text:
         masters = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\S+\s*\(", text.read(), re.M)
     if not masters:
-        raise SystemExit(f"no kit cells in {arguments.netlist}")
-    leakage = typical_leakage()
+        raise SystemExit(f"no kit cells in {path}")
     counts = Counter()
     power = Counter()
     missing = set()
@@ -62,15 +57,43 @@ def main():
             power[flavour] += leakage[master]
         else:
             missing.add(master)
-    total = sum(counts.values())
+    return counts, power, missing
 
-    lines = [f"netlist {arguments.netlist}", "",
+
+def table(title, path, counts, power):
+    total = sum(counts.values())
+    lines = [f"{title}: netlist {path}", "",
              f"{'flavour':8} {'cells':>8} {'share':>7} {'TT leakage (uW)':>16}"]
     for flavour in ("LVT", "RVT", "SLVT"):
         lines.append(f"{flavour:8} {counts[flavour]:8d} {counts[flavour] / total:7.1%} {power[flavour] / 1e3:16.2f}")
     lines.append(f"{'all':8} {total:8d} {1:7.1%} {sum(power.values()) / 1e3:16.2f}")
     lines.append("")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="netlist at sign-off")
+    parser.add_argument("--closure", help="netlist at timing closure, before leakage recovery, shown for reference")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    leakage = typical_leakage()
+    lines = []
     failures = []
+    if arguments.closure:
+        counts, power, missing = count_flavours(arguments.closure, leakage)
+        lines += table("at timing closure", arguments.closure, counts, power)
+        if missing:
+            failures.append(f"no typical leakage for {', '.join(sorted(missing))}")
+        closure_power = sum(power.values())
+    counts, power, missing = count_flavours(arguments.netlist, leakage)
+    total = sum(counts.values())
+    lines += table("at sign-off", arguments.netlist, counts, power)
+    if arguments.closure:
+        lines.append(f"TT leakage {sum(power.values()) / 1e3:.2f} uW at sign-off against {closure_power / 1e3:.2f} uW "
+                     f"at closure ({sum(power.values()) / closure_power - 1:+.1%})")
+        lines.append("")
     if missing:
         failures.append(f"no typical leakage for {', '.join(sorted(missing))}")
     if counts["SLVT"] / total > SLVT_MAX:
