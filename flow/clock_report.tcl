@@ -9,8 +9,8 @@ read_stage $stage
 # Functional mode, with scan enable held low as in operation
 read_strict_sdc constraints/${design}_func.sdc
 source $platform/setRC.tcl
-if {$stage in {route fill final}} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {$stage in {route eco fill final}} {
+    extract_wires $build/clock_report/$::env(CORNER).spef
     set wires extracted
 } else {
     estimate_parasitics -placement

@@ -10,7 +10,7 @@ write_stage final
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final/$design.v
 
 # Routed timing from extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $build/final/wires.spef
 set report $build/final/timing.rpt
 report_worst_slack -max > $report
 report_tns -max >> $report

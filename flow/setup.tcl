@@ -106,3 +106,12 @@ proc read_constraints {} {
 
 # Cells that layout must not add
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Extracted wires for timing
+# The parasitics go through a SPEF file, which the timer then reads for every corner loaded.
+proc extract_wires {spef} {
+    file mkdir [file dirname $spef]
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

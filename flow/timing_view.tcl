@@ -11,7 +11,7 @@ read_stage final
 # Functional mode without the driving cell, on extracted wires
 read_strict_sdc constraints/${design}_func.sdc
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $build/views/wires_$corner.spef
 
 file mkdir $build/views
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
