@@ -89,5 +89,5 @@ output_ns = [0.0, 0.475]
 # them. The feed points are printed by flow/supply_sources.py from the final DEF.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 10.360, 11.940], ["M9", 10.360, 31.517], ["M9", 10.360, 51.094], ["M9", 10.360, 70.671], ["M9", 10.360, 90.249], ["M9", 10.360, 109.826], ["M9", 10.360, 129.403], ["M9", 10.360, 148.980], ["M9", 31.960, 11.940], ["M9", 31.960, 31.517], ["M9", 31.960, 51.094], ["M9", 31.960, 70.671], ["M9", 31.960, 90.249], ["M9", 31.960, 109.826], ["M9", 31.960, 129.403], ["M9", 31.960, 148.980], ["M9", 53.560, 11.940], ["M9", 53.560, 31.517], ["M9", 53.560, 51.094], ["M9", 53.560, 70.671], ["M9", 53.560, 90.249], ["M9", 53.560, 109.826], ["M9", 53.560, 129.403], ["M9", 53.560, 148.980], ["M9", 75.160, 11.940], ["M9", 75.160, 31.517], ["M9", 75.160, 51.094], ["M9", 75.160, 70.671], ["M9", 75.160, 90.249], ["M9", 75.160, 109.826], ["M9", 75.160, 129.403], ["M9", 75.160, 148.980], ["M9", 96.760, 11.940], ["M9", 96.760, 31.517], ["M9", 96.760, 51.094], ["M9", 96.760, 70.671], ["M9", 96.760, 90.249], ["M9", 96.760, 109.826], ["M9", 96.760, 129.403], ["M9", 96.760, 148.980], ["M9", 118.360, 11.940], ["M9", 118.360, 31.517], ["M9", 118.360, 51.094], ["M9", 118.360, 70.671], ["M9", 118.360, 90.249], ["M9", 118.360, 109.826], ["M9", 118.360, 129.403], ["M9", 118.360, 148.980], ["M9", 139.960, 11.940], ["M9", 139.960, 31.517], ["M9", 139.960, 51.094], ["M9", 139.960, 70.671], ["M9", 139.960, 90.249], ["M9", 139.960, 109.826], ["M9", 139.960, 129.403], ["M9", 139.960, 148.980], ["M9", 161.560, 11.940], ["M9", 161.560, 31.517], ["M9", 161.560, 51.094], ["M9", 161.560, 70.671], ["M9", 161.560, 90.249], ["M9", 161.560, 109.826], ["M9", 161.560, 129.403], ["M9", 161.560, 148.980], ["M9", 183.160, 11.940], ["M9", 183.160, 31.517], ["M9", 183.160, 51.094], ["M9", 183.160, 70.671], ["M9", 183.160, 90.249], ["M9", 183.160, 109.826], ["M9", 183.160, 129.403], ["M9", 183.160, 148.980], ["M9", 204.760, 11.940], ["M9", 204.760, 31.517], ["M9", 204.760, 51.094], ["M9", 204.760, 70.671], ["M9", 204.760, 90.249], ["M9", 204.760, 109.826], ["M9", 204.760, 129.403], ["M9", 204.760, 148.980], ["M9", 226.360, 11.940], ["M9", 226.360, 31.517], ["M9", 226.360, 51.094], ["M9", 226.360, 70.671], ["M9", 226.360, 90.249], ["M9", 226.360, 109.826], ["M9", 226.360, 129.403], ["M9", 226.360, 148.980]]
-sources.VSS = [["M9", 7.160, 11.964], ["M9", 7.160, 31.590], ["M9", 7.160, 51.216], ["M9", 7.160, 70.842], ["M9", 7.160, 90.469], ["M9", 7.160, 110.095], ["M9", 7.160, 129.721], ["M9", 7.160, 149.347], ["M9", 28.760, 11.964], ["M9", 28.760, 31.590], ["M9", 28.760, 51.216], ["M9", 28.760, 70.842], ["M9", 28.760, 90.469], ["M9", 28.760, 110.095], ["M9", 28.760, 129.721], ["M9", 28.760, 149.347], ["M9", 50.360, 11.964], ["M9", 50.360, 31.590], ["M9", 50.360, 51.216], ["M9", 50.360, 70.842], ["M9", 50.360, 90.469], ["M9", 50.360, 110.095], ["M9", 50.360, 129.721], ["M9", 50.360, 149.347], ["M9", 71.960, 11.964], ["M9", 71.960, 31.590], ["M9", 71.960, 51.216], ["M9", 71.960, 70.842], ["M9", 71.960, 90.469], ["M9", 71.960, 110.095], ["M9", 71.960, 129.721], ["M9", 71.960, 149.347], ["M9", 93.560, 11.964], ["M9", 93.560, 31.590], ["M9", 93.560, 51.216], ["M9", 93.560, 70.842], ["M9", 93.560, 90.469], ["M9", 93.560, 110.095], ["M9", 93.560, 129.721], ["M9", 93.560, 149.347], ["M9", 115.160, 11.964], ["M9", 115.160, 31.590], ["M9", 115.160, 51.216], ["M9", 115.160, 70.842], ["M9", 115.160, 90.469], ["M9", 115.160, 110.095], ["M9", 115.160, 129.721], ["M9", 115.160, 149.347], ["M9", 136.760, 11.964], ["M9", 136.760, 31.590], ["M9", 136.760, 51.216], ["M9", 136.760, 70.842], ["M9", 136.760, 90.469], ["M9", 136.760, 110.095], ["M9", 136.760, 129.721], ["M9", 136.760, 149.347], ["M9", 158.360, 11.964], ["M9", 158.360, 31.590], ["M9", 158.360, 51.216], ["M9", 158.360, 70.842], ["M9", 158.360, 90.469], ["M9", 158.360, 110.095], ["M9", 158.360, 129.721], ["M9", 158.360, 149.347], ["M9", 179.960, 11.964], ["M9", 179.960, 31.590], ["M9", 179.960, 51.216], ["M9", 179.960, 70.842], ["M9", 179.960, 90.469], ["M9", 179.960, 110.095], ["M9", 179.960, 129.721], ["M9", 179.960, 149.347], ["M9", 201.560, 11.964], ["M9", 201.560, 31.590], ["M9", 201.560, 51.216], ["M9", 201.560, 70.842], ["M9", 201.560, 90.469], ["M9", 201.560, 110.095], ["M9", 201.560, 129.721], ["M9", 201.560, 149.347], ["M9", 223.160, 11.964], ["M9", 223.160, 31.590], ["M9", 223.160, 51.216], ["M9", 223.160, 70.842], ["M9", 223.160, 90.469], ["M9", 223.160, 110.095], ["M9", 223.160, 129.721], ["M9", 223.160, 149.347]]
+sources.VDD = [["M9", 10.360, 11.805], ["M9", 10.360, 31.112], ["M9", 10.360, 50.419], ["M9", 10.360, 69.726], ["M9", 10.360, 89.034], ["M9", 10.360, 108.341], ["M9", 10.360, 127.648], ["M9", 10.360, 146.955], ["M9", 31.960, 11.805], ["M9", 31.960, 31.112], ["M9", 31.960, 50.419], ["M9", 31.960, 69.726], ["M9", 31.960, 89.034], ["M9", 31.960, 108.341], ["M9", 31.960, 127.648], ["M9", 31.960, 146.955], ["M9", 53.560, 11.805], ["M9", 53.560, 31.112], ["M9", 53.560, 50.419], ["M9", 53.560, 69.726], ["M9", 53.560, 89.034], ["M9", 53.560, 108.341], ["M9", 53.560, 127.648], ["M9", 53.560, 146.955], ["M9", 75.160, 11.805], ["M9", 75.160, 31.112], ["M9", 75.160, 50.419], ["M9", 75.160, 69.726], ["M9", 75.160, 89.034], ["M9", 75.160, 108.341], ["M9", 75.160, 127.648], ["M9", 75.160, 146.955], ["M9", 96.760, 11.805], ["M9", 96.760, 31.112], ["M9", 96.760, 50.419], ["M9", 96.760, 69.726], ["M9", 96.760, 89.034], ["M9", 96.760, 108.341], ["M9", 96.760, 127.648], ["M9", 96.760, 146.955], ["M9", 118.360, 11.805], ["M9", 118.360, 31.112], ["M9", 118.360, 50.419], ["M9", 118.360, 69.726], ["M9", 118.360, 89.034], ["M9", 118.360, 108.341], ["M9", 118.360, 127.648], ["M9", 118.360, 146.955], ["M9", 139.960, 11.805], ["M9", 139.960, 31.112], ["M9", 139.960, 50.419], ["M9", 139.960, 69.726], ["M9", 139.960, 89.034], ["M9", 139.960, 108.341], ["M9", 139.960, 127.648], ["M9", 139.960, 146.955], ["M9", 161.560, 11.805], ["M9", 161.560, 31.112], ["M9", 161.560, 50.419], ["M9", 161.560, 69.726], ["M9", 161.560, 89.034], ["M9", 161.560, 108.341], ["M9", 161.560, 127.648], ["M9", 161.560, 146.955], ["M9", 183.160, 11.805], ["M9", 183.160, 31.112], ["M9", 183.160, 50.419], ["M9", 183.160, 69.726], ["M9", 183.160, 89.034], ["M9", 183.160, 108.341], ["M9", 183.160, 127.648], ["M9", 183.160, 146.955], ["M9", 204.760, 11.805], ["M9", 204.760, 31.112], ["M9", 204.760, 50.419], ["M9", 204.760, 69.726], ["M9", 204.760, 89.034], ["M9", 204.760, 108.341], ["M9", 204.760, 127.648], ["M9", 204.760, 146.955], ["M9", 226.360, 11.805], ["M9", 226.360, 31.112], ["M9", 226.360, 50.419], ["M9", 226.360, 69.726], ["M9", 226.360, 89.034], ["M9", 226.360, 108.341], ["M9", 226.360, 127.648], ["M9", 226.360, 146.955]]
+sources.VSS = [["M9", 7.160, 11.805], ["M9", 7.160, 31.112], ["M9", 7.160, 50.419], ["M9", 7.160, 69.726], ["M9", 7.160, 89.034], ["M9", 7.160, 108.341], ["M9", 7.160, 127.648], ["M9", 7.160, 146.955], ["M9", 28.760, 11.805], ["M9", 28.760, 31.112], ["M9", 28.760, 50.419], ["M9", 28.760, 69.726], ["M9", 28.760, 89.034], ["M9", 28.760, 108.341], ["M9", 28.760, 127.648], ["M9", 28.760, 146.955], ["M9", 50.360, 11.805], ["M9", 50.360, 31.112], ["M9", 50.360, 50.419], ["M9", 50.360, 69.726], ["M9", 50.360, 89.034], ["M9", 50.360, 108.341], ["M9", 50.360, 127.648], ["M9", 50.360, 146.955], ["M9", 71.960, 11.805], ["M9", 71.960, 31.112], ["M9", 71.960, 50.419], ["M9", 71.960, 69.726], ["M9", 71.960, 89.034], ["M9", 71.960, 108.341], ["M9", 71.960, 127.648], ["M9", 71.960, 146.955], ["M9", 93.560, 11.805], ["M9", 93.560, 31.112], ["M9", 93.560, 50.419], ["M9", 93.560, 69.726], ["M9", 93.560, 89.034], ["M9", 93.560, 108.341], ["M9", 93.560, 127.648], ["M9", 93.560, 146.955], ["M9", 115.160, 11.805], ["M9", 115.160, 31.112], ["M9", 115.160, 50.419], ["M9", 115.160, 69.726], ["M9", 115.160, 89.034], ["M9", 115.160, 108.341], ["M9", 115.160, 127.648], ["M9", 115.160, 146.955], ["M9", 136.760, 11.805], ["M9", 136.760, 31.112], ["M9", 136.760, 50.419], ["M9", 136.760, 69.726], ["M9", 136.760, 89.034], ["M9", 136.760, 108.341], ["M9", 136.760, 127.648], ["M9", 136.760, 146.955], ["M9", 158.360, 11.805], ["M9", 158.360, 31.112], ["M9", 158.360, 50.419], ["M9", 158.360, 69.726], ["M9", 158.360, 89.034], ["M9", 158.360, 108.341], ["M9", 158.360, 127.648], ["M9", 158.360, 146.955], ["M9", 179.960, 11.805], ["M9", 179.960, 31.112], ["M9", 179.960, 50.419], ["M9", 179.960, 69.726], ["M9", 179.960, 89.034], ["M9", 179.960, 108.341], ["M9", 179.960, 127.648], ["M9", 179.960, 146.955], ["M9", 201.560, 11.805], ["M9", 201.560, 31.112], ["M9", 201.560, 50.419], ["M9", 201.560, 69.726], ["M9", 201.560, 89.034], ["M9", 201.560, 108.341], ["M9", 201.560, 127.648], ["M9", 201.560, 146.955], ["M9", 223.160, 11.805], ["M9", 223.160, 31.112], ["M9", 223.160, 50.419], ["M9", 223.160, 69.726], ["M9", 223.160, 89.034], ["M9", 223.160, 108.341], ["M9", 223.160, 127.648], ["M9", 223.160, 146.955]]
