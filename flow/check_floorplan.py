@@ -10,6 +10,7 @@ from collections import defaultdict
 UTILIZATION = 0.52
 ASPECT = 1.5
 CHANNEL_UM = 20.0
+CFL_CHANNEL_UM = 12.0
 CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
@@ -188,7 +189,10 @@ def check_placed(design, sizes):
             return
         box = macro_box(design, sizes, name)
         cfl_boxes.append(box)
-        check(box[0] > centre[0] and box[1] > centre[1] and box[2] <= x1 and box[3] <= y1, f"{path} north-east of the centre")
+        check(box[2] < centre[0] and box[1] > y1_box[3] and box[3] <= y1, f"{path} west of the centre, above the luma pair")
+    buf0_box, buf1_box = cfl_boxes
+    check(buf0_box[4] == "FN" and buf1_box[4] == "N" and buf1_box[0] == buf0_box[2] + round(CFL_CHANNEL_UM * dbu)
+          and buf1_box[1] == buf0_box[1], "CfL buffers face each other across a 12 um channel")
     for path, box in list(line.items()) + [("u_cfl_buf", box) for box in cfl_boxes]:
         check(box[5] == "FIXED", f"{path} fixed")
 
