@@ -12,12 +12,13 @@ link_design $design
 read_constraints
 
 # Core size
-# Utilization counts standard cells and macros over the core, at 1.5:1 width to height.
-set utilization 0.52
-set aspect 1.5
-set site_width 0.054
-set row_height 0.270
+# The outline is fixed at RTL freeze. It was derived from the frozen RTL's synthesized cells and
+# macros at 52% utilization and 1.5:1, width rounded to the site and height to the row. The
+# utilization of the netlist at hand is printed against it.
+set core_width 231.552
+set core_height 154.440
 set margin 2.16
+set site_width 0.054
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -29,11 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
