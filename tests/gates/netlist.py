@@ -66,7 +66,7 @@ def write_cell_models(netlist_masters, folder):
 
 def simulate(command, top, files, folder, log):
     """Runs the simulator's command line (with {top} and {files} in it) and returns its exit code."""
-    file_list = os.path.join(folder, "files.f")
+    file_list = os.path.abspath(os.path.join(folder, "files.f"))
     with open(file_list, "w") as output:
         output.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     words = [word.format(top=top, files=file_list) for word in command.split()]
