@@ -141,9 +141,9 @@ runs/placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 
 picture: runs/placed.png
 
-runs/routed.png: $(BUILD)/route/$(DESIGN).odb flow/picture.tcl
-	STAGE=route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/route/picture.log 2>&1 || (tail $(BUILD)/route/picture.log; false)
-	convert $(BUILD)/route/picture_full.png -resize 800x -colors 32 $@
+runs/routed.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
+	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 || (tail $(BUILD)/final/picture.log; false)
+	convert $(BUILD)/final/picture_full.png -resize 800x -colors 32 $@
 
 routed_picture: runs/routed.png
 
