@@ -45,16 +45,18 @@ R10   A 32x32 block at the 1080p bottom edge codes     high     The descriptor c
       written samples is off by 128 at alpha 8.                 replicates the last coded row and column.
 R11   A 10-bit tile ends with a Cr block while an      medium   A configuration packet takes effect only once    bench ``ext`` (10-bit then 8-bit tile)
       8-bit tile's first block is gathered.                     every earlier block has left the output.
-R12   Hold buffers on the 552 line SRAM inputs are     medium   8,000 cells for hold, repair and tree, and room  open: hold buffer counts of the first full
-      missing from the cell budget.                             in the SRAM channels.                            pass
+R12   Hold buffers on the 552 line SRAM inputs are     medium   8,000 cells for hold, repair and tree, and room  hold buffer counts of the frozen RTL's
+      missing from the cell budget.                             in the SRAM channels.                            layout (``runs/eco_leakage.rst``): 9,242,
+                                                                                                                 with the scan paths, over the budget
 R13   The edge unit and the flop count are             medium   Edge unit 14,000 cells, flops 11,500, about      per-unit counts of the first synthesis
       under-budgeted.                                           58,000 cells at four lanes.                      (``runs/``)
 R14   Two 257-to-1 reads per lane need every bank bit  medium   The first selection stage sits inside the edge   trial placement's congestion map
       on every side of the bank region.                         register region.                                 (``runs/``)
 R15   The core's centre lies inside the SRAM band.     medium   SRAM pairs in the two south corners, a full-     floorplan check (``flow/check_floorplan``),
                                                                 height centre column for the loop.               placement density map
-R16   The stage budget has no skew term and the trial  medium   Stages of about 700 ps and 50 ps of skew         trial placement timing; open: timing after
-      bar cannot see skew.                                      allowance until the tree is built.               the tree in the first full pass
+R16   The stage budget has no skew term and the trial  medium   Stages of about 700 ps and 50 ps of skew         setup after the tree, +47.2 ps at SS
+      bar cannot see skew.                                      allowance until the tree is built.               (``runs/global_route_band.rst``), and the
+                                                                                                                 sign-off run (``runs/frozen_signoff.rst``)
 ===== ================================================ ======== ================================================ ==========================================
 
 Second review

@@ -15,6 +15,10 @@ is predicted, the edge unit prepares the next one into the other of two edge ban
 blocks follow each other without a bubble. A block that reads a sample of the block just before it
 waits for that sample to come round the neighbour loop, which takes 9 to 11 cycles as built.
 
+The RTL is frozen at commit ``826498e``, and the outline with it (see "Sizes and margins"). Any later
+RTL change needs a reason from a report, a review finding or a failing test, and is recorded in
+``runs/`` with that reason.
+
 Ports
 -----
 
@@ -910,13 +914,23 @@ buffer.
 Sizes and margins
 -----------------
 
-Core. The six macros take 4 x 16.72 x 84.0 + 2 x 8.36 x 28.0 = 6,086 um2. The first placement of the
-full RTL (run record "First placement of the full RTL") ended at 23,100 um2, 59% of its core, after
-scan swap and repair. Its core was therefore about 23,100 / 0.59 = 39,200 um2, that is
-sqrt(39,200 x 1.5) = 242 um wide and 162 um high, and at the floorplan the cells and macros took 52% of
-it, about 20,400 um2, of which about 14,300 um2 were cells. The estimate before the RTL, 8,300 um2 of
-cells, gave 205 x 137 um. The core follows the synthesized area at every run until the outline is
-fixed at RTL freeze.
+Core. The outline was fixed at RTL freeze from the frozen RTL's synthesis. Its standard cells take
+12,505 um2 and the six macros 4 x 16.72 x 84.0 + 2 x 8.36 x 28.0 = 6,086 um2, so 52% utilization asks
+for a core of 18,591 / 0.52 = 35,752 um2. At 1.5:1 that is sqrt(35,752 x 1.5) = 231.6 um wide, rounded
+to 4,288 sites of 0.054 um (231.552 um), and 35,752 / 231.552 = 154.4 um high, rounded to 572 rows of
+0.270 um (154.440 um).
+
+=================== ====================== ==========================================
+item                size (um)              note
+=================== ====================== ==========================================
+core                231.552 x 154.440      1.499:1, 35,761 um2, 52.0% at the floorplan
+die                 235.872 x 158.760      2.16 um margin on every side
+=================== ====================== ==========================================
+
+Placement then counts 20,752 um2 of cells and macros, 58% of the core, once the scan flops have
+replaced the plain ones and taps and timing repair are in. The clock tree and hold buffers bring the
+final layout to 21,612 um2, 60%. These figures come from the layout of the RTL freeze (run record
+"Sign-off of the frozen RTL").
 
 Stage budget. A register-to-register stage at SS has 952 ps, less 30 ps of setup uncertainty, 50 ps
 of skew allowance, about 100 ps of clock to output, 37 ps of setup and 15 ps of clock OCV, which
@@ -926,8 +940,8 @@ wire of a stage are designed to about 700 ps.
 SRAM read. A line SRAM read gives its data 218 ps after the clock in the macro's typical view, 240 ps
 with the 10% derate that the typical-only view carries. It is captured by the read capture register
 of its word, which leaves 952 - 30 - 50 - 240 - 37 = 595 ps, before OCV, for the route from the macro
-pins to that register. That register is shared by the luma and the chroma pair in the two south corners,
-so it cannot sit near both, and the route from at least one pair spans about half the core width. The SRAM asks 50 ps of setup and hold on its inputs at
+pins to that register. Each macro has its own capture register in its pair's channel, so that route
+stays within the channel. The SRAM asks 50 ps of setup and hold on its inputs at
 every corner, which costs hold buffers on the 552 inputs of the line SRAMs at FF. These figures rest
 on the typical-only SRAM views and are estimates.
 
@@ -956,7 +970,7 @@ raw edge buffer (257 samples)                            2,570
 left-column flops (256 rows)                1,280        2,560
 row corner store (64 entries of 21 bits)                 1,344
 selection windows (8 ports x 17 samples)    1,360        1,360
-line SRAM address, write and capture        1,060        392
+line SRAM address, write and capture        1,060        784
 =========================================== ============ ==================================
 
 The left column doubled to serve 128 x 128 superblocks. The rest of the flops are pipeline, FIFO and
