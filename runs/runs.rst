@@ -22,13 +22,21 @@ f3c71ae, first sign-off run  sign-off         -56      -1.77        -1.4     0  
 f3c71ae, second routed pass  GDS              -51      -1.57        +0.4     0          0     22,327, 61%
 f3c71ae, second sign-off run sign-off         -44      -0.67        +6.2     0          0, 0  22,327, 61%
 481d78c, latest RTL          global route     +28      0            +10      44 gcells  --    21,143, 60%
+826498e, last flag change    global route     --       --           --       37 gcells  --    --
+87901ee, CfL buffers west    GDS              +9.1     0            +11.0    26 gcells  0     21,612, 60%
+frozen RTL, sign-off run     sign-off         +16.6    0            +10.4    26 gcells  0, 0  21,612, 60%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
 placement.
 
+From ``87901ee`` on, the global route stage stops only on a gcell two or more tracks over the capacity
+that it may fill; its 26 gcells are each one track over (``global_route_band.rst``). The layout of
+the frozen RTL and its ECO stage are recorded in ``global_route_band.rst`` and ``eco_leakage.rst``, its
+sign-off run in ``frozen_signoff.rst``.
+
 The routed passes and the stop of the latest RTL at global route are recorded in
 ``first_route.rst``, the sign-off runs in ``first_signoff.rst`` and the clock tree in
-``clock_tree.rst``. ``routed.png`` shows the layout of the second routed pass. ``signoff.csv``
-holds the main figures of the second sign-off run, written by the sign-off command with
+``clock_tree.rst``. ``routed.png`` shows the final layout of the frozen RTL. ``signoff.csv``
+holds the main figures of the frozen RTL's sign-off run, written by the sign-off command with
 ``--record``. The row of ``481d78c`` gives placement timing, since its global route stopped the flow.
