@@ -8,26 +8,36 @@ own unit, adds the residuals and sends the reconstructed samples to the loop fil
 It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line SRAMs and two
 64x64 CfL buffers.
 
-![placed layout](runs/placed.png)
+![final layout](runs/routed.png)
 
 ## Targets and results
 
-Figures of the RTL and the placement at commit 60cd39e. The bench figures come from `signoff run
---only bench,coverage,mutants`; the placement from `make place` on a clean checkout (record in
-`runs/second_placement.rst`). Paths through the SRAMs rest on their typical-only views, so every
-timing figure is an estimate.
+The RTL is frozen at commit 826498e. The figures come from the layout of that RTL built by the flow
+of commit 87901ee and later (the same DEF is rebuilt at a2e0857), and its sign-off run
+(`make signoff`, record in `runs/frozen_signoff.rst`, figures in `runs/signoff.csv`). Paths through
+the SRAMs, the power and the IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
+| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +16.6 ps, TNS 0 | sign-off slack |
+| hold at FF (and SS, TT) | met, 8 ps uncertainty | +10.4 ps (+29.6, +17.2) | sign-off slack |
+| scan shift at 200 MHz | met | setup +3,648 ps, hold +10.4 ps | sign-off slack, mode shift |
+| skew at port registers | at most 47.6 ps | 11.0 ps at SS | sign-off clocks |
+| static IR drop | at most 2% a rail | 1.22% VDD, 1.07% VSS | sign-off ir |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 7.6%, RVT 78.7%, LVT 13.6% | `make vt_mix` |
+| TT leakage, closure and after recovery | report both | 240 uW, then 147 uW (cell sum) | `make vt_mix`, `runs/eco_leakage.rst` |
+| DRC, LVS | no class beyond a stock block's | 0 violations, clean | sign-off drc, lvs |
 | 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` |
 | stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` |
-| neighbour loop gap | at most 11 cycles | 11 (9 for square 8x8 blocks) | bench `+test=latency` |
+| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` |
 | CfL gap | at most 11 cycles | 9 | bench `+test=latency` |
 | RTL coverage | 90% of lines and branches | 100% lines, 98.9% branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | sign-off mutants |
-| placed setup slack at SS, trial bar | within 48 ps of the period | +23 ps, TNS 0 (ideal clocks, 80 ps uncertainty) | `runs/second_placement.rst` |
-| cell count | about 50,000 | 75,730 synthesized, 84,605 placed | `runs/second_placement.rst` |
-| `LANES` | 4 to 6, nearest 50,000 cells | 4 | `runs/second_placement.rst` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | sign-off mutants |
+| outline | 1.5:1 at 52% starting utilization | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um | `make check_floorplan` |
+| power, workload at TT | (none) | 46.0 mW, 29.3 mW of it in the macros | sign-off power |
+| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` |
+| control outputs after reset | known in four states | known for 200 cycles | `make reset_x` |
+| cell count | about 50,000 | 78,271 synthesized, 96,038 placed | synthesis, final DEF |
 
 ## Layout of the repository
 
@@ -36,61 +46,83 @@ timing figure is an estimate.
 | `rtl/` | SystemVerilog of the block, one module a file, `rtl/files.f` in dependency order |
 | `tb/` | top-level testbench, models of the SRAM macros and of the clock-gate cell |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated cases (`tests/cases/`) and the unit testbenches (`tests/unit/`) |
+| `tests/` | generated cases (`tests/cases/`), unit testbenches (`tests/unit/`), gate-level benches (`tests/gates/`) |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout scripts, one a stage, and the floorplan check |
-| `tools/` | everything that names a tool of the flow: synthesis script, make include, versions |
+| `flow/` | layout scripts, one a stage, the hand-off views, the floorplan check and the Vt-mix report |
+| `tools/` | everything that names a tool of the flow: synthesis script, make include, ECO hook, versions |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review |
-| `runs/` | table of runs, run records and the layout picture |
+| `runs/` | table of runs, run records, layout pictures and the sign-off figures |
 
 ## Building and testing
 
-The project needs the machine's installed EDA tools (see `tools/README.rst`), the ASAP7 kit under
-`$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
+The project needs the machine's installed EDA tools (see `tools/README.rst`, which also says which
+tool runs each step), the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the `signoff` command,
+which is the project's sign-off.
 
     make check      # the test command: model, unit benches, sign-off bench, coverage and mutants,
-                    # flow through global placement with its gates, equivalence, early sign-off
+                    # flow through scan stitching with its gates, equivalence, early sign-off,
+                    # placed floorplan check
     make place      # synthesis and layout through detailed placement
-    make picture    # runs/placed.png
+    make gds        # layout through routing, ECO, fill and the GDS
     make signoff    # layout to GDS, the full sign-off run and the project's own scripts
+    make views      # hand-off views in build/views
+    make picture routed_picture
+
+`make signoff` takes about an hour: ten minutes of layout at 8 threads from a clean checkout, and 50
+minutes of sign-off at 4 cores. The project's own scripts follow it: the placed floorplan check on the
+final layout, the scan shift simulation of all 16 chains, the four-state reset bench, the Vt-mix
+report and the clock report. The SDC sets no slew limit on clock paths, so there is no clock slew
+script of our own.
+
+## Hand-off views
+
+`make views` writes them to `build/views` from the final database:
+
+| view | file | made by |
+|---|---|---|
+| GDS | `kolda_ipr.gds` | KLayout merge of the final DEF with the kit's cell layouts |
+| abstract | `kolda_ipr.lef` | M1 to M7 blocked over the die, M8 and M9 along the block's straps, supply pins on M9 |
+| timing | `kolda_ipr_{slow,typical,fast}.lib` | one session a corner with only that corner loaded, extracted wires, tree propagated, no driving cell |
+| netlist | `kolda_ipr.v` | final netlist without fill, decap and taps |
+| parasitics | `kolda_ipr.spef` | one file, extracted with the kit's `rcx_patterns.rules` |
+| constraints | `kolda_ipr_{func,shift}.sdc` | written by the timer after the tree, read back on the final netlist |
+
+The timing views carry the SDC's derates (5% on cells and wires, 10% on the SRAMs), so a top that
+applies its own derates counts them twice. The written SDCs name the slow corner's buffer as the
+inputs' driving cell, so they need the SS Liberty loaded.
 
 ## Status
 
-The block is not signed off.
+The sign-off command gave SIGNOFF FAIL on its first run on the frozen RTL's layout, for one item
+only: the pending row of the earlier layout's setup miss, which nothing failed any more. The row is
+removed, and a second run is recorded in `runs/frozen_signoff.rst`. The project's own scripts pass
+on that layout: floorplan, scan shift, four-state reset, Vt mix and clock report.
 
 Closed: the specification, interface and design review (`doc/`), the reference model and its cases,
-the RTL of every unit at full size, the top-level testbench with its ten runs, the constraints of
-both modes, the flow through detailed placement with scan, and the trial bar of the placed timing.
-Every bench run passes and the four figures meet their goals. The later stages exist too (clock
-tree, hold repair, global and detailed routing, fill, GDS and `make signoff`), and the RTL of commit
-f3c71ae went through them to a GDS and a full sign-off run: SIGNOFF OPEN, with every layout check,
-DRC, LVS (0 violations), hold (+6.2 ps at FF), power (50.4 mW) and IR drop (1.24% against 2%)
-passing (record in `runs/first_signoff.rst`; the SRAM figures are estimates on typical-only views).
+the RTL of every unit at full size (frozen), the top-level testbench with its ten runs, the
+constraints of both modes, the whole flow from synthesis to GDS with scan, clock tree, hold repair,
+routing, an ECO stage with leakage recovery, fill and the hand-off views, and the sign-off run.
 
-Open:
+Open and known weaknesses:
 
-- Setup at SS on that layout misses by 44 ps in the edge unit's DC sum. The current RTL meets setup
-  after the tree (+45 ps, `runs/sram_channels.rst`), but its global route leaves 12 gcells one track
-  over west of the CfL buffers, so it has no routed layout yet. RTL freeze is not declared and the
-  outline is not fixed.
-- The project's four-state reset bench saw `recon_last` unknown after reset on the final netlist of
-  f3c71ae; the current RTL passes it in RTL simulation, and its netlist waits for a routed layout.
-- `signoff/pending` lists both with their figures. Leakage recovery and the hand-off views (LEF,
-  Liberty, SPEF) have not been run; the Vt mix already meets its bars (SLVT 14.5%, RVT 70.7%).
-- The cell count is over the 50,000 estimate, mostly in the edge unit (50,311 synthesized cells with
-  the first selection stage, against 26,000 planned) and the neighbour store (about 9,000 against
-  4,500, which holds the 128-row left column and the corner store that the design review asked for).
+- The cell count is over the 50,000 estimate: 78,271 synthesized cells, mostly in the edge unit and
+  the neighbour store, and 96,038 placed, of which 9,242 are hold buffers (scan paths and the line
+  SRAM inputs). The sign-off ceiling is 100,000.
 - The RTL accepts `LANES` = 4 only (an elaboration check), because a beat is one aligned quad of a
   row and a line word is two beats.
-- Of the seven mutants that survived the last draw, three are now caught by the testbench's `ext`
-  run, one by the edge unit bench only and one by the control unit bench only. Two (a left write
-  enable and a read capture gate enable) change no output under the specification's input rules, by
-  reasoning that was not proved.
+- Five mutants survive the sign-off draw, which still meets its bars. `slot_y_end[7]` of slot 3
+  stuck at 1 and `flag_corner`'s set term stuck at 0 are caught by the control and edge unit benches
+  but not by the top-level bench. `g_left_we[26].in_edge` stuck at 1 changes no output under the
+  specification's input rules by an argument that was not proved. `s1_left` stuck at 1 in the
+  neighbour store and an inverted condition of `left_gathered` in the edge unit have not been
+  analysed yet.
+- Global routing leaves 26 gcells one track over the capacity that it may fill, in the edge unit's
+  selection band; detailed routing fills them without a violation.
+- The leakage recovery gives back its last two rounds whole, because swapping flops moves the clock
+  arrival of their neighbours; this was not traced further (`runs/eco_leakage.rst`).
 - In the four-state simulator the stress run shows unknown output samples from beat 47 on, which
   two-state runs from random starts do not show; it has not been traced to its flop.
 - A long run of 4-sample-wide blocks can hold the edge unit's line reads for up to about 400 cycles,
   because every fourth cycle merges a half word. The rated streams have no such blocks.
-
-The project needs the `signoff` command installed on the machine; `tools/README.rst` lists the other
-tools and their versions and which tool runs each step.
+- The SRAMs have typical views only, so every SRAM path, the power and the IR drop are estimates.
