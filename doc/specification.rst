@@ -779,7 +779,12 @@ ready output and both valid outputs are low. The reset clears control state only
 the block scoreboard, the configuration, the CfL group and ``recon_last``. Every clock gate opens
 while the internal reset is asserted, so the data registers behind a gate (the left column, the FIFO
 entries, the table slots) take whatever their inputs hold, and the other data registers and the
-SRAMs keep their contents. No data register is read before a write after reset.
+SRAMs keep their contents. No data register reaches an output before a write after reset. One is
+read before a write, with its value discarded: when a directional block's above index clamps at
+AboveRow[maxBaseX], the lane still loads the next tap of the edge bank and multiplies it by a weight
+forced to 0. Where w + h is a multiple of 16 that tap lies in a chunk that the edge unit never writes,
+so a four-state simulation shows an unknown sample there, while any known value of the tap gives the
+right one.
 
 The minimum reset is 4 cycles of ``clk`` with ``rst_n`` low. The first transfer may take place in the
 first cycle after ``rst_n`` rises. The neighbour stores are not cleared, so the stream after a reset
@@ -997,3 +1002,13 @@ file            entry
 ``class`` marks the first beat of a block whose gap to the previous output beat is measured: 1 for a
 block that reads the block just before it (the neighbour loop), 2 for the first CfL block after its
 luma group, 0 for any other beat. A file without entries holds a single zero entry.
+
+The ``corner`` case (run ``+test=corner``) holds two short 10-bit streams, 16 blocks in 700 output
+beats, that depend on the exact cycle in which a neighbour's beat meets a gather. In the first, a tile
+starts where the previous tile left a line spare of column 8 with tag 4 and another value, and a 4x4
+Paeth block at (8, 4) has its line read accepted in the cycle in which the bottom row of the 4x4
+palette block above it is in the reconstruction register. The read returns the old tile's spare, which
+must not replace the corner that the spare event of that beat has already written. In the second, a
+16x64 V block with only a left neighbour has its bank complete before the left-column group that
+holds ``LeftCol[63]`` arrives, and the 16x16 D135 block below it takes that sample as its corner from
+the line spare, so the V block must not be handed over before its last group is written.

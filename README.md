@@ -121,8 +121,12 @@ Open and known weaknesses:
   selection band; detailed routing fills them without a violation.
 - The leakage recovery gives back its last two rounds whole, because swapping flops moves the clock
   arrival of their neighbours; this was not traced further (`runs/eco_leakage.rst`).
-- In the four-state simulator the stress run shows unknown output samples from beat 47 on, which
-  two-state runs from random starts do not show; it has not been traced to its flop.
+- In the four-state simulator the stress run shows unknown output samples from beat 47 on. They come
+  from four-state pessimism alone: a directional lane whose above index clamps at AboveRow[maxBaseX]
+  multiplies the next, never written, edge bank tap by a weight forced to 0 (`rtl/ipr_lane.sv`),
+  and X times 0 stays X. Two-state runs from random starts, and four-state runs with the edge banks
+  set to any known value after reset, pass with the same figures. The top-level bench therefore runs
+  in two states only.
 - A long run of 4-sample-wide blocks can hold the edge unit's line reads for up to about 400 cycles,
   because every fourth cycle merges a half word. The rated streams have no such blocks.
 - The SRAMs have typical views only, so every SRAM path, the power and the IR drop are estimates.
