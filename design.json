@@ -60,7 +60,8 @@
       "+test=backpressure +seed=2",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=ext"
+      "+test=ext",
+      "+test=corner"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1003,12 +1003,13 @@ file            entry
 block that reads the block just before it (the neighbour loop), 2 for the first CfL block after its
 luma group, 0 for any other beat. A file without entries holds a single zero entry.
 
-The ``corner`` case (run ``+test=corner``) holds two short 10-bit streams, 16 blocks in 700 output
+The ``corner`` case (run ``+test=corner``) holds two short 10-bit streams, 13 blocks in 700 output
 beats, that depend on the exact cycle in which a neighbour's beat meets a gather. In the first, a tile
 starts where the previous tile left a line spare of column 8 with tag 4 and another value, and a 4x4
-Paeth block at (8, 4) has its line read accepted in the cycle in which the bottom row of the 4x4
-palette block above it is in the reconstruction register. The read returns the old tile's spare, which
-must not replace the corner that the spare event of that beat has already written. In the second, a
-16x64 V block with only a left neighbour has its bank complete before the left-column group that
-holds ``LeftCol[63]`` arrives, and the 16x16 D135 block below it takes that sample as its corner from
-the line spare, so the V block must not be handed over before its last group is written.
+Paeth block at (8, 4) has its line read accepted one cycle before the bottom row of the 4x4 palette
+block above it is in the reconstruction register. The read returns the old tile's spare, which must
+not replace the corner that the spare event of that bottom row has already written. In the second, a
+16x64 V block with only a left neighbour has all that its mode reads ready a cycle before the
+left-column group that holds ``LeftCol[63]`` is written, and the 16x16 D135 block below it takes that
+sample as its corner from the line spare, so the V block must not be handed over before its last
+group is written.

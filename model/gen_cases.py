@@ -816,6 +816,50 @@ def narrow_tile_smooth(walker):
                                               uv_mode=ipr.MODE_DC))
 
 
+def stale_line_spare(walker):
+    """A 4x4 Paeth block at (8, 4) below a 4x4 palette block at (8, 0), in a 10-bit tile that
+    starts where an earlier tile left the same two first blocks.
+
+    The earlier tile wrote the line spare of column 8 with tag 4 and another corner value, and
+    the new tile's palette block rewrites it only with its bottom row. The Paeth block's line
+    read is accepted one cycle before that bottom row is in the reconstruction register, so the
+    read returns the earlier tile's spare, while the spare event of the bottom row writes the
+    corner before the read returns. The corner must keep the event's value.
+    """
+    walker.policy = Policy(walker.rng)
+    for corner in (100, 900):
+        walker.config(1, 64, 4095, 4095)
+        walker.targets = {(0, 3, 7): corner}
+        walker.transform_block(0, 0, 0, 8, 8, ipr.MODE_DC, 0, 0)
+        walker.targets = {}
+        walker.transform_block(0, 8, 0, 4, 4, ipr.MODE_PALETTE, 0, 0)
+    walker.transform_block(0, 8, 4, 4, 4, ipr.MODE_PAETH, 0, 0)
+
+
+def tall_left_spare(walker):
+    """A 16x64 V block at (16, 0) with only its left neighbour, and the 16x16 D135 block below it.
+
+    V reads neither the left column nor the corner, so all that it reads is ready once the above
+    row has been copied from LeftCol[0], a cycle before the left-column group that holds
+    LeftCol[63] is written. That sample becomes the line spare of column 16, which the D135
+    block takes as its corner, so the V block must not be handed over before its last left
+    group is written. Small chroma blocks in between let each luma neighbour finish before the
+    next luma block is prepared.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 64, 4095, 4095)
+    walker.targets = {(0, 63, 15): 100}
+    walker.transform_block(0, 0, 0, 16, 64, ipr.MODE_DC, 0, 0)
+    walker.targets = {}
+    for plane in (1, 2):
+        walker.transform_block(plane, 0, 0, 4, 4, ipr.MODE_DC, 0, 0)
+    walker.transform_block(0, 16, 0, 16, 64, ipr.MODE_V, 0, 0)
+    walker.transform_block(0, 0, 64, 16, 16, ipr.MODE_DC, 0, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 0, 32, 4, 4, ipr.MODE_DC, 0, 0)
+    walker.transform_block(0, 16, 64, 16, 16, ipr.MODE_D135, 0, 0)
+
+
 def case_mixed(root):
     walker = Walker(1029)
     policy = MixedPolicy(walker.rng)
@@ -949,6 +993,13 @@ def case_ext(root):
     return finish(walker, "ext", root)
 
 
+def case_corner(root):
+    walker = Walker(8001)
+    stale_line_spare(walker)
+    tall_left_spare(walker)
+    return finish(walker, "corner", root)
+
+
 def modes_case(name, seed, bd10, right_edge, root):
     walker = Walker(seed)
     queues = ([], [])
@@ -1047,6 +1098,7 @@ CASES = {
     "modes8": case_modes8,
     "modes10": case_modes10,
     "ext": case_ext,
+    "corner": case_corner,
 }
 
 

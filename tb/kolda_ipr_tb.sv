@@ -756,7 +756,7 @@ module kolda_ipr_tb;
       seed = 1;
 
     case (test_name)
-      "workload", "stress", "latency", "modes8", "modes10", "ext":
+      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner":
         case_name = test_name;
       "backpressure":
         begin
