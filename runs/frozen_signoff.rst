@@ -62,3 +62,27 @@ registers is 25.8 ps.
 
 The five surviving mutants are listed in the README. The DRC deck ran on 77 of the die's 384
 windows, as the sign-off command draws them.
+
+Second run
+----------
+
+With the pending file empty and the gate benches mended, ``make signoff`` ran again on the checkout of
+``3d34999``. Make found every stage's inputs unchanged, so the same GDS was judged, and this time
+the recorded figures were compared with ``runs/signoff.csv`` rather than written::
+
+    PASS  slack        36 of 36 items passed, 932 s
+    PASS  drc          3 of 3 items passed, 3267 s
+    PASS  mutants      2 of 2 items passed, 3439 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kolda_ipr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS final_floorplan
+    PASS scan_shift
+    PASS reset_x
+    PASS vt_mix
+    PASS clock_report
+    5 passed, 0 failed
+
+Every figure of the first run came out the same. The checks that did not apply are the frozen
+table (no ECO configuration yet), antenna (the kit has no antenna rules), rebuilt views (no
+characterised library), levels (one flat level) and faults (none listed).

@@ -25,6 +25,7 @@ f3c71ae, second sign-off run sign-off         -44      -0.67        +6.2     0  
 826498e, last flag change    global route     --       --           --       37 gcells  --    --
 87901ee, CfL buffers west    GDS              +9.1     0            +11.0    26 gcells  0     21,612, 60%
 frozen RTL, sign-off run     sign-off         +16.6    0            +10.4    26 gcells  0, 0  21,612, 60%
+frozen RTL, second run       SIGNOFF PASS     +16.6    0            +10.4    26 gcells  0, 0  21,612, 60%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest

@@ -12,32 +12,32 @@ It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line
 
 ## Targets and results
 
-The RTL is frozen at commit 826498e. The figures come from the layout of that RTL built by the flow
-of commit 87901ee and later (the same DEF is rebuilt at a2e0857), and its sign-off run
-(`make signoff`, record in `runs/frozen_signoff.rst`, figures in `runs/signoff.csv`). Paths through
-the SRAMs, the power and the IR drop rest on the SRAMs' typical-only views and are estimates.
+The RTL is frozen at commit 826498e. The layout is built by the flow of 87901ee and later; the
+sign-off run (`make signoff` on the checkout of 3d34999) judged it SIGNOFF PASS, and the project's
+own scripts all passed (record in `runs/frozen_signoff.rst`, figures in `runs/signoff.csv`). Paths
+through the SRAMs, the power and the IR drop rest on the SRAMs' typical-only views and are estimates.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +16.6 ps, TNS 0 | sign-off slack |
-| hold at FF (and SS, TT) | met, 8 ps uncertainty | +10.4 ps (+29.6, +17.2) | sign-off slack |
-| scan shift at 200 MHz | met | setup +3,648 ps, hold +10.4 ps | sign-off slack, mode shift |
-| skew at port registers | at most 47.6 ps | 11.0 ps at SS | sign-off clocks |
-| static IR drop | at most 2% a rail | 1.22% VDD, 1.07% VSS | sign-off ir |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 7.6%, RVT 78.7%, LVT 13.6% | `make vt_mix` |
-| TT leakage, closure and after recovery | report both | 240 uW, then 147 uW (cell sum) | `make vt_mix`, `runs/eco_leakage.rst` |
-| DRC, LVS | no class beyond a stock block's | 0 violations, clean | sign-off drc, lvs |
-| 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` |
-| stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` |
-| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` |
-| CfL gap | at most 11 cycles | 9 | bench `+test=latency` |
-| RTL coverage | 90% of lines and branches | 100% lines, 98.9% branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | sign-off mutants |
-| outline | 1.5:1 at 52% starting utilization | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um | `make check_floorplan` |
-| power, workload at TT | (none) | 46.0 mW, 29.3 mW of it in the macros | sign-off power |
-| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` |
-| control outputs after reset | known in four states | known for 200 cycles | `make reset_x` |
-| cell count | about 50,000 | 78,271 synthesized, 96,038 placed | synthesis, final DEF |
+| target | requirement | measured | run | commit |
+|---|---|---|---|---|
+| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +16.6 ps, TNS 0 | sign-off slack | 3d34999 |
+| hold at FF (and SS, TT) | met, 8 ps uncertainty | +10.4 ps (+29.6, +17.2) | sign-off slack | 3d34999 |
+| scan shift at 200 MHz | met | setup +3,648 ps, hold +10.4 ps | sign-off slack, mode shift | 3d34999 |
+| skew at port registers | at most 47.6 ps | 11.0 ps at SS | sign-off clocks | 3d34999 |
+| static IR drop | at most 2% a rail | 1.22% VDD, 1.07% VSS | sign-off ir | 3d34999 |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 7.6%, RVT 78.7%, LVT 13.6% | `make vt_mix` | 3d34999 |
+| TT leakage, closure and after recovery | report both | 240 uW, then 147 uW (cell sum) | `make vt_mix`, `runs/eco_leakage.rst` | 3d34999 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, clean | sign-off drc, lvs | 3d34999 |
+| 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` | 3d34999 |
+| stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` | 3d34999 |
+| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` | 3d34999 |
+| CfL gap | at most 11 cycles | 9 | bench `+test=latency` | 3d34999 |
+| RTL coverage | 90% of lines and branches | 100% lines, 98.9% branches | sign-off coverage | 3d34999 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | sign-off mutants | 3d34999 |
+| outline | 1.5:1 at 52% starting utilization | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um | `make check_floorplan` | a2e0857 |
+| power, workload at TT | (none) | 46.0 mW, 29.3 mW of it in the macros | sign-off power | 3d34999 |
+| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` | 3d34999 |
+| control outputs after reset | known in four states | known for 200 cycles | `make reset_x` | 3d34999 |
+| cell count | about 50,000 | 78,271 synthesized, 96,038 placed | synthesis, final DEF | 3d34999 |
 
 ## Layout of the repository
 
@@ -94,15 +94,16 @@ inputs' driving cell, so they need the SS Liberty loaded.
 
 ## Status
 
-The sign-off command gave SIGNOFF FAIL on its first run on the frozen RTL's layout, for one item
-only: the pending row of the earlier layout's setup miss, which nothing failed any more. The row is
-removed, and a second run is recorded in `runs/frozen_signoff.rst`. The project's own scripts pass
-on that layout: floorplan, scan shift, four-state reset, Vt mix and clock report.
+The block is signed off: `make signoff` ended SIGNOFF PASS on the frozen RTL's layout, and the
+project's own scripts passed (floorplan, scan shift, four-state reset, Vt mix and clock report).
+`signoff/pending` is empty. The first sign-off run on this layout had failed on one stale pending
+row only, and the gate benches had not simulated because of a path in their file list; both are
+mended (`runs/frozen_signoff.rst`).
 
 Closed: the specification, interface and design review (`doc/`), the reference model and its cases,
-the RTL of every unit at full size (frozen), the top-level testbench with its ten runs, the
-constraints of both modes, the whole flow from synthesis to GDS with scan, clock tree, hold repair,
-routing, an ECO stage with leakage recovery, fill and the hand-off views, and the sign-off run.
+the RTL of every unit at full size (frozen), the top-level testbench with its runs, the constraints of
+both modes, the whole flow from synthesis to GDS with scan, clock tree, hold repair, routing, an ECO
+stage with leakage recovery, fill and the hand-off views, and the sign-off run.
 
 Open and known weaknesses:
 
