@@ -32,7 +32,7 @@ through the SRAMs, the power and the IR drop rest on the SRAMs' typical-only vie
 | neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` | 3d34999 |
 | CfL gap | at most 11 cycles | 9 | bench `+test=latency` | 3d34999 |
 | RTL coverage | 90% of lines and branches | 100% lines, 98.9% branches | sign-off coverage | 3d34999 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | sign-off mutants | 3d34999 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% (93.3%, 85% before the `corner` run) | sign-off mutants (`--only`) | 3ecc0e3 |
 | outline | 1.5:1 at 52% starting utilization | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um | `make check_floorplan` | a2e0857 |
 | power, workload at TT | (none) | 46.0 mW, 29.3 mW of it in the macros | sign-off power | 3d34999 |
 | scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` | 3d34999 |
@@ -112,12 +112,13 @@ Open and known weaknesses:
   SRAM inputs). The sign-off ceiling is 100,000.
 - The RTL accepts `LANES` = 4 only (an elaboration check), because a beat is one aligned quad of a
   row and a line word is two beats.
-- Five mutants survive the sign-off draw, which still meets its bars. `slot_y_end[7]` of slot 3
-  stuck at 1 and `flag_corner`'s set term stuck at 0 are caught by the control and edge unit benches
-  but not by the top-level bench. `g_left_we[26].in_edge` stuck at 1 changes no output under the
-  specification's input rules by an argument that was not proved. `s1_left` stuck at 1 in the
-  neighbour store and an inverted condition of `left_gathered` in the edge unit have not been
-  analysed yet.
+- Three mutants survive the sign-off draw after the `corner` run, which caught two more.
+  `slot_y_end[7]` of slot 3 stuck at 1 only adds scoreboard waits, so blocks take longer but stay
+  right, and the bench checks no cycle counts. The control unit bench catches it. For
+  `g_left_we[26].in_edge` stuck at 1 and `s1_left` stuck at 1 we argue, without a proof, that no
+  output changes under the specification's input rules: the first writes raw row 26 only in cycles in
+  which the real design writes rows past a short block's edge that no mode reads, and the second
+  writes a row that the same block's last-column beat, or the bypass, overwrites before any read.
 - Global routing leaves 26 gcells one track over the capacity that it may fill, in the edge unit's
   selection band; detailed routing fills them without a violation.
 - The leakage recovery gives back its last two rounds whole, because swapping flops moves the clock
