@@ -100,4 +100,13 @@ B2    A block without ``have_a`` builds its above row  high     The scoreboard c
 B3    The chroma frame limits were halved twice, so    high     The block record carries the limits in its own   bench ``modes8``, ``modes10``;
       a 16x16 Cb block at the frame's bottom edge               plane; the edge unit takes them as they come.    ``tests/unit/edge``
       clipped its left column after row 5, not 11.
+B4    The plan put the CfL buffers north-east of the   medium   The buffers stand beside the CfL logic, above    ``runs/global_route_band.rst``;
+      centre, but reconstruction and the CfL logic              the luma pair's east macro.                      floorplan check (``flow/check_floorplan``)
+      follow the residual port west; the buffers
+      stood 80 um from their logic in the edge unit
+      and global routing overflowed over them.
+B5    After reset an idle output port loaded the       medium   The last flag loads only with a beat.            ``tests/unit/ports`` (idle flag check);
+      unreset data behind it into ``recon_last``,                                                                ``make reset_x`` on the final netlist
+      which four-state simulation of the layout
+      netlist showed as unknown.
 ===== ================================================ ======== ================================================ ==========================================
