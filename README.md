@@ -77,7 +77,7 @@ script of our own.
 
 ## Hand-off views
 
-`make views` writes them to `build/views` from the final database:
+`make views` writes them to `build/views` from the final database (record in `runs/handoff_views.rst`):
 
 | view | file | made by |
 |---|---|---|
