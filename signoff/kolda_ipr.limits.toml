@@ -78,3 +78,9 @@ max = 11
 [[goal]]
 figure = "bench_cfl_gap_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 1.5:1 at 52% starting utilization,
+# die 235.872 x 158.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 37448
