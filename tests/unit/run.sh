@@ -2,7 +2,7 @@
 # Build and run the unit testbenches in the simulator; exits 1 if any fails or cannot run.
 set -u
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-out=${UNIT_BUILD:-/var/cache/kolda_ipr/unit}
+out=${UNIT_BUILD:-$repo/build/unit}
 mkdir -p "$out"
 failed=0
 

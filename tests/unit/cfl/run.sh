@@ -6,7 +6,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${1:-${TMPDIR:-/tmp}/kolda_ipr_cfl}
+work=${1:-$root/build/unit/cfl}
 seed=${2:-1}
 
 mkdir -p "$work"

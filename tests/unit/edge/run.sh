@@ -4,7 +4,7 @@ set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-work="${EDGE_WORK:-/var/cache/kolda_ipr/edge}"
+work="${EDGE_WORK:-$root/build/unit/edge}"
 count="${EDGE_CASES:-600}"
 seed="${EDGE_SEED:-1}"
 

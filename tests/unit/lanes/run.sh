@@ -5,7 +5,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${1:-${TMPDIR:-/tmp}/kolda_ipr_lanes}
+work=${1:-$root/build/unit/lanes}
 seed=${2:-1}
 repeat=${3:-1}
 

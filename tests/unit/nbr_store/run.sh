@@ -2,7 +2,7 @@
 # Build and run the ipr_nbr_store unit testbench in Verilator; the exit code is the result
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/kolda_ipr/nbr_store/unit}
+build=${BUILD_DIR:-$root/build/unit/nbr_store}
 seed=${SEED:-1}
 mkdir -p "$build"
 
