@@ -15,6 +15,11 @@ module kolda_ipr_tb;
   localparam int TAIL_CYCLES = 64;
   localparam int SCRAMBLE_CYCLES = 16;
 
+  // latency and rate bounds of the specification
+  localparam int LOOP_GAP_LIMIT = 11;
+  localparam int CFL_GAP_LIMIT = 11;
+  localparam real RATE_LIMIT = 2.9;
+
   // design ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -93,6 +98,7 @@ module kolda_ipr_tb;
 
   // blocks decoded from the descriptors
   int out_desc [0:DEPTH-1];
+  bit drained [0:DEPTH-1];
   int ext_need [0:DEPTH-1];
   int cfl_beats [$];
 
@@ -102,6 +108,7 @@ module kolda_ipr_tb;
   int ext_sent = 0;
   int out_got = 0;
   int edge_got = 0;
+  bit timed = 1'b0;
   int desc_idle = 0;
   int res_idle = 0;
   int ext_idle = 0;
@@ -330,6 +337,7 @@ module kolda_ipr_tb;
       word = desc_mem[i][63:0];
       if (word[63])
         continue;
+      drained[i] = i == 0 || desc_mem[i-1][63];
       if (word[36:34] > 4 || word[33:31] > 4)
         fail_now($sformatf("%s has a size code past 64 samples", describe(i)));
       width = 4 << word[36:34];
@@ -570,6 +578,8 @@ module kolda_ipr_tb;
     if (lanes != "")
       report($sformatf("out beat %0d of %0d, in %s:%s", out_got, out_count, describe(out_desc[out_got]), lanes));
 
+    if (timed && out_got > 0)
+      check_gap(cycle - prev_out_cycle, expected[SAMPLE_W+2:SAMPLE_W+1]);
     if (out_got > 0 && expected[SAMPLE_W+2:SAMPLE_W+1] == 1 && cycle - prev_out_cycle > loop_gap)
       loop_gap <= cycle - prev_out_cycle;
     if (out_got > 0 && expected[SAMPLE_W+2:SAMPLE_W+1] == 2 && cycle - prev_out_cycle > cfl_gap)
@@ -577,6 +587,24 @@ module kolda_ipr_tb;
     prev_out_cycle <= cycle;
     last_out_cycle <= cycle;
     out_got <= out_got + 1;
+  endtask
+
+  // Without back-pressure the beats of a block leave one a cycle, and a block waits at most the
+  // loop or CfL bound for a block still in flight (specification, Throughput). A block behind a
+  // configuration packet starts from a drained pipeline, and a filter-intra block waits for the
+  // neighbouring unit, so their first beats are not bounded.
+  task automatic check_gap(longint gap, logic [1:0] kind);
+    int index;
+    int limit;
+    string what;
+    index = out_desc[out_got];
+    limit = kind == 2 ? CFL_GAP_LIMIT : LOOP_GAP_LIMIT;
+    what = kind == 1 ? "loop gap" : (kind == 2 ? "CfL gap" : "gap");
+    if (!out_mem[out_got-1][SAMPLE_W] && gap != 1)
+      report($sformatf("out beat %0d of %s left %0d cycles after the beat before, not in the next cycle",
+                       out_got, describe(index), gap));
+    if (out_mem[out_got-1][SAMPLE_W] && !drained[index] && desc_mem[index][30:27] != 15 && gap > limit)
+      report($sformatf("%s of %0d cycles before %s, over the limit of %0d", what, gap, describe(index), limit));
   endtask
 
   // edge port
@@ -750,6 +778,7 @@ module kolda_ipr_tb;
 
   // main sequence
   initial begin : main
+    real rate;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -780,6 +809,7 @@ module kolda_ipr_tb;
     gap_level = 2 + int'(seed_for(6) % 5);
     ready_level = 6 + int'(seed_for(9) % 7);
 
+    timed = !backpressure && !reset_test;
     load_case();
     decode_case();
     cycle_budget = (reset_test ? 6 : 1) * (STALL_LIMIT + 16 * longint'(desc_count + res_count + ext_count + edge_count));
@@ -796,10 +826,13 @@ module kolda_ipr_tb;
       wait_tail();
     end
 
+    rate = real'(LANES * out_count) / real'(last_out_cycle - first_desc_cycle + 1);
     if (test_name == "workload")
-      $display("FIGURE samples_per_cycle %0.3f", real'(LANES * out_count) / real'(last_out_cycle - first_desc_cycle + 1));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
     if (test_name == "stress")
-      $display("FIGURE stress_samples_per_cycle %0.3f", real'(LANES * out_count) / real'(last_out_cycle - first_desc_cycle + 1));
+      $display("FIGURE stress_samples_per_cycle %0.3f", rate);
+    if ((test_name == "workload" || test_name == "stress") && rate < RATE_LIMIT)
+      fail_now($sformatf("%0.3f samples a cycle, under the limit of %0.1f", rate, RATE_LIMIT));
     if (test_name == "latency") begin
       if (loop_gap == 0 || cfl_gap == 0)
         fail_now("the latency case has no beat of class 1 or of class 2");
