@@ -860,6 +860,66 @@ def tall_left_spare(walker):
     walker.transform_block(0, 16, 64, 16, 16, ipr.MODE_D135, 0, 0)
 
 
+def narrow_pair(walker, row, col, blocks):
+    """Luma blocks of one area 8 samples wide, then its Cb and Cr blocks.
+
+    AV1 codes the chroma of luma blocks 4 samples wide with the second block of each such
+    area, so a chroma block covers the whole area and is itself 4 samples wide.
+    """
+    rng = walker.rng
+    height = max(top + h for top, _, _, h in blocks) - row
+    cfl = rng.random() < 0.25
+    if cfl:
+        uv_mode, uv_angle = ipr.MODE_CFL, 0
+    else:
+        uv_mode = rng.choice(LUMA_MODES)
+        uv_angle = random_angle(rng, uv_mode)
+    alphas = (random_alpha(rng), random_alpha(rng)) if cfl else (0, 0)
+    filt_type_uv = walker.filter_type(1, row, col)
+
+    for top, left, w, h in blocks:
+        mode = rng.choice(LUMA_MODES)
+        angle = random_angle(rng, mode)
+        filt_type = walker.filter_type(0, top, left)
+        for r in range(top >> 2, (top + h) >> 2):
+            walker.modes[0][(r, left >> 2)] = mode
+        tx_h = h // 2 if h > 4 and rng.random() < 0.4 else h
+        for ty in range(0, h, tx_h):
+            walker.transform_block(0, left, top + ty, w, tx_h, mode, angle, filt_type,
+                                   capture=int(cfl), cfl_w=4, cfl_h=height // 2)
+
+    for r in range(row >> 2, (row + height) >> 2):
+        for c in range(col >> 2, (col + 8) >> 2):
+            walker.modes[1][(r, c)] = ipr.MODE_DC if cfl else uv_mode
+    for plane, alpha in zip((1, 2), alphas):
+        walker.transform_block(plane, col // 2, row // 2, 4, height // 2, uv_mode, uv_angle,
+                               filt_type_uv, alpha=alpha, cfl_w=4, cfl_h=height // 2)
+
+
+def narrow_area(walker, row, col, size):
+    """Areas of 16x16 in AV1's order, each of four 4x16 blocks, or of 8x8 areas of two 4x8 or
+    four 4x4 blocks."""
+    if row > walker.max_y or col > walker.max_x:
+        return
+    if size > 16:
+        half = size // 2
+        for r, c in ((0, 0), (0, half), (half, 0), (half, half)):
+            narrow_area(walker, row + r, col + c, half)
+        return
+    rng = walker.rng
+    if rng.random() < 0.3:
+        for left in (col, col + 8):
+            narrow_pair(walker, row, left, [(row, left, 4, 16), (row, left + 4, 4, 16)])
+        return
+    for top, left in ((row, col), (row, col + 8), (row + 8, col), (row + 8, col + 8)):
+        if rng.random() < 0.5:
+            blocks = [(top, left, 4, 8), (top, left + 4, 4, 8)]
+        else:
+            blocks = [(top, left, 4, 4), (top, left + 4, 4, 4), (top + 4, left, 4, 4),
+                      (top + 4, left + 4, 4, 4)]
+        narrow_pair(walker, top, left, blocks)
+
+
 def case_mixed(root):
     walker = Walker(1029)
     policy = MixedPolicy(walker.rng)
@@ -1000,6 +1060,17 @@ def case_corner(root):
     return finish(walker, "corner", root)
 
 
+def case_narrow(root):
+    walker = Walker(9001)
+
+    # 10-bit tile of 128 x 80 in 64x64 superblocks
+    walker.config(1, 128, 127, 79)
+    for sb_row in (0, 64):
+        for sb_col in (0, 64):
+            narrow_area(walker, sb_row, sb_col, 64)
+    return finish(walker, "narrow", root)
+
+
 def modes_case(name, seed, bd10, right_edge, root):
     walker = Walker(seed)
     queues = ([], [])
@@ -1099,6 +1170,7 @@ CASES = {
     "modes10": case_modes10,
     "ext": case_ext,
     "corner": case_corner,
+    "narrow": case_narrow,
 }
 
 

@@ -785,7 +785,7 @@ module kolda_ipr_tb;
       seed = 1;
 
     case (test_name)
-      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner":
+      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner", "narrow":
         case_name = test_name;
       "backpressure":
         begin
@@ -831,6 +831,8 @@ module kolda_ipr_tb;
       $display("FIGURE samples_per_cycle %0.3f", rate);
     if (test_name == "stress")
       $display("FIGURE stress_samples_per_cycle %0.3f", rate);
+    if (test_name == "narrow")
+      $display("FIGURE narrow_samples_per_cycle %0.3f", rate);
     if ((test_name == "workload" || test_name == "stress") && rate < RATE_LIMIT)
       fail_now($sformatf("%0.3f samples a cycle, under the limit of %0.1f", rate, RATE_LIMIT));
     if (test_name == "latency") begin
