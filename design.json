@@ -61,7 +61,8 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=ext",
-      "+test=corner"
+      "+test=corner",
+      "+test=narrow"
     ]
   },
   "spec": "doc/specification.rst",
