@@ -1,6 +1,6 @@
 # ECO on the routed design: the last timing misses, then leakage recovery
 
-set corners {slow fast}
+set corners {slow typical fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 read_stage route
@@ -11,7 +11,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 file mkdir $build/eco
 extract_wires $build/eco/routed.spef
 
-# Margins kept at the slow and the fast corner
+# Margins kept at every corner
 # The sign-off extraction read setup up to 10 ps better than this one on the earlier layouts, and
 # hold within 3 ps.
 set setup_margin 10
@@ -22,7 +22,18 @@ proc timing_line {label} {
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+proc corner_lines {label} {
+    set lines {}
+    foreach corner $::corners {
+        lappend lines [format "%-15s %-7s setup %8.2f ps  tns %10.2f ps  hold %8.2f ps  tns %8.2f ps" $label $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    return [join $lines \n]
+}
+
 set report [open $build/eco/eco.rpt w]
+puts $report "Timing on the flow's own extraction, one SPEF read for the corners slow (SS), typical (TT) and fast (FF)"
 puts $report [timing_line "routed"]
 
 # Last misses
@@ -32,59 +43,81 @@ if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_m
     source tools/eco_repair.tcl
     extract_wires $build/eco/repaired.spef
 }
-puts $report [timing_line "after repair"]
+puts $report [corner_lines "at closure"]
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/eco/closure.v
 
 # Leakage recovery
-# A cell of the low or super-low threshold flavour moves to its regular twin, and a super-low cell
-# that can't, to its low twin. Twins have the same footprint and pins, so the wires stay as they
-# are, and the slower twin only adds hold slack, so setup at the slow corner alone decides. Cells
-# are taken in rounds from the most slack down. A round that leaves the design short of the margin
-# gives back its cells on the failing paths until the margin holds again. The clock tree keeps
-# its cells.
-set block [ord::get_db_block]
-set to_regular {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem flavour]} {
-        continue
-    }
-    if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} [$master getName]]} {
-        continue
-    }
-    set clock_cell 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-            set clock_cell 1
+# A cell moves to its twin of the next higher threshold voltage: SLVT to LVT in a first pass over
+# the whole design, LVT to RVT in a second. Each step cuts a cell's typical leakage about ten
+# times, so the slack goes furthest on the SLVT cells. Twins have the same footprint and pins, so
+# the wires stay as they are. The clock tree keeps its cells.
+proc twins {from to} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp "^(.*_ASAP7_75t_)${from}\$" [$master getName] -> stem]} {
+            continue
+        }
+        if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} [$master getName]]} {
+            continue
+        }
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {!$clock_cell} {
+            lappend found [list [$inst getName] [$master getName] ${stem}${to}]
         }
     }
-    if {!$clock_cell} {
-        lappend to_regular [list [$inst getName] [$master getName] ${stem}R]
-    }
+    return $found
 }
-puts $report "recovery candidates: [llength $to_regular] cells of the L and SL flavours off the clock tree"
 
-# A swapped cell also loads its drivers with a different input capacitance, so a path through one
-# of its drivers counts too.
-proc cell_slack {name} {
-    set slack 1e9
+# Slack of the paths that a swap can slow: through the cell, and through its drivers, which the
+# twin loads with another input capacitance. With stages above 0 it also takes the cells that
+# those pins drive, stage by stage. The timer keeps the worst slew at each pin, whichever input it
+# came through, so a slower twin also slows paths that join its fanout at another input.
+proc cell_slack {name {stages 0}} {
+    set front {}
     foreach pin [get_pins -of_objects [get_cells $name]] {
         if {[get_property $pin direction] eq "output"} {
-            set reach [list $pin]
+            lappend front $pin
         } else {
-            set reach [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                lappend front {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+            }
         }
-        foreach other $reach {
-            set pin_slack [get_property $other slack_max]
+    }
+    set slack 1e9
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set next {}
+        foreach pin $front {
+            set pin_slack [get_property $pin slack_max]
             if {$pin_slack ne "" && $pin_slack < $slack} {
                 set slack $pin_slack
             }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$stage == $stages || $net eq ""} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {![get_property $cell is_sequential] && ![get_property $cell is_memory]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
         }
+        set front [lsort -unique $next]
     }
     return $slack
 }
 
+# Cells are taken in rounds from the most slack down. A round that leaves setup under the margin
+# gives back its cells whose reach fails, first one stage beyond the cell, then up to four, and
+# the whole round only where that is not enough or hold falls under its margin.
 proc recover {label candidates} {
     set swapped {}
     foreach threshold {250 150 100 70 50 35 25} {
@@ -100,23 +133,28 @@ proc recover {label candidates} {
             }
         }
         set returned 0
-        for {set pass 0} {$pass < 20 && [sta::worst_slack -max] < $::setup_margin} {incr pass} {
+        set stages 1
+        while {$stages <= 4 && [sta::worst_slack -max] < $::setup_margin} {
             set still {}
+            set back 0
             foreach candidate $round {
                 lassign $candidate name original twin
-                if {[cell_slack $name] < $::setup_margin} {
+                if {[cell_slack $name $stages] < $::setup_margin} {
                     replace_cell [get_cells $name] $original
                     lappend remaining $candidate
-                    incr returned
+                    incr back
                 } else {
                     lappend still $candidate
                 }
             }
             set round $still
+            incr returned $back
+            if {$back == 0} {
+                incr stages
+            }
         }
-        # A flop's clock pin load moves the clock arrival of its neighbours, which no pin slack of
-        # its own shows. Where that holds the margin back, the whole round is given back.
-        if {[sta::worst_slack -max] < $::setup_margin} {
+        set reach [expr {$returned == 0 ? "" : $stages == 1 ? " within 1 stage" : " within $stages stages"}]
+        if {[sta::worst_slack -max] < $::setup_margin || [sta::worst_slack -min] < $::hold_margin} {
             foreach candidate $round {
                 lassign $candidate name original twin
                 replace_cell [get_cells $name] $original
@@ -124,29 +162,39 @@ proc recover {label candidates} {
                 incr returned
             }
             set round {}
+            set reach ", the whole round"
         }
-        if {[sta::worst_slack -max] < $::setup_margin} {
-            error "leakage recovery: the margin of $::setup_margin ps is not restored after the round at $threshold ps"
+        if {[sta::worst_slack -max] < $::setup_margin || [sta::worst_slack -min] < $::hold_margin} {
+            error "leakage recovery: the margins of $::setup_margin ps setup and $::hold_margin ps hold are not restored after the round at $threshold ps"
         }
         lappend swapped {*}$round
         set candidates $remaining
-        puts $::report [format "%s, round at %3d ps: %6d cells, %5d given back, %s" $label $threshold \
-            [llength $round] $returned [timing_line ""]]
+        puts $::report [format "%s, round at %3d ps: %6d cells, %5d given back%s, setup %.2f ps, hold %.2f ps" \
+            $label $threshold [llength $round] $returned $reach [sta::worst_slack -max] [sta::worst_slack -min]]
     }
     return [list $swapped $candidates]
 }
 
-lassign [recover "to RVT" $to_regular] regular left
-set to_low {}
-foreach candidate $left {
-    lassign $candidate name original twin
-    if {[string match *_SL $original]} {
-        lappend to_low [list $name $original [regsub {_SL$} $original _L]]
-    }
+set candidates [twins SL L]
+puts $report "SLVT to LVT: [llength $candidates] candidates off the clock tree"
+lassign [recover "SLVT to LVT" $candidates] low slvt_left
+set candidates [twins L R]
+puts $report "LVT to RVT: [llength $candidates] candidates off the clock tree"
+lassign [recover "LVT to RVT" $candidates] regular
+puts $report "recovery: [llength $low] cells from SLVT to LVT, [llength $regular] from LVT to RVT,\
+    [llength $slvt_left] SLVT cells stay"
+puts $report [corner_lines "after recovery"]
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/eco/recovered.v
+
+# Vt mix and leakage
+file delete $build/eco/vt_mix.rpt
+if {[catch {exec python3 flow/vt_mix.py --netlist $build/eco/recovered.v --closure $build/eco/closure.v \
+        --label "after recovery" --report $build/eco/vt_mix.rpt 2>@1} mix]} {
+    puts $report $mix
+    close $report
+    error "leakage recovery: the Vt mix fails or its script did not run, see $build/eco/eco.rpt"
 }
-lassign [recover "SLVT to LVT" $to_low] low left
-puts $report "recovery: [llength $regular] cells to RVT, [llength $low] from SLVT to LVT, [llength $left] SLVT cells stay"
-puts $report [timing_line "after recovery"]
+puts $report $mix
 close $report
 
 write_stage eco

@@ -60,40 +60,47 @@ def count_flavours(path, leakage):
     return counts, power, missing
 
 
-def table(title, path, counts, power):
-    total = sum(counts.values())
-    lines = [f"{title}: netlist {path}", "",
-             f"{'flavour':8} {'cells':>8} {'share':>7} {'TT leakage (uW)':>16}"]
-    for flavour in ("LVT", "RVT", "SLVT"):
-        lines.append(f"{flavour:8} {counts[flavour]:8d} {counts[flavour] / total:7.1%} {power[flavour] / 1e3:16.2f}")
-    lines.append(f"{'all':8} {total:8d} {1:7.1%} {sum(power.values()) / 1e3:16.2f}")
+def table(columns):
+    """Cells, shares and TT leakage by flavour, one group of columns for each netlist."""
+    lines = ["flavour " + "".join(f"{title:>34}" for title, _, _, _ in columns),
+             "        " + "".join(f"{'cells':>10} {'share':>7} {'TT leakage':>15}" for _ in columns)]
+    for flavour in ("LVT", "RVT", "SLVT", "all"):
+        row = f"{flavour:8}"
+        for _, _, counts, power in columns:
+            total = sum(counts.values())
+            cells = total if flavour == "all" else counts[flavour]
+            leakage = sum(power.values()) if flavour == "all" else power[flavour]
+            row += f"{cells:10,d} {cells / total:7.1%} {leakage / 1e3:12.2f} uW"
+        lines.append(row)
     lines.append("")
+    lines += [f"{title}: {path}" for title, path, _, _ in columns]
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="netlist at sign-off")
+    parser.add_argument("--netlist", required=True, help="netlist to check")
     parser.add_argument("--closure", help="netlist at timing closure, before leakage recovery, shown for reference")
+    parser.add_argument("--label", default="at sign-off", help="what the netlist is, for the report")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     leakage = typical_leakage()
-    lines = []
+    columns = []
     failures = []
     if arguments.closure:
         counts, power, missing = count_flavours(arguments.closure, leakage)
-        lines += table("at timing closure", arguments.closure, counts, power)
+        columns.append(("at closure", arguments.closure, counts, power))
         if missing:
             failures.append(f"no typical leakage for {', '.join(sorted(missing))}")
-        closure_power = sum(power.values())
     counts, power, missing = count_flavours(arguments.netlist, leakage)
     total = sum(counts.values())
-    lines += table("at sign-off", arguments.netlist, counts, power)
+    columns.append((arguments.label, arguments.netlist, counts, power))
+    lines = table(columns)
     if arguments.closure:
-        lines.append(f"TT leakage {sum(power.values()) / 1e3:.2f} uW at sign-off against {closure_power / 1e3:.2f} uW "
+        closure_power = sum(columns[0][3].values())
+        lines.append(f"TT leakage {sum(power.values()) / 1e3:.2f} uW {arguments.label} against {closure_power / 1e3:.2f} uW "
                      f"at closure ({sum(power.values()) / closure_power - 1:+.1%})")
-        lines.append("")
     if missing:
         failures.append(f"no typical leakage for {', '.join(sorted(missing))}")
     if counts["SLVT"] / total > SLVT_MAX:
