@@ -16,6 +16,7 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
 .PHONY: cts hold global_route route eco fill final gds routed_picture congestion_picture clock_report
+.PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift reset_x vt_mix
 .PHONY: check check_model check_units check_signoff check_flow check_layout check_equivalence check_early check_placed
 all: place
@@ -162,6 +163,19 @@ clock_report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 	done
 	@cat $(BUILD)/clock_report/slow.rpt $(BUILD)/clock_report/typical.rpt $(BUILD)/clock_report/fast.rpt > $(REPORTS)/clock.rpt
 	@grep -h "^insertion" $(REPORTS)/clock.rpt
+
+# Hold buffers and fast-corner hold slack by class of endpoint, at a stage from the tree on
+HOLD_STAGE ?= final
+hold_classes: $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb
+	@STAGE=$(HOLD_STAGE) $(PNR) -log $(BUILD)/$(HOLD_STAGE)/hold_classes.log flow/hold_classes.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_classes.log; false; }
+	@cat $(BUILD)/$(HOLD_STAGE)/hold_classes.rpt
+
+# Placed cells by class and flops by group
+cell_classes: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(REPORTS)
+	python3 flow/cell_classes.py $(BUILD)/final/$(DESIGN).def > $(REPORTS)/cell_classes.rpt; status=$$?; \
+		cat $(REPORTS)/cell_classes.rpt; exit $$status
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
