@@ -15,7 +15,7 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts hold global_route route eco fill final gds routed_picture congestion_picture clock_report
+.PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift reset_x vt_mix
 .PHONY: check check_model check_units check_signoff check_flow check_layout check_equivalence check_early check_placed
@@ -50,7 +50,7 @@ cell_counts: $(BUILD)/synth/cell_counts.txt
 
 # Layout stages
 # Each stage reads the checkpoint of the one before and writes its own odb and DEF.
-STAGES = floorplan taps grid scan_swap global_place scan_chains repair place cts hold global_route route eco fill final
+STAGES = floorplan taps grid scan_swap global_place scan_chains repair place cts scan_order hold global_route route eco fill final
 floorplan_INPUT = $(NETLIST)
 taps_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 grid_INPUT = $(BUILD)/taps/$(DESIGN).odb
@@ -60,7 +60,8 @@ scan_chains_INPUT = $(BUILD)/global_place/$(DESIGN).odb
 repair_INPUT = $(BUILD)/scan_chains/$(DESIGN).odb
 place_INPUT = $(BUILD)/repair/$(DESIGN).odb
 cts_INPUT = $(BUILD)/place/$(DESIGN).odb
-hold_INPUT = $(BUILD)/cts/$(DESIGN).odb
+scan_order_INPUT = $(BUILD)/cts/$(DESIGN).odb
+hold_INPUT = $(BUILD)/scan_order/$(DESIGN).odb
 global_route_INPUT = $(BUILD)/hold/$(DESIGN).odb
 route_INPUT = $(BUILD)/global_route/$(DESIGN).odb
 eco_INPUT = $(BUILD)/route/$(DESIGN).odb

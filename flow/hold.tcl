@@ -3,7 +3,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_stage cts
+read_stage scan_order
 read_constraints
 set_wire_rc -clock -layer M5
 
