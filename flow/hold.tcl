@@ -16,6 +16,9 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # pin edges.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
+merge_hold_chains 10
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

@@ -115,3 +115,119 @@ proc extract_wires {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# Hold buffer chains merged into delay cells
+# Hold repair adds one cell at a time, mostly HB1, so an input that lacks 40 ps gets a chain of
+# three or four. A chain of two or more is given the fewest delay cells whose delays at the fast
+# corner add up to its own, all HB4 but the last, which is the smallest that covers the rest. The
+# first cells of the chain change to those and the rest go. Where
+# the chain's hold slack then falls under the margin, its last cell grows one size at a time.
+# Hold repair afterwards mends any end that this leaves short.
+set hold_cell_delays {HB4xp67_ASAP7_75t_R 36 HB3xp67_ASAP7_75t_R 28 HB2xp67_ASAP7_75t_R 20 HB1xp67_ASAP7_75t_R 13}
+set hold_cell_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc hold_chain_next {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return NULL
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match hold* [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+    }
+    return NULL
+}
+
+proc hold_pin_value {pin properties} {
+    set result 1e9
+    foreach property $properties {
+        set value [get_property [get_pins $pin] $property]
+        if {[string is double -strict $value] && $value < $result} {
+            set result $value
+        }
+    }
+    return $result
+}
+
+proc merge_hold_chains {margin} {
+    set block [ord::get_db_block]
+    set followers {}
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set next [hold_chain_next $inst]
+        if {$next ne "NULL"} {
+            dict set followers [$next getName] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]] && ![dict exists $followers [$inst getName]]} {
+            lappend heads $inst
+        }
+    }
+
+    set chains 0
+    set removed 0
+    set short 0
+    foreach head $heads {
+        set chain [list $head]
+        while {[set next [hold_chain_next [lindex $chain end]]] ne "NULL"} {
+            lappend chain $next
+        }
+        if {[llength $chain] < 2} continue
+        set last [lindex $chain end]
+        set delay [expr {[hold_pin_value [$last getName]/Y {arrival_min_rise arrival_min_fall}] -
+            [hold_pin_value [$head getName]/A {arrival_min_rise arrival_min_fall}]}]
+        if {$delay <= 0 || $delay > 1e6} continue
+        set hold_before [hold_pin_value [$last getName]/Y slack_min]
+        set setup_before [hold_pin_value [$last getName]/Y slack_max]
+
+        set cells {}
+        set left $delay
+        while {$left > 36} {
+            lappend cells HB4xp67_ASAP7_75t_R
+            set left [expr {$left - 36}]
+        }
+        foreach {cell_delay cell} [lreverse $::hold_cell_delays] {
+            if {$cell_delay >= $left} {
+                lappend cells $cell
+                break
+            }
+        }
+        set keep [llength $cells]
+        if {$keep >= [llength $chain]} continue
+
+        # The kept cells take the chain's end net, and the rest of the chain goes
+        set end_net [[$last findITerm Y] getNet]
+        [$last findITerm Y] disconnect
+        set tail [lindex $chain [expr {$keep - 1}]]
+        [$tail findITerm Y] disconnect
+        foreach inst [lrange $chain $keep end] {
+            set net [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+        [$tail findITerm Y] connect $end_net
+        foreach inst [lrange $chain 0 [expr {$keep - 1}]] cell $cells {
+            replace_cell [get_cells [$inst getName]] $cell
+        }
+
+        set size [lsearch $::hold_cell_sizes [lindex $cells end]]
+        set target [expr {min($margin, $hold_before)}]
+        while {[hold_pin_value [$tail getName]/Y slack_min] < $target && $size < [llength $::hold_cell_sizes] - 1} {
+            incr size
+            replace_cell [get_cells [$tail getName]] [lindex $::hold_cell_sizes $size]
+        }
+        if {[hold_pin_value [$tail getName]/Y slack_min] < $target} {
+            incr short
+        }
+        incr chains
+    }
+    puts "hold chains: $chains merged, $removed cells removed, $short left under the margin"
+}
