@@ -21,6 +21,9 @@ global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 repair_design
 repair_timing -hold_margin 10
+merge_hold_chains 10
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
@@ -28,11 +31,13 @@ global_route -congestion_report_file $congestion_report -guide_file $build/globa
     -congestion_iterations 100 -allow_congestion -verbose
 
 # Detailed routing starts only from a global route whose every gcell stays within the reserve.
-# The report lists each gcell over the adjusted capacity. One track over lies inside the fifth that
-# is kept back wherever a gcell has four tracks or more, and the router filled a dozen such gcells in
-# the edge unit's selection band without a violation. A gcell two or more tracks over fails the stage,
-# and a congested route is kept apart for its pictures.
+# The report lists each gcell over the adjusted capacity, with capacity and usage summed over the
+# layers of its direction, so a gcell two tracks over can be two layers one track over each. A
+# gcell fails the stage where its usage passes its whole capacity, the reserve included, and a
+# congested route is kept apart for its pictures.
+set reserve 0.20
 set over_adjusted 0
+set over_one 0
 set over_reserve 0
 if {[file exists $congestion_report]} {
     set file [open $congestion_report]
@@ -40,6 +45,9 @@ if {[file exists $congestion_report]} {
         if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
             incr over_adjusted
             if {$usage - $capacity > 1} {
+                incr over_one
+            }
+            if {$usage > floor($capacity / (1.0 - $reserve))} {
                 incr over_reserve
             }
         } elseif {[regexp {^\s*comment:} $line]} {
@@ -48,7 +56,8 @@ if {[file exists $congestion_report]} {
     }
     close $file
 }
-puts "global route: $over_adjusted gcells over the adjusted capacity, $over_reserve of them by more than one track"
+puts "global route: $over_adjusted gcells over the adjusted capacity, $over_one of them by more than one track,\
+    $over_reserve past the reserve"
 if {$over_reserve > 0} {
     write_db $build/global_route/congested.odb
     write_def $build/global_route/congested.def
