@@ -18,13 +18,11 @@ layout, which nothing failed any more::
 
 Every other check passed or had nothing to judge. Two of the project's scripts failed without
 simulating: the gate benches wrote their file list under a relative build folder and then ran the
-simulator in that folder, where the path no longer held::
-
-    poppy: error: cannot read the option file build/gates/scan_shift/files.f
-
-With the full path (``4bf29cb``) the scan shift bench passed on all 16 chains and the four-state reset
-bench passed, so ``recon_last`` is now known after reset on the final netlist (it was unknown on the
-layout of ``f3c71ae``). Both pending rows were removed (``3d34999``).
+simulator in that folder, where the path no longer held, so the simulator could not read the file
+list ``build/gates/scan_shift/files.f`` and stopped. With the full path (``4bf29cb``) the scan shift
+bench passed on all 16 chains and the four-state reset bench passed, so ``recon_last`` is now known
+after reset on the final netlist (it was unknown on the layout of ``f3c71ae``). Both pending rows
+were removed (``3d34999``).
 
 Figures
 -------
