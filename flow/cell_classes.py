@@ -34,6 +34,7 @@ GROUPS = [
     ("control", r"^u_ctrl\."),
     ("other edge unit", r"^u_edge\."),
     ("other neighbour store", r"^u_nbr_store\."),
+    ("reset register", r"^rst\$"),
     ("other", r""),
 ]
 
