@@ -120,9 +120,12 @@ proc extract_wires {spef} {
 # Hold repair adds one cell at a time, mostly HB1, so an input that lacks 40 ps gets a chain of
 # three or four. A chain of two or more is given the fewest delay cells whose delays at the fast
 # corner add up to its own, all HB4 but the last, which is the smallest that covers the rest. The
-# first cells of the chain change to those and the rest go. Where
+# last cells of the chain, nearest its loads, change to those and the rest go. Where
 # the chain's hold slack then falls under the margin, its last cell grows one size at a time.
-# Hold repair afterwards mends any end that this leaves short.
+# Hold repair afterwards mends any end that this leaves short. A delay cell is slower at the slow
+# corner than the chain that it replaces, by up to a few tens of ps where it drives a side branch of
+# a long path, so chains with less setup slack than 100 ps stay as they are.
+set hold_merge_setup 100
 set hold_cell_delays {HB4xp67_ASAP7_75t_R 36 HB3xp67_ASAP7_75t_R 28 HB2xp67_ASAP7_75t_R 20 HB1xp67_ASAP7_75t_R 13}
 set hold_cell_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -185,7 +188,7 @@ proc merge_hold_chains {margin} {
             [hold_pin_value [$head getName]/A {arrival_min_rise arrival_min_fall}]}]
         if {$delay <= 0 || $delay > 1e6} continue
         set hold_before [hold_pin_value [$last getName]/Y slack_min]
-        set setup_before [hold_pin_value [$last getName]/Y slack_max]
+        if {[hold_pin_value [$last getName]/Y slack_max] < $::hold_merge_setup} continue
 
         set cells {}
         set left $delay
@@ -202,29 +205,30 @@ proc merge_hold_chains {margin} {
         set keep [llength $cells]
         if {$keep >= [llength $chain]} continue
 
-        # The kept cells take the chain's end net, and the rest of the chain goes
-        set end_net [[$last findITerm Y] getNet]
-        [$last findITerm Y] disconnect
-        set tail [lindex $chain [expr {$keep - 1}]]
-        [$tail findITerm Y] disconnect
-        foreach inst [lrange $chain $keep end] {
-            set net [[$inst findITerm A] getNet]
+        # The last cells of the chain stay, nearest the loads, and take the chain's start net
+        set drop [expr {[llength $chain] - $keep}]
+        set first_kept [lindex $chain $drop]
+        set start_net [[$head findITerm A] getNet]
+        [$head findITerm A] disconnect
+        [$first_kept findITerm A] disconnect
+        foreach inst [lrange $chain 0 [expr {$drop - 1}]] {
+            set net [[$inst findITerm Y] getNet]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             incr removed
         }
-        [$tail findITerm Y] connect $end_net
-        foreach inst [lrange $chain 0 [expr {$keep - 1}]] cell $cells {
+        [$first_kept findITerm A] connect $start_net
+        foreach inst [lrange $chain $drop end] cell $cells {
             replace_cell [get_cells [$inst getName]] $cell
         }
 
         set size [lsearch $::hold_cell_sizes [lindex $cells end]]
         set target [expr {min($margin, $hold_before)}]
-        while {[hold_pin_value [$tail getName]/Y slack_min] < $target && $size < [llength $::hold_cell_sizes] - 1} {
+        while {[hold_pin_value [$last getName]/Y slack_min] < $target && $size < [llength $::hold_cell_sizes] - 1} {
             incr size
-            replace_cell [get_cells [$tail getName]] [lindex $::hold_cell_sizes $size]
+            replace_cell [get_cells [$last getName]] [lindex $::hold_cell_sizes $size]
         }
-        if {[hold_pin_value [$tail getName]/Y slack_min] < $target} {
+        if {[hold_pin_value [$last getName]/Y slack_min] < $target} {
             incr short
         }
         incr chains
