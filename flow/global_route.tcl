@@ -23,6 +23,7 @@ repair_design
 repair_timing -hold_margin 10
 merge_hold_chains 10
 estimate_parasitics -global_routing
+repair_design
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

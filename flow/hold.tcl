@@ -18,6 +18,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 merge_hold_chains 10
 estimate_parasitics -placement
+repair_design
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
