@@ -22,7 +22,7 @@ CLASSES = [
 # Flop groups of the specification's size table, by instance name
 GROUPS = [
     ("edge banks", r"^u_edge\.g_bank\["),
-    ("raw edge buffer", r"^u_edge\.g_raw_(left|above)\["),
+    ("raw edge buffer", r"^u_edge\.(g_raw_(left|above)\[|raw_corner\[)"),
     ("left-column flops", r"^u_nbr_store\.g_left\["),
     ("row corner store", r"^u_nbr_store\.g_corner\["),
     ("selection windows", r"^u_edge\.u_select\."),
