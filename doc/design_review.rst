@@ -45,9 +45,9 @@ R10   A 32x32 block at the 1080p bottom edge codes     high     The descriptor c
       written samples is off by 128 at alpha 8.                 replicates the last coded row and column.
 R11   A 10-bit tile ends with a Cr block while an      medium   A configuration packet takes effect only once    bench ``ext`` (10-bit then 8-bit tile)
       8-bit tile's first block is gathered.                     every earlier block has left the output.
-R12   Hold buffers on the 552 line SRAM inputs are     medium   8,000 cells for hold, repair and tree, and room  hold buffer counts of the frozen RTL's
-      missing from the cell budget.                             in the SRAM channels.                            layout (``runs/eco_leakage.rst``): 9,242,
-                                                                                                                 with the scan paths, over the budget
+R12   Hold buffers on the 552 line SRAM inputs are     medium   8,000 cells for hold, repair and tree, and room  hold buffers by class at the clean-checkout
+      missing from the cell budget.                             in the SRAM channels.                            sign-off's layout (``runs/hold_buffers.rst``):
+                                                                                                                 967 in all, 265 on the line SRAM inputs
 R13   The edge unit and the flop count are             medium   Edge unit 14,000 cells, flops 11,500, about      per-unit counts of the first synthesis
       under-budgeted.                                           58,000 cells at four lanes.                      (``runs/``)
 R14   Two 257-to-1 reads per lane need every bank bit  medium   The first selection stage sits inside the edge   trial placement's congestion map
@@ -109,4 +109,18 @@ B5    After reset an idle output port loaded the       medium   The last flag lo
       unreset data behind it into ``recon_last``,                                                                ``make reset_x`` on the final netlist
       which four-state simulation of the layout
       netlist showed as unknown.
+B6    The scan chains were stitched by location at     medium   The chains are stitched again after the tree,    ``make hold_classes``, ``make scan_shift``;
+      global placement, so 79% of the hops joined               leaf by leaf, in the same strips and with the    ``runs/hold_buffers.rst``
+      flops on different clock leaves, and the fast             same ends; hold buffers fall from 9,242 to 967.
+      corner turned the leaves' skew into 8,793 hold
+      buffers on the scan inputs.
+B7    The global route stage stopped on a gcell two or low      The stage fails a gcell whose usage passes its   ``runs/hold_buffers.rst`` (router
+      three tracks over, but the report sums a                  whole capacity with the reserve.                 violations 0)
+      gcell's layers, and each layer was at most one
+      track over with free tracks.
+B8    Leakage recovery gave back whole rounds, since   low      A round gives back the cells whose fanout        ``runs/eco_leakage_trace.rst``
+      a swapped cell that drives a side input of a              reaches the failing paths, up to four stages
+      cell on a failing path slows that path through            out, and SLVT cells move to LVT before LVT
+      the slew at the shared cell, and no give-back             cells to RVT.
+      looked there.
 ===== ================================================ ======== ================================================ ==========================================
