@@ -4,7 +4,7 @@
 import re
 import sys
 
-# One point every 21.6 um along each M9 pin, where the M8 straps cross it
+# Points spread evenly along each M9 pin, at most the M8 strap pitch of 21.6 um apart
 PITCH_UM = 21.6
 
 

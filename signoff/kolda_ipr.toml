@@ -85,8 +85,8 @@ modes = ["shift"]
 input_ns = [0.0, 0.475]
 output_ns = [0.0, 0.475]
 
-# Power of the sustained workload, fed at the block's M9 supply pins where the M8 straps cross
-# them. The feed points are printed by flow/supply_sources.py from the final DEF.
+# Power of the sustained workload, fed at points spread evenly along the block's M9 supply pins, at
+# most 21.6 um apart (eight a pin, 19.3 um apart). flow/supply_sources.py prints them from the final DEF.
 [power]
 workload = "test=workload"
 sources.VDD = [["M9", 10.360, 11.805], ["M9", 10.360, 31.112], ["M9", 10.360, 50.419], ["M9", 10.360, 69.726], ["M9", 10.360, 89.034], ["M9", 10.360, 108.341], ["M9", 10.360, 127.648], ["M9", 10.360, 146.955], ["M9", 31.960, 11.805], ["M9", 31.960, 31.112], ["M9", 31.960, 50.419], ["M9", 31.960, 69.726], ["M9", 31.960, 89.034], ["M9", 31.960, 108.341], ["M9", 31.960, 127.648], ["M9", 31.960, 146.955], ["M9", 53.560, 11.805], ["M9", 53.560, 31.112], ["M9", 53.560, 50.419], ["M9", 53.560, 69.726], ["M9", 53.560, 89.034], ["M9", 53.560, 108.341], ["M9", 53.560, 127.648], ["M9", 53.560, 146.955], ["M9", 75.160, 11.805], ["M9", 75.160, 31.112], ["M9", 75.160, 50.419], ["M9", 75.160, 69.726], ["M9", 75.160, 89.034], ["M9", 75.160, 108.341], ["M9", 75.160, 127.648], ["M9", 75.160, 146.955], ["M9", 96.760, 11.805], ["M9", 96.760, 31.112], ["M9", 96.760, 50.419], ["M9", 96.760, 69.726], ["M9", 96.760, 89.034], ["M9", 96.760, 108.341], ["M9", 96.760, 127.648], ["M9", 96.760, 146.955], ["M9", 118.360, 11.805], ["M9", 118.360, 31.112], ["M9", 118.360, 50.419], ["M9", 118.360, 69.726], ["M9", 118.360, 89.034], ["M9", 118.360, 108.341], ["M9", 118.360, 127.648], ["M9", 118.360, 146.955], ["M9", 139.960, 11.805], ["M9", 139.960, 31.112], ["M9", 139.960, 50.419], ["M9", 139.960, 69.726], ["M9", 139.960, 89.034], ["M9", 139.960, 108.341], ["M9", 139.960, 127.648], ["M9", 139.960, 146.955], ["M9", 161.560, 11.805], ["M9", 161.560, 31.112], ["M9", 161.560, 50.419], ["M9", 161.560, 69.726], ["M9", 161.560, 89.034], ["M9", 161.560, 108.341], ["M9", 161.560, 127.648], ["M9", 161.560, 146.955], ["M9", 183.160, 11.805], ["M9", 183.160, 31.112], ["M9", 183.160, 50.419], ["M9", 183.160, 69.726], ["M9", 183.160, 89.034], ["M9", 183.160, 108.341], ["M9", 183.160, 127.648], ["M9", 183.160, 146.955], ["M9", 204.760, 11.805], ["M9", 204.760, 31.112], ["M9", 204.760, 50.419], ["M9", 204.760, 69.726], ["M9", 204.760, 89.034], ["M9", 204.760, 108.341], ["M9", 204.760, 127.648], ["M9", 204.760, 146.955], ["M9", 226.360, 11.805], ["M9", 226.360, 31.112], ["M9", 226.360, 50.419], ["M9", 226.360, 69.726], ["M9", 226.360, 89.034], ["M9", 226.360, 108.341], ["M9", 226.360, 127.648], ["M9", 226.360, 146.955]]
