@@ -18,7 +18,7 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 .PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift reset_x vt_mix
-.PHONY: check check_model check_units check_signoff check_flow check_layout check_equivalence check_early check_placed
+.PHONY: check check_model check_units check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
 all: place
 
 # Stamps
@@ -241,7 +241,7 @@ vt_mix: $(BUILD)/final/$(DESIGN).odb
 
 # Continuous integration
 # Each step runs to its end even after another has failed, and the last line counts them.
-CHECK_STEPS = check_model check_units check_signoff check_flow check_equivalence check_early check_placed
+CHECK_STEPS = check_model check_units check_signoff check_flow check_equivalence check_early check_placed check_scan_order
 
 check:
 	@passed=0; failed=0; \
@@ -282,6 +282,13 @@ check_flow: check_layout
 
 check_equivalence: check_layout
 	$(EQUIV) $(FILE_LIST) $(BUILD)/scan_chains/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equivalence $(THREADS)
+
+# The chains stitched again on the clock tree, with the repair of their nets, proved equal to the RTL
+check_scan_order: $(BUILD)/scan_order/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check_layout
+	STAGE=scan_order MODE=func $(PNR) -log $(BUILD)/check_layout/scan_order_func.log flow/check_layout.tcl > /dev/null \
+		|| (grep -E '^(FAIL|Error)' $(BUILD)/check_layout/scan_order_func.log; false)
+	$(EQUIV) $(FILE_LIST) $(BUILD)/scan_order/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equivalence_scan_order $(THREADS)
 
 check_early: $(BUILD)/scan_chains/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \

@@ -113,6 +113,7 @@ foreach sram $line_srams {
     [$buffer findITerm A] connect $best_net
     puts [format "cts: %s/clk on %s by its own buffer, arrival %.1f ps" [$sram getName] [$best_net getName] $best_arrival]
 }
+global_connect
 detailed_placement
 
 # Trunk rule

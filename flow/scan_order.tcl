@@ -22,13 +22,24 @@ proc driver_of {net} {
     return NULL
 }
 
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc is_repeater {inst} {
     regexp {^(BUF|HB[1-4]|INV)} [[$inst getMaster] getName]
 }
 
 # Chain ends
 # The head of a chain is the net behind the scan_in port and its buffers. The tail is the input pin
-# that carries the last flop's output towards the scan_out port.
+# that carries the last flop's output towards the scan_out port. The walk back from the port stops
+# at a net with other loads, since a repair buffer there also serves the flop's functional fanout.
 set heads {}
 set tails {}
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -50,8 +61,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     while 1 {
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+        if {$tail ne "NULL" && [load_count $net] > 1} break
         set tail [[$driver getInst] findITerm A]
         set net [$tail getNet]
+    }
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
     }
     if {$tail eq "NULL" || $driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
         error "scan_out\[$index\] is not fed by a scan flop through buffers"
