@@ -123,4 +123,9 @@ B8    Leakage recovery gave back whole rounds, since   low      A round gives ba
       cell on a failing path slows that path through            out, and SLVT cells move to LVT before LVT
       the slew at the shared cell, and no give-back             cells to RVT.
       looked there.
+B9    Stitching the chains again rewired the input of  high     The walk back from a scan output stops at a net  ``make check`` (``check_scan_order``: the
+      a repair buffer that served both a scan output            with other loads, and the re-stitched netlist    re-stitched netlist proved equal to the
+      and the last flop's functional fanout, so four            is proved equal to the RTL in ``make check``.    RTL); sign-off equiv and rtl
+      selection window registers took another flop's
+      data. Sign-off's equivalence checks found it.
 ===== ================================================ ======== ================================================ ==========================================
