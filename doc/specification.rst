@@ -716,6 +716,21 @@ figure                          measured as
 Sign-off reads these as ``bench_samples_per_cycle``, ``bench_stress_samples_per_cycle``,
 ``bench_loop_gap_cycles`` and ``bench_cfl_gap_cycles``.
 
+In every run without back-pressure or resets the testbench also checks the timing against these
+numbers. A block's beats must leave one a cycle, and a block may wait at most 11 cycles for the
+block before it, except the first block after a configuration packet, which starts from a drained
+pipeline, and filter-intra blocks, which wait for the neighbouring unit. The workload and stress
+runs must reach 2.9 samples a cycle.
+
+Narrow blocks are a known limit. A line word holds eight samples, so a block four samples wide
+writes half a word, and the neighbour store merges the two halves of a word before it writes the
+SRAM. While it merges, every fourth cycle, it holds the edge unit's line reads, and a long run of
+such blocks can hold them for about 400 cycles. The ``narrow`` case is a 10-bit 128 x 80 tile of
+4x4, 4x8 and 4x16 luma blocks with their 4-sample-wide chroma blocks, 34 of each plane in CfL, in
+AV1's order (3,840 output beats). Its run measured 1.949 samples a cycle
+(``bench_narrow_samples_per_cycle``). There is no target for it, and the rated streams have no such
+runs.
+
 DC of rectangular blocks
 ------------------------
 
@@ -832,11 +847,19 @@ clock gate. ``scan_out`` is driven low in the RTL and connected by the flow. Shi
 
 Synthesis maps every register to DFFHQN or DFFLQN. After the power grid the layout flow swaps each
 for the SDFH or SDFL of the same drive and threshold, with SE on ``scan_en``. After global placement
-the scan flops are sorted by x into 16 strips of equal count, and each chain runs down the west half
-of its strip and back up its east half, so that both its ends lie near the scan pins on the north
-edge. The strips are given to the scan ports from west to east. SDFH has only QN, so every hop
-inverts the shifted data. The first placement of the full RTL had 19,741 scan flops in chains of
-1,233 and 1,234, so a full load takes 1,234 shift cycles, 6.2 us at 200 MHz.
+the scan flops are stitched by location into 16 chains, so that placement sees the scan nets. Once
+the clock tree is built, the chains are stitched again leaf by leaf. The flops are sorted by the
+centre of their clock leaf into 16 strips of equal count, and each chain runs down the west half of
+its strip and back up its east half, leaf after leaf, so that both its ends lie near the scan pins
+on the north edge. Within a leaf the chain takes the nearest flop next, counting x distance twice
+because global routing is short of horizontal tracks. The strips are given to the scan ports from
+west to east. SDFH has only QN, so every hop inverts the shifted data.
+
+A hop between two leaves carries their skew, which the fast corner turns into hold buffers. With the
+chains stitched by location, 21% of the hops stayed within a leaf and 3,746 scan inputs were short
+of the 10 ps hold margin before repair. Stitched by leaf, 93% stay within one and 175 are short. The
+frozen RTL has 19,244 scan flops in chains of 1,202 and 1,203, so a full load takes 1,203 shift
+cycles, 6.0 us at 200 MHz.
 
 ``func`` sets ``scan_en`` to 0 by case analysis, which selects the functional input of every scan flop
 and leaves every gate to its enable. ``shift`` sets it to 1, which selects every scan input and opens
@@ -911,10 +934,13 @@ M9      straps, pins      1.6          1.6          21.6         5.0
 
 Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The M6 to M7 and M8 to M9
 via arrays use cut pitches of 0.078 um and 0.114 um to stay within the kit's spacing rules. The SRAM
-supply pins run on M4 and are joined to the M5 straps above them, with a 2 um halo around each macro.
-The flow checks both nets for connection. Static IR drop has not been analysed yet. Its limit is 2% of
-the supply on each rail, and the analysis takes 3 mW for each line SRAM and 1.5 mW for each CfL
-buffer.
+supply pins run on M4 and are joined to the M5 straps above them, with a 2 um halo around each
+macro. The flow checks both nets for connection. The sign-off command analyses static IR drop with
+the workload's power, fed at eight evenly spaced points, 19.3 um apart, along each of the block's
+eleven VDD and eleven VSS pins on M9 (``flow/supply_sources.py`` prints the points from the final
+DEF). Its limit is 2% of the supply on each rail, and the analysis takes 3 mW for each line SRAM and
+1.5 mW for each CfL buffer. The clean-checkout sign-off run read 1.22% on VDD and 1.07% on VSS.
+These figures rest on the typical-only SRAM views and are estimates.
 
 Sizes and margins
 -----------------
@@ -932,10 +958,10 @@ core                231.552 x 154.440      1.499:1, 35,761 um2, 52.0% at the flo
 die                 235.872 x 158.760      2.16 um margin on every side
 =================== ====================== ==========================================
 
-Placement then counts 20,752 um2 of cells and macros, 58% of the core, once the scan flops have
-replaced the plain ones and taps and timing repair are in. The clock tree and hold buffers bring the
-final layout to 21,612 um2, 60%. These figures come from the layout of the RTL freeze (run record
-"Sign-off of the frozen RTL").
+Placement counts 20,752 um2 of cells and macros, 58% of the core, once the scan flops have replaced
+the plain ones and taps and timing repair are in. The clock tree and hold buffers bring the final
+layout to 21,154 um2, 59%. These figures come from the layout of the clean-checkout sign-off run
+(run record "Sign-off on a clean checkout").
 
 Stage budget. A register-to-register stage at SS has 952 ps, less 30 ps of setup uncertainty, 50 ps
 of skew allowance, about 100 ps of clock to output, 37 ps of setup and 15 ps of clock OCV, which
@@ -950,36 +976,74 @@ stays within the channel. The SRAM asks 50 ps of setup and hold on its inputs at
 every corner, which costs hold buffers on the 552 inputs of the line SRAMs at FF. These figures rest
 on the typical-only SRAM views and are estimates.
 
-Cells and flops. The same run counted, with the units kept apart in synthesis:
+Cells and flops. Synthesis of the frozen RTL with the units kept apart (``make cell_counts``) counts
+each unit's cells, macros included. The flat synthesis of the layout counts 1,151 fewer (78,265 by the
+sign-off count), because it merges logic across the units' boundaries.
 
-=========================================== ============ ==================================
-item                                        budget       first placement
-=========================================== ============ ==================================
-edge unit with the first selection stage    26,000       about 58,000
-neighbour stores                            4,500        15,600
-lanes, CfL, control and ports               19,500       about 21,000
-synthesized cells                           50,000       94,841
-placed cells (scan, repair)                 58,000       105,266 (ceiling 100,000)
-flops                                       11,500       19,741
-=========================================== ============ ==================================
+=========================================== ============ ============ =====================================
+unit                                        planned      as built     reason for the difference
+=========================================== ============ ============ =====================================
+edge unit with the first selection stage    26,000       50,188       raw edge buffer, and the selection
+                                                                      windows' reads of both banks
+neighbour stores                            4,500        9,370        left column of 128 rows, row
+                                                                      corner store
+lanes, CfL, control and ports               19,500       19,858       as planned
+synthesized cells, flat                     50,000       78,265
+placed cells                                58,000       87,972       hold, repair and tree as below
+flops                                       11,500       19,244       see the flop groups
+=========================================== ============ ============ =====================================
 
-The budget of 58,000 placed cells includes 8,000 for hold buffers, repair and the clock tree, of
-which that run had only repair. Most of the excess is in the edge unit and the neighbour
-stores. The largest flop groups follow from the RTL:
+The edge unit filters each edge from a raw copy into the idle bank, never in place, because in-place
+filtering feeds filtered taps into the filter (design review, R7). That copy is 2,570 flops with its
+write and read muxes. Each of the eight selection windows reads 17 samples from any position of both
+260-sample banks, which takes most of the unit's logic. The neighbour store's left column doubled to
+128 luma rows for 128 x 128 superblocks (design review, S1), and the row corner store keeps the
+top-left samples that neither store holds (R6, S3). The lanes, CfL unit, control and ports came out
+as planned: lanes 8,816, CfL 4,152, control 2,395, residual port 1,610, reconstruction 1,372,
+descriptor port 604, the two output ports 836 and the top 73.
 
-=========================================== ============ ==================================
-flop group                                  budget       as built
-=========================================== ============ ==================================
+The placed cells of that layout, by class (``make cell_classes``):
+
+=========================================== ============ ==========================================
+class                                       cells        note
+=========================================== ============ ==========================================
+logic                                       56,104
+flops                                       19,244       every one a scan flop
+repair                                      9,170        buffers and resized logic of timing and
+                                                         electrical repair
+clock tree                                  1,573        with the four SRAM clock buffers
+hold buffers                                982          run record "Hold buffers by class"
+clock gates                                 570
+port buffers                                329
+placed cells                                87,972       the ceiling is 100,000
+taps and end caps                           4,573        not counted above
+=========================================== ============ ==========================================
+
+The planned 58,000 placed cells held 8,000 for hold buffers, repair and the clock tree. The layout
+spends 11,725 on them, mostly timing repair on the edge unit's paths. The flop groups follow from
+the RTL:
+
+=========================================== ============ ==========================================
+flop group                                  planned      as built
+=========================================== ============ ==========================================
 edge banks (2 x 260 samples)                5,200        5,200
 raw edge buffer (257 samples)                            2,570
 left-column flops (256 rows)                1,280        2,560
 row corner store (64 entries of 21 bits)                 1,344
 selection windows (8 ports x 17 samples)    1,360        1,360
-line SRAM address, write and capture        1,060        784
-=========================================== ============ ==================================
+line SRAM address, write and capture        1,060        944
+port FIFOs and skid buffers                              1,570
+lanes                                                    897
+CfL                                                      647
+control                                                  649
+reconstruction                                           466
+rest of the edge unit                                    827
+rest of the neighbour store                              209
+reset register                                           1
+=========================================== ============ ==========================================
 
-The left column doubled to serve 128 x 128 superblocks. The rest of the flops are pipeline, FIFO and
-control registers.
+Every figure of these tables comes from the frozen RTL and its layout at the clean-checkout sign-off
+run. ``LANES`` stays 4.
 
 Test cases
 ----------

@@ -26,18 +26,25 @@ f3c71ae, second sign-off run sign-off         -44      -0.67        +6.2     0  
 87901ee, CfL buffers west    GDS              +9.1     0            +11.0    26 gcells  0     21,612, 60%
 frozen RTL, sign-off run     sign-off         +16.6    0            +10.4    26 gcells  0, 0  21,612, 60%
 frozen RTL, second run       SIGNOFF PASS     +16.6    0            +10.4    26 gcells  0, 0  21,612, 60%
+5a1b568, leaf-stitched scan  sign-off slack   +10.5    0            +6.4     26 gcells  0     21,150, 59%
+25a2eec, clean checkout      SIGNOFF FAIL     +10.5    0            +6.4     26 gcells  0, 0  21,150, 59%
+be177ba, clean checkout      SIGNOFF PASS     +12.3    0            +6.6     38 gcells  0, 0  21,154, 59%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
 placement.
 
-From ``87901ee`` on, the global route stage stops only on a gcell two or more tracks over the capacity
-that it may fill; its 26 gcells are each one track over (``global_route_band.rst``). The layout of
+From ``87901ee`` to ``451b96e`` the global route stage stopped on a gcell two or more tracks over the
+capacity that it may fill (``global_route_band.rst``); since ``68727cf`` it stops on a gcell past its
+whole capacity with the reserve (``hold_buffers.rst``). The layout of
 the frozen RTL and its ECO stage are recorded in ``global_route_band.rst`` and ``eco_leakage.rst``, its
 sign-off run in ``frozen_signoff.rst``.
 
 The routed passes and the stop of the latest RTL at global route are recorded in
 ``first_route.rst``, the sign-off runs in ``first_signoff.rst`` and the clock tree in
-``clock_tree.rst``. ``routed.png`` shows the final layout of the frozen RTL. ``signoff.csv``
-holds the main figures of the frozen RTL's sign-off run, written by the sign-off command with
-``--record``. The row of ``481d78c`` gives placement timing, since its global route stopped the flow.
+``clock_tree.rst``. ``routed.png`` shows the final layout of the clean-checkout sign-off run.
+``signoff.csv`` holds the main figures of that run, written by the sign-off command with
+``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
+``hold_buffers.rst``, the leakage recovery's give-back in ``eco_leakage_trace.rst``, and the
+clean-checkout sign-off, with its failed first attempt on ``25a2eec``, in ``closure_signoff.rst``.
+The row of ``481d78c`` gives placement timing, since its global route stopped the flow.

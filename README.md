@@ -12,32 +12,34 @@ It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line
 
 ## Targets and results
 
-The RTL is frozen at commit 826498e. The layout is built by the flow of 87901ee and later; the
-sign-off run (`make signoff` on the checkout of 3d34999) judged it SIGNOFF PASS, and the project's
-own scripts all passed (record in `runs/frozen_signoff.rst`, figures in `runs/signoff.csv`). Paths
-through the SRAMs, the power and the IR drop rest on the SRAMs' typical-only views and are estimates.
+The RTL is frozen at commit 826498e. The figures below come from `make signoff SIGNOFF_ARGS=--record`
+on a fresh clone of be177ba with an empty build folder, which ended SIGNOFF PASS with every project
+script passing (record in `runs/closure_signoff.rst`, figures in `runs/signoff.csv`), unless the row
+names another run. Paths through the SRAMs, the power and the IR drop rest on the SRAMs'
+typical-only views and are estimates.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +16.6 ps, TNS 0 | sign-off slack | 3d34999 |
-| hold at FF (and SS, TT) | met, 8 ps uncertainty | +10.4 ps (+29.6, +17.2) | sign-off slack | 3d34999 |
-| scan shift at 200 MHz | met | setup +3,648 ps, hold +10.4 ps | sign-off slack, mode shift | 3d34999 |
-| skew at port registers | at most 47.6 ps | 11.0 ps at SS | sign-off clocks | 3d34999 |
-| static IR drop | at most 2% a rail | 1.22% VDD, 1.07% VSS | sign-off ir | 3d34999 |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 7.6%, RVT 78.7%, LVT 13.6% | `make vt_mix` | 3d34999 |
-| TT leakage, closure and after recovery | report both | 240 uW, then 147 uW (cell sum) | `make vt_mix`, `runs/eco_leakage.rst` | 3d34999 |
-| DRC, LVS | no class beyond a stock block's | 0 violations, clean | sign-off drc, lvs | 3d34999 |
-| 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` | 3d34999 |
-| stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` | 3d34999 |
-| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` | 3d34999 |
-| CfL gap | at most 11 cycles | 9 | bench `+test=latency` | 3d34999 |
-| RTL coverage | 90% of lines and branches | 100% lines, 98.9% branches | sign-off coverage | 3d34999 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% (93.3%, 85% before the `corner` run) | sign-off mutants (`--only`) | 3ecc0e3 |
-| outline | 1.5:1 at 52% starting utilization | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um | `make check_floorplan` | a2e0857 |
-| power, workload at TT | (none) | 46.0 mW, 29.3 mW of it in the macros | sign-off power | 3d34999 |
-| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` | 3d34999 |
-| control outputs after reset | known in four states | known for 200 cycles | `make reset_x` | 3d34999 |
-| cell count | about 50,000 | 78,271 synthesized, 96,038 placed | synthesis, final DEF | 3d34999 |
+| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +12.3 ps, TNS 0 | sign-off slack | be177ba |
+| hold at FF (and SS, TT) | met, 8 ps uncertainty | +6.6 ps (+29.0, +17.0) | sign-off slack | be177ba |
+| scan shift at 200 MHz | met | setup +3,599 ps, hold +6.6 ps | sign-off slack, mode shift | be177ba |
+| skew at port registers | at most 47.6 ps | 10.3 ps at SS | sign-off clocks | be177ba |
+| static IR drop | at most 2% a rail | 1.22% VDD, 1.07% VSS | sign-off ir | be177ba |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 4.1%, RVT 75.6%, LVT 20.3% | `make vt_mix` | be177ba |
+| TT leakage, closure and after recovery | report both | 220.8 uW, then 98.7 uW (cell sum) | `make vt_mix` | be177ba |
+| DRC, LVS | no class beyond a stock block's | 0 violations, clean | sign-off drc, lvs | be177ba |
+| 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` | be177ba |
+| stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` | be177ba |
+| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` | be177ba |
+| CfL gap | at most 11 cycles | 9 | bench `+test=latency` | be177ba |
+| 4-sample-wide blocks | none (known limit) | 1.949 samples a cycle | bench `+test=narrow` | be177ba |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off coverage | be177ba |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% | sign-off mutants | be177ba |
+| outline | 1.5:1 at 52% starting utilization, die at most 37,448 um2 | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um (37,447 um2) | sign-off lock, goals; `make check_floorplan` | be177ba |
+| power, workload at TT | (none) | 45.9 mW, 29.3 mW of it in the macros | sign-off power | be177ba |
+| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` | be177ba |
+| control outputs after reset | known in four states | known for 200 cycles | `make reset_x` | be177ba |
+| cell count | about 50,000 | 78,265 synthesized, 87,972 placed (982 hold buffers) | sign-off size, `make cell_classes`, `make hold_classes` | be177ba |
 
 ## Layout of the repository
 
@@ -62,15 +64,17 @@ which is the project's sign-off.
 
     make check      # the test command: model, unit benches, sign-off bench, coverage and mutants,
                     # flow through scan stitching with its gates, equivalence, early sign-off,
-                    # placed floorplan check
+                    # placed floorplan check, scan chains re-stitched on the tree and proved
+                    # equal to the RTL
     make place      # synthesis and layout through detailed placement
     make gds        # layout through routing, ECO, fill and the GDS
     make signoff    # layout to GDS, the full sign-off run and the project's own scripts
     make views      # hand-off views in build/views
     make picture routed_picture
+    make hold_classes cell_classes   # hold buffers by class, placed cells by class
 
-`make signoff` takes about an hour: ten minutes of layout at 8 threads from a clean checkout, and 50
-minutes of sign-off at 4 cores. The project's own scripts follow it: the placed floorplan check on the
+`make signoff` takes about an hour: ten minutes of synthesis and layout at 8 threads from a clean
+checkout, and 51 minutes of sign-off at 4 cores (`runs/closure_signoff.rst`). The project's own scripts follow it: the placed floorplan check on the
 final layout, the scan shift simulation of all 16 chains, the four-state reset bench, the Vt-mix
 report and the clock report. The SDC sets no slew limit on clock paths, so there is no clock slew
 script of our own.
@@ -94,35 +98,52 @@ inputs' driving cell, so they need the SS Liberty loaded.
 
 ## Status
 
-The block is signed off: `make signoff` ended SIGNOFF PASS on the frozen RTL's layout, and the
-project's own scripts passed (floorplan, scan shift, four-state reset, Vt mix and clock report).
-`signoff/pending` is empty. The first sign-off run on this layout had failed on one stale pending
-row only, and the gate benches had not simulated because of a path in their file list; both are
-mended (`runs/frozen_signoff.rst`).
+The block is signed off: `make signoff` on a fresh clone of be177ba ended SIGNOFF PASS, with the
+lock check passing on the locked limits and their outline goal, and the project's own scripts passed
+(floorplan, scan shift, four-state reset, Vt mix and clock report). `signoff/pending` is empty. A
+first such run on 25a2eec failed the equivalence checks on four registers that the new scan order
+stage had rewired; the fault is mended and `make check` now proves the re-stitched netlist equal to
+the RTL (`runs/closure_signoff.rst`, `runs/hold_buffers.rst`).
 
 Closed: the specification, interface and design review (`doc/`), the reference model and its cases,
-the RTL of every unit at full size (frozen), the top-level testbench with its runs, the constraints of
-both modes, the whole flow from synthesis to GDS with scan, clock tree, hold repair, routing, an ECO
-stage with leakage recovery, fill and the hand-off views, and the sign-off run.
+the RTL of every unit at full size (frozen), the top-level testbench with its runs and cycle checks,
+the constraints of both modes, the whole flow from synthesis to GDS with scan stitched by clock
+leaf, clock tree, hold repair, routing, an ECO stage with leakage recovery, fill and the hand-off
+views, and the sign-off run. The hold buffers fell from 9,242 to 982 by stitching the scan chains
+leaf by leaf after the tree (`runs/hold_buffers.rst`), and TT leakage after recovery from 147 uW to
+98.7 uW with a give-back that follows the failing paths' fanout (`runs/eco_leakage_trace.rst`).
 
 Open and known weaknesses:
 
-- The cell count is over the 50,000 estimate: 78,271 synthesized cells, mostly in the edge unit and
-  the neighbour store, and 96,038 placed, of which 9,242 are hold buffers (scan paths and the line
-  SRAM inputs). The sign-off ceiling is 100,000.
+- The cell count is over the 50,000 estimate: 78,265 synthesized cells, mostly in the edge unit
+  (raw edge buffer and the selection windows' reads) and the neighbour store (left column of 128 rows,
+  row corner store), and 87,972 placed. The specification's "Sizes and margins" gives each unit's
+  count and reason. The sign-off ceiling is 100,000.
 - The RTL accepts `LANES` = 4 only (an elaboration check), because a beat is one aligned quad of a
   row and a line word is two beats.
-- Three mutants survive the sign-off draw after the `corner` run, which caught two more.
-  `slot_y_end[7]` of slot 3 stuck at 1 only adds scoreboard waits, so blocks take longer but stay
-  right, and the bench checks no cycle counts. The control unit bench catches it. For
-  `g_left_we[26].in_edge` stuck at 1 and `s1_left` stuck at 1 we argue, without a proof, that no
-  output changes under the specification's input rules: the first writes raw row 26 only in cycles in
-  which the real design writes rows past a short block's edge that no mode reads, and the second
-  writes a row that the same block's last-column beat, or the bypass, overwrites before any read.
-- Global routing leaves 26 gcells one track over the capacity that it may fill, in the edge unit's
-  selection band; detailed routing fills them without a violation.
-- The leakage recovery gives back its last two rounds whole, because swapping flops moves the clock
-  arrival of their neighbours; this was not traced further (`runs/eco_leakage.rst`).
+- Three mutants survive the sign-off draw, and none of them is caught by a directed case or proved
+  unobservable:
+  - `slot_y_end[7]` of slot 3 stuck at 1 adds false scoreboard hits. In every stream in AV1's decode
+    order each of them falls on a block that finishes before one that the new block really reads, so
+    no block waits longer and the top-level bench's new cycle checks (beats one a cycle, gaps of at
+    most 11 cycles, rates of at least 2.9) cannot see it. A stream out of AV1's order raised one gap
+    from 3 to 9 cycles, still within the bound. The control unit bench catches it.
+  - `g_left_we[26].in_edge` stuck at 1 changes internal state (raw row 26 and edge bank position 158
+    for over a thousand cycles in some runs), but no output bit differed in any cycle of the eleven
+    draw runs and 194 random streams run side by side with the real design. The written rows reach
+    only bank positions that blocks of that size never read. An equivalence proof under the size rule
+    ended undecided after 40 minutes, so it is not proved.
+  - `s1_left` stuck at 1 changes `edge_data` in cycles with `edge_valid` low (three runs of the draw
+    and 56 of 194 random streams), which the interface leaves undefined, so no specification-based
+    bench can catch it; an equivalence check found that difference. No valid beat differs.
+- Global routing leaves 38 gcells over the capacity that it may fill, two of them over on two layers,
+  and none past the reserve; detailed routing fills them without a violation. The global route
+  stage now stops only on a gcell past its whole capacity (`runs/hold_buffers.rst`).
+- Hold at FF is +6.6 ps at sign-off, against +10.4 ps on the frozen layout, because the routed layout
+  no longer needed the ECO stage's hold repair. A top's flat timing may read hold inside the block a
+  few ps worse.
+- The line SRAM inputs have 272 hold buffers, one to an input for the most part, so merging chains
+  into delay cells saved little there; their growth at the global route's repair was not traced.
 - In the four-state simulator the stress run shows unknown output samples from beat 47 on. They come
   from four-state pessimism alone: a directional lane whose above index clamps at AboveRow[maxBaseX]
   multiplies the next, never written, edge bank tap by a weight forced to 0 (`rtl/ipr_lane.sv`),
@@ -130,5 +151,6 @@ Open and known weaknesses:
   set to any known value after reset, pass with the same figures. The top-level bench therefore runs
   in two states only.
 - A long run of 4-sample-wide blocks can hold the edge unit's line reads for up to about 400 cycles,
-  because every fourth cycle merges a half word. The rated streams have no such blocks.
+  because every fourth cycle merges a half word. The `narrow` run measures 1.949 samples a cycle;
+  there is no target, and the rated streams have no such blocks.
 - The SRAMs have typical views only, so every SRAM path, the power and the IR drop are estimates.
