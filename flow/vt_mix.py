@@ -77,11 +77,33 @@ def table(columns):
     return lines
 
 
+def corner_timing(path):
+    """Setup and hold at each corner, at closure and after recovery, from the ECO stage's report."""
+    rows = []
+    pattern = re.compile(r"^(at closure|after recovery)\s+(slow|typical|fast)\s+setup\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps"
+                         r"\s+hold\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps\s*$")
+    with open(path) as text:
+        for line in text:
+            found = pattern.match(line)
+            if found:
+                rows.append(found.groups())
+    if len(rows) != 6:
+        raise SystemExit(f"{path}: {len(rows)} lines of setup and hold by corner, expected 6")
+    lines = ["timing on the flow's extraction (ECO stage report)",
+             f"{'':16}{'corner':9}{'setup':>11}{'setup TNS':>12}{'hold':>11}{'hold TNS':>11}"]
+    for when, corner, setup, setup_tns, hold, hold_tns in rows:
+        lines.append(f"{when:16}{corner:9}{float(setup):8.2f} ps{float(setup_tns):9.2f} ps"
+                     f"{float(hold):8.2f} ps{float(hold_tns):8.2f} ps")
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist to check")
     parser.add_argument("--closure", help="netlist at timing closure, before leakage recovery, shown for reference")
     parser.add_argument("--label", default="at sign-off", help="what the netlist is, for the report")
+    parser.add_argument("--timing", help="the ECO stage's report, whose setup and hold by corner lead the report")
+    parser.add_argument("--title", help="first line of the report")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -96,7 +118,10 @@ def main():
     counts, power, missing = count_flavours(arguments.netlist, leakage)
     total = sum(counts.values())
     columns.append((arguments.label, arguments.netlist, counts, power))
-    lines = table(columns)
+    lines = [arguments.title, ""] if arguments.title else []
+    if arguments.timing:
+        lines += corner_timing(arguments.timing)
+    lines += table(columns)
     if arguments.closure:
         closure_power = sum(columns[0][3].values())
         lines.append(f"TT leakage {sum(power.values()) / 1e3:.2f} uW {arguments.label} against {closure_power / 1e3:.2f} uW "
