@@ -1,0 +1,404 @@
+Kolda-IPR integration
+=====================
+
+Kolda-IPR goes into the SoC as one hard block, ``kolda_ipr``, of 235.872 x 158.760 um, one for
+each decode pipe. Its core of 231.552 x 154.440 um sits 2.16 um inside the die on every side and
+holds the standard cells and six SRAM macros: the four line SRAMs along the south edge, two in each
+south corner, and the two CfL buffers above the luma pair. The block has one clock, one synchronous
+reset, five valid/ready streams and 16 scan chains. It routes signals on M2 to M7 and meets the
+SoC's power grid on M9. The streams and their rules are given in the specification (sections
+"Ports" to "Residual, external and output streams") and in the interface document, and are not
+repeated here.
+
+Figures from the final layout or from sign-off are those of the clean-checkout sign-off run. Every
+figure on a path through an SRAM, the power and the IR drop rests on the SRAMs' typical-only views
+and is an estimate.
+
+=========================== ================================= ====================================
+item                        value                             source
+=========================== ================================= ====================================
+die                         235.872 x 158.760 um              outline fixed at RTL freeze
+core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
+synthesized cells           78,265                            synthesis of the frozen RTL
+placed cells                87,972                            final DEF, without fill and taps
+scan flops                  19,244                            final netlist
+hold buffers                982                               ``make hold_classes``
+SLVT, LVT, RVT cells        3,588 (4.1%), 17,864 (20.3%),     ``make vt_mix``
+                            66,520 (75.6%)
+=========================== ================================= ====================================
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into ``build/views``. Each timing view
+comes from a session that loads its own corner alone. Each SDC is written by the timer after the
+clock tree and read back on the final netlist, where it must leave no endpoint unconstrained.
+
+=========================== ===================================================================
+file                        content
+=========================== ===================================================================
+``kolda_ipr.gds``           the final DEF merged with the kit's cell layouts. The six SRAM macros
+                            are empty cells, because the kit has no layout for them, so the top's
+                            merge must supply the real macro layouts
+``kolda_ipr.lef``           abstract, class BLOCK, 336 pins (334 signal bits on M4 and M5,
+                            ``VDD`` and ``VSS`` on M9)
+``kolda_ipr_slow.lib``      SS, 0.63 V, 100 C, functional mode
+``kolda_ipr_typical.lib``   TT, 0.70 V, 25 C, functional mode
+``kolda_ipr_fast.lib``      FF, 0.77 V, 0 C, functional mode
+``kolda_ipr.v``             final netlist without fill, decap and taps, with the SRAMs as
+                            instances of ``fakeram_256x128`` and ``fakeregfile_64x64``
+``kolda_ipr.spef``          parasitics of the final layout, extracted with the kit's one set of
+                            RC rules (``rcx_patterns.rules``), valid at every corner
+``kolda_ipr_func.sdc``      functional mode, 952 ps, ``scan_en`` at 0 by case analysis
+``kolda_ipr_shift.sdc``     scan shift, 5,000 ps, ``scan_en`` at 1 by case analysis
+=========================== ===================================================================
+
+The Liberty views are timing models of the routed block on extracted wires with the tree
+propagated. Their clock-to-output, setup and hold arcs are referred to the ``clk`` pin and already
+contain the insertion delay. They have no driving cell on the inputs, so the top's own slews and
+loads select the table entries. They model the functional mode only, so scan shift at the top must
+be timed flat with the netlist, the SPEF and the shift SDC.
+
+The Liberty views carry the derates of the block's SDC: 0.95 early and 1.05 late on every cell and
+wire inside the block, and 0.90 and 1.10 on the six SRAM macros. A top that applies its own OCV
+derates must exempt the block's Liberty cell from them, or the block's internal paths are derated
+twice. The written SDCs carry the same derates, so a flat run that reads them next to the top's
+own constraints must keep only one set.
+
+In the written SDCs the port budgets become plain delays against the clock pin of one register,
+whose arrival lies nearest the mean at both corners (``-reference_pin``). The SDCs name
+``BUFx4_ASAP7_75t_R`` from the kit's SS library as the driving cell of every input, so they must be
+read with the SS Liberty loaded. Every output has a load of 5 fF.
+
+SRAM views
+~~~~~~~~~~
+
+The SRAM macros have a typical view only, which the flow uses at all three corners with 10% derates
+in place of the 5% of the other cells. A line SRAM read gives its data 218 ps after the clock in
+that view, and each line SRAM asks 50 ps of setup and hold on its inputs at every corner. Every
+path into and out of the six macros rests on these figures and is an estimate, and so are the hold
+buffers on the 552 line SRAM inputs (272 of the hold buffers), the clock
+arrival at the SRAM clock pins, the macro power and the IR drop. When real views arrive, these
+must be redone:
+
+* the SRAM Liberty at each corner, with the SRAM derates of both SDCs brought down to 5%
+* setup of the read paths, which have 595 ps before OCV for the route from the macro pins to the
+  read capture register (specification, "Sizes and margins"), and of the address, write data and
+  enable paths
+* hold at FF on every SRAM input, with the hold repair and ECO stages run again, because the
+  SRAM's hold sets the buffers in the SRAM channels
+* the buffer of each line SRAM clock pin, which was picked to bring the pin to the mean arrival
+* power and IR drop with the macros' real power in place of 3 mW for each line SRAM and 1.5 mW for
+  each CfL buffer
+* the GDS merge with the real macro layouts, then DRC and LVS
+* every view, with ``make views``
+
+If the real macros differ in size or pin side, the floorplan stage must be rerun, because each
+pair's channel is built around pins on the west edge of the unrotated macro.
+
+Pins and keep-outs
+------------------
+
+Pin positions are set by ``flow/floorplan.tcl``, and coordinates here are from the die's lower-left
+corner. M4 pins enter the west and east edges horizontally and M5 pins enter the north edge
+vertically, so the top reaches each on its preferred direction. The south edge has no pins.
+
+=================================================== ======= ======= ============================================
+pins                                                edge    layer   span
+=================================================== ======= ======= ============================================
+``desc_``, ``res_`` (132)                           west    M4      y from 87.24 um (1.08 um above the luma
+                                                                    SRAMs) to 156.60 um
+``recon_`` (43)                                     east    M4      y from 87.24 um (1.08 um above the chroma
+                                                                    SRAMs) to 156.60 um
+``ext_``, ``edge_`` (124)                           north   M5      x from 2.16 um to 115.95 um
+``clk``                                             north   M5      x = 117.948 um, the middle of the edge,
+                                                                    0.024 x 0.4 um
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   north   M5      x from 119.95 um to 233.71 um
+``VDD``, ``VSS``                                    top     M9      eleven straps each, see "Power"
+=================================================== ======= ======= ============================================
+
+The pin placer packs the pins anywhere inside these spans, and the LEF gives each pin's position.
+It tends to pack the scan pins and ``rst_n`` close to ``clk``, with a few scan inputs at the far end
+of their span, so the top should read the LEF before it plans the scan routes.
+
+The block needs no keep-out around it. Its core, and with it every cell, row and end cap, stays
+2.16 um inside the die boundary on every side, and the abstract already blocks M1 to M7 and every
+threshold-voltage implant layer over the whole die. Top cells can therefore abut the boundary. The
+top should keep its macros and hard blockages away from the pin bands above, since 132 signals
+enter the west edge within 69 um.
+
+Power
+-----
+
+The block's grid runs from the M1 and M2 rails up through straps on M5, M6 and M7 to M8 and M9,
+the two layers that it shares with the SoC's grid. M8 and M9 carry straps 1.6 um wide, VDD and VSS
+1.6 um apart in a pair, one pair every 21.6 um from an offset of 5.0 um from the core
+(``flow/grid.tcl``):
+
+======= ============ ======= ====================================================================
+layer   direction    pairs   centres
+======= ============ ======= ====================================================================
+M8      east-west    7       VSS at y = 7.16 + 21.6 k um, VDD at y = 10.36 + 21.6 k um, k = 0 to 6
+M9      north-south  11      VSS at x = 7.16 + 21.6 k um, VDD at x = 10.36 + 21.6 k um, k = 0 to 10
+======= ============ ======= ====================================================================
+
+The M9 straps are the block's supply pins and run from y = 2.151 to 156.609 um. The M8 straps are
+the block's own and have no pins. The abstract blocks M8 along them and M9 along the pins only, so
+SoC straps on M8 can cross the block in the 16.8 um gaps between the block's M8 pairs and drop vias
+onto the M9 pins. Equally, SoC straps on M9 at the same 21.6 um pitch can be laid over the pins if
+the block is placed on that pitch.
+
+Sign-off analyses static IR drop with ideal sources at eight points along each of the 22 M9 pins,
+19.3 um apart from y = 11.805 um (the ``[power]`` table of the sign-off configuration, printed by
+``flow/supply_sources.py`` from the final DEF). The SoC grid must contact every pin along its length
+at least that densely. If the pins are fed only near their ends, the drop inside the block will
+exceed the figures below.
+
+The analysis runs at 0.70 V, where the 2% limit is 14.0 mV on each rail. The block used
+1.22% (8.5 mV) on VDD and 1.07% (7.5 mV) on VSS, so the
+top's grid may drop only the rest of the 2% on the way to the feed points. The analysis takes the
+power of the sustained workload with 3 mW for each line SRAM and 1.5 mW for each CfL buffer.
+
+=================================== ========================== ==========================================
+figure at TT                        value                      source
+=================================== ========================== ==========================================
+power, 8K60 workload                45.9 mW                    sign-off power, activity of the workload
+power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
+power of the clock network          5.3 mW                     sign-off power
+leakage, cells and macros           0.85 mW                    sign-off power
+leakage, cells, after recovery      98.7 uW                    ``make vt_mix``
+leakage, cells, at timing closure   220.8 uW                   ``make vt_mix``
+=================================== ========================== ==========================================
+
+Clock
+-----
+
+``clk`` enters on M5 at the middle of the north edge. The tree was built from that pin with a
+``BUFx16f_ASAP7_75t_L`` root, LVT buffers and a 25 ps skew bound, and its trunk nets are routed at
+double width and spacing. Each line SRAM clock pin has a buffer of its own on the ungated tree, and
+the CfL buffers sit behind the CfL unit's clock gate. The tree was built and timed with the SDC's
+``BUFx4_ASAP7_75t_R`` driving ``clk``, which gives a transition of 52.7 ps at the pin
+at SS. The pin presents 10.4 fF to the SoC's tree. The SoC's tree should deliver a
+transition no slower than that, or the block must be timed again with the top's slew.
+
+Insertion delays come from ``make clock_report`` on the final layout, with extracted wires and
+without derates, over every register and macro clock pin. The last column is the largest distance
+of a register on a functional port's path from the mean of all.
+
+======== ========================== ========================== ========================== ================ ========================
+corner   earliest                   mean                       latest                     spread           port registers
+======== ========================== ========================== ========================== ================ ========================
+SS       288.9 ps                   309.4 ps                   341.8 ps                   52.9 ps          15.4 ps
+TT       213.9 ps                   225.8 ps                   249.5 ps                   35.6 ps          7.5 ps
+FF       169.9 ps                   179.6 ps                   197.7 ps                   27.7 ps          7.6 ps
+======== ========================== ========================== ========================== ================ ========================
+
+Sign-off measures the skew at the port registers as 10.3 ps at SS, against its limit of
+47.6 ps, and the worst clock slew at a register as 30.2 ps at TT, against 60 ps.
+
+Port budgets are taken from the mean clock arrival at the block's registers, as sign-off computes
+it (302.1 ps at SS, midway between early and late). The top must therefore treat
+``clk`` as a sink with the mean insertion delay above and balance its tree so that its own
+boundary registers see the clock when the block's registers do. Only then do the budgets below
+hold as written.
+
+=================================================== ============ ============ ============
+ports                                               direction    ``func``     ``shift``
+=================================================== ============ ============ ============
+``rst_n``                                           in           300 ps       300 ps
+``desc_valid``, ``desc_data``                       in           430 ps       430 ps
+``desc_ready``                                      out          430 ps       430 ps
+``res_valid``, ``res_data``                         in           619 ps       619 ps
+``res_ready``                                       out          619 ps       619 ps
+``recon_ready``                                     in           475 ps       475 ps
+``recon_valid``, ``recon_data``, ``recon_last``     out          475 ps       475 ps
+``ext_valid``, ``ext_data``, ``edge_ready``         in           475 ps       475 ps
+``ext_ready``, ``edge_valid``, ``edge_data``        out          475 ps       475 ps
+``scan_in``                                         in           475 ps       1,000 ps
+``scan_out``                                        out          475 ps       1,000 ps
+``scan_en``                                         in           held at 0    held at 1
+=================================================== ============ ============ ============
+
+An input budget is the time that the top may take from its clock to the pin, and an output budget
+is the time that the top needs after the pin. The period is 952 ps in ``func`` and 5,000 ps in
+``shift``, with 30 ps of setup and 8 ps of hold uncertainty in both. Every minimum delay is 0 ps,
+so the block's hold checks assume that the outside launches and captures at the mean arrival. The
+budgets of ``desc_``, ``res_`` and ``recon_`` are the block's limits, and the specification gives
+the reason for each of the others (section "Ports").
+
+The block meets its budgets with this slack in the clean-checkout sign-off run, on its own
+extraction and with 5% OCV:
+
+=========== =============================== ==============================
+mode        setup at SS, TT, FF             hold at SS, TT, FF
+=========== =============================== ==============================
+``func``    +12.3 ps,                       +29.0 ps,
+            +152.3 ps,                      +17.0 ps,
+            +198.2 ps                       +6.6 ps
+``shift``   +3,598.7 ps (worst)             +6.6 ps (worst)
+=========== =============================== ==============================
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the clock must run while it is low. The minimum reset
+is 4 cycles of ``clk`` with ``rst_n`` low (specification, "Reset"). Two edges clear everything and
+the other two are margin. From the first edge with ``rst_n`` low, every ready output,
+``recon_valid``, ``edge_valid`` and ``recon_last`` are low, and a beat that transfers at that edge
+is dropped. The first transfer may take place in the first cycle after ``rst_n`` rises.
+
+=================================== ============================================================
+state                               after reset
+=================================== ============================================================
+configuration                       10-bit, frame limits of 4,095
+queues, table and scoreboard        empty, with every valid bit cleared, the CfL group restarted
+row corner store                    valid bits cleared, values kept
+line SRAMs and CfL buffers          kept as they were, any value after power-up
+other data registers                kept, or loaded with whatever their inputs held while the
+                                    reset opened every clock gate
+=================================== ============================================================
+
+Because the neighbour stores are not cleared, the stream after a reset must start a new tile with a
+configuration packet, and none of its blocks may claim neighbours from before the reset. The
+four-state reset bench (``make reset_x``) checks on the final netlist that no control output is
+unknown in the 200 cycles after a reset from an unknown state.
+
+Scan
+----
+
+Every flop except those inside the SRAM macros is a mux-D scan flop in one of 16 chains of
+1,202 to 1,203 flops. ``scan_en`` is the scan enable of every flop
+and the test enable of every clock gate, so it opens every gate while high. It is held high for the
+whole shift, which runs at 200 MHz, and a full load takes 1,203 cycles. The six
+macros are not in the chains, and the block has no memory test of its own.
+
+The chains are stitched after the clock tree, leaf by leaf (specification, "Test"). The flops are
+sorted by the centre of their clock leaf into 16 strips of equal count across the core. Each chain
+runs down the west half of its strip and back up its east half, so both of its ends lie near the
+north edge. The strips go to the scan ports in the order of the ``scan_in`` pins from west to east,
+and ``scan_in[i]`` and ``scan_out[i]`` are always the two ends of one chain. Strip 0 is the
+westmost:
+
+=================================== ====================== =================================== ======================
+ports                               strip                  ports                               strip
+=================================== ====================== =================================== ======================
+``scan_in[0]``, ``scan_out[0]``     15                     ``scan_in[8]``, ``scan_out[8]``     0
+``scan_in[1]``, ``scan_out[1]``     7                      ``scan_in[9]``, ``scan_out[9]``     5
+``scan_in[2]``, ``scan_out[2]``     6                      ``scan_in[10]``, ``scan_out[10]``   14
+``scan_in[3]``, ``scan_out[3]``     13                     ``scan_in[11]``, ``scan_out[11]``   12
+``scan_in[4]``, ``scan_out[4]``     4                      ``scan_in[12]``, ``scan_out[12]``   11
+``scan_in[5]``, ``scan_out[5]``     3                      ``scan_in[13]``, ``scan_out[13]``   10
+``scan_in[6]``, ``scan_out[6]``     2                      ``scan_in[14]``, ``scan_out[14]``   9
+``scan_in[7]``, ``scan_out[7]``     1                      ``scan_in[15]``, ``scan_out[15]``   8
+=================================== ====================== =================================== ======================
+
+The scan flops drive their successor from QN, so every hop inverts the shifted data, and a chain's
+polarity depends on its length and on any inverter among its buffers. The scan shift report
+(``make scan_shift``) gives each chain's length and whether it inverts, and its simulation shifts a
+random pattern through all 16 chains of the final netlist. The views include no scan description
+file, so the order of the flops in each chain must be traced in the final netlist from
+``scan_in[i]`` through the SI pins, as that script does.
+
+Neither SDC times ``scan_en`` itself, since both modes hold it by case analysis, and no capture mode
+is constrained. The tester should therefore change ``scan_en`` only while the clock is stopped.
+
+Palette and filter-intra
+------------------------
+
+Palette and filter-intra blocks are predicted by the neighbouring unit on the north edge. Both of
+its streams are valid/ready with 475 ps budgets each way.
+
+=================================== ===== ===========================================================
+port                                dir   use
+=================================== ===== ===========================================================
+``ext_valid``, ``ext_data[39:0]``   in    ``w * h / 4`` predicted beats of four 10-bit samples for
+                                          each palette (mode 14) and filter-intra (mode 15) block,
+                                          in raster order, and none for any other block
+``ext_ready``                       out   from a flop, in front of an eight-beat FIFO
+``edge_valid``, ``edge_data[79:0]`` out   for each filter-intra block, ``ceil((1 + w + h) / 8)``
+                                          beats of its unfiltered edge: the top-left sample, ``w``
+                                          above and ``h`` left samples, eight a beat, sample ``s`` in
+                                          bits ``[10s+9:10s]``, the last beat padded with zeros
+``edge_ready``                      in    steers the port register and its one-beat skid buffer
+=================================== ===== ===========================================================
+
+The edge beats of a filter-intra block leave before the block needs its first ``ext_`` beat and
+never wait for one, so the neighbouring unit may wait for all of them before it sends its
+prediction. ``ext_`` and ``res_`` are independent. A beat is reconstructed once both its residual
+and its predicted beat have arrived, and residuals of later blocks may run up to eight beats ahead.
+Palette and filter-intra blocks pass through reconstruction and the neighbour stores like any other
+block, so the blocks after them predict from their samples.
+
+Throughput
+----------
+
+The block's peak is one beat of four samples a cycle in every mode. A block waits only when a
+sample that it reads belongs to a block still in flight or, for CfL, for its luma group. The rates
+below come from the testbench on the frozen RTL, with every input offered in every cycle and
+``recon_ready`` held high. At 1.05 GHz the 8K60 4:2:0 10-bit stream needs 2.84 samples a cycle.
+
+=================================== ================= =========== ==========================
+stream                              target            measured    run
+=================================== ================= =========== ==========================
+8K60 workload                       at least 2.9      3.538       ``+test=workload``
+stress stream                       at least 2.9      2.964       ``+test=stress``
+4-sample-wide blocks (narrow)       none              1.949       ``+test=narrow``
+neighbour loop gap, cycles          at most 11        11          ``+test=latency``
+CfL gap, cycles                     at most 11        9           ``+test=latency``
+=================================== ================= =========== ==========================
+
+The workload is all-intra in 64x64 superblocks with transform blocks of 8x8 and larger, and a
+quarter of the chroma blocks that allow it use CfL. The stress stream is the worst legal stream of
+that class, with 16x16 blocks split into 8x8 blocks that each read the one before and CfL on every
+chroma block. With every queue empty, the first beat of a block that needs no neighbour leaves 16
+cycles after its descriptor transfers.
+
+The narrow case is a known limit with no target. A line word holds eight samples, so a block four
+samples wide writes half a word, and the neighbour store merges the two halves before it writes the
+SRAM. While it merges, every fourth cycle, it holds the edge unit's line reads, and a long run of
+such blocks can hold them for about 400 cycles. Neither rated stream contains such blocks. The rate
+of a stream with palette or filter-intra blocks depends on the neighbouring unit's latency and has
+not been measured.
+
+Known limitations and open items
+--------------------------------
+
+=================================== ========================================== ===================================
+item                                figure                                     run
+=================================== ========================================== ===================================
+SRAM views typical only             SRAM paths, power and IR drop are          the clean-checkout sign-off run
+                                    estimates, hold at FF +6.6 ps,
+                                    IR drop 1.22% and 1.07%
+narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
+                                    for up to about 400 cycles, no target
+palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
+four-state pessimism                unknown output samples from beat 47 of     four-state run of ``stress``
+                                    the stress run, none in two states
+cell count                          78,265 synthesized and                     the clean-checkout sign-off run
+                                    87,972 placed, against the
+                                    50,000 estimate and the 100,000 ceiling
+global route                        38 gcells over the adjusted capacity,      the clean-checkout sign-off run
+                                    none past the reserve, 0 router
+                                    violations
+surviving mutants                   96.7% caught of all, 90% in control;       the clean-checkout sign-off run
+                                    ``slot_y_end[7]`` of slot 3, ``g_left_we``
+                                    ``[26].in_edge`` and ``s1_left`` stuck at
+                                    1 survive (README, "Status")
+hold at FF                          +6.6 ps inside the block; a top's flat     the clean-checkout sign-off run
+                                    timing may read it a few ps worse
+views against the database          same slack on a routed trial, not          run record "Hand-off views of the
+                                    repeated on the final layout               frozen RTL"
+DRC and antenna                     77 of 384 windows checked,                 the clean-checkout sign-off run
+                                    0 violations, no
+                                    antenna rules in the kit
+scan hand-off                       no scan description file, no capture       ``make views``, both SDCs
+                                    mode, ``scan_en`` untimed
+``LANES``                           4 only, by an elaboration check            RTL
+=================================== ========================================== ===================================
+
+The four-state pessimism comes from a directional lane whose above index clamps. The lane
+multiplies an edge tap that is never written after reset by a weight forced to 0, and an unknown
+times 0 stays unknown in simulation. A four-state gate-level simulation at the top will show the
+same unknown samples unless the edge banks are set to a known value after reset. Because DRC was
+drawn on windows, the top's full-chip DRC is the first check of the whole block area, and the
+first with the real SRAM layouts.

@@ -53,7 +53,7 @@ typical-only views and are estimates.
 | `flow/` | layout scripts, one a stage, the hand-off views, the floorplan check and the Vt-mix report |
 | `tools/` | everything that names a tool of the flow: synthesis script, make include, ECO hook, versions |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures and the sign-off figures |
 
 ## Building and testing
