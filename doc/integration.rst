@@ -118,8 +118,25 @@ pins                                                edge    layer   span
 =================================================== ======= ======= ============================================
 
 The pin placer packs the pins anywhere inside these spans, and the LEF gives each pin's position.
-It tends to pack the scan pins and ``rst_n`` close to ``clk``, with a few scan inputs at the far end
-of their span, so the top should read the LEF before it plans the scan routes.
+In the abstract of the clean-checkout layout (``make views``) they lie here:
+
+=================================== ======= ===========================================
+pins                                edge    placed at
+=================================== ======= ===========================================
+``desc_`` (66)                      west    y from 87.264 to 156.600 um
+``res_`` (66)                       west    y from 109.248 to 125.496 um
+``recon_`` (43)                     east    y from 89.472 to 96.024 um
+``ext_`` (42)                       north   x from 25.920 to 39.480 um
+``edge_`` (82)                      north   x from 108.096 to 115.896 um
+``clk``                             north   x from 117.936 to 117.960 um
+``scan_out`` (16)                   north   x from 120.000 to 121.464 um
+``rst_n``                           north   x from 121.536 to 121.560 um
+``scan_in`` (16)                    north   x from 121.632 to 233.688 um
+``scan_en``                         north   x from 168.192 to 168.216 um
+=================================== ======= ===========================================
+
+So the scan outputs and ``rst_n`` sit beside ``clk``, while the scan inputs spread over the east
+half of the north edge, and the top should read the LEF before it plans the scan routes.
 
 The block needs no keep-out around it. Its core, and with it every cell, row and end cap, stays
 2.16 um inside the die boundary on every side, and the abstract already blocks M1 to M7 and every
