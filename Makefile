@@ -97,11 +97,12 @@ gds: $(GDS)
 # Hand-off views
 # The abstract, parasitics, netlist and GDS of the final layout, a timing view for each corner from a
 # session that loads that corner alone, and each mode's constraints as the timer writes them, read
-# back on the final netlist.
+# back on the final netlist, and the views timed flat at each corner against the final database.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .spef .v .gds $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc) _vt_mix.rpt)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .spef .v .gds $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc) _vt_mix.rpt \
+	_timing.rpt)
 
 # One session for the views: $(1) names its log, $(2) is the script, $(3) its settings and $(4) what it
 # writes, by default the target. A non-zero exit or an error in the log fails it and removes its output.
@@ -123,6 +124,17 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views
 		constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v
 	$(call view_session,sdc_$*,flow/views_sdc.tcl,MODE=$*)
 	$(call view_session,check_$*,flow/views_check.tcl,MODE=$*)
+
+# Flat timing of the views at each corner in a session of its own, as a top reads them, which must
+# give the final database's worst setup and hold slack on the same extraction.
+$(VIEWS)/$(DESIGN)_timing_%.rpt: flow/setup.tcl flow/views_timing.tcl $(VIEWS)/$(DESIGN).v \
+		$(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc
+	$(call view_session,timing_$*,flow/views_timing.tcl,CORNER=$*)
+
+$(VIEWS)/$(DESIGN)_timing.rpt: flow/views_compare.py $(BUILD)/final/$(DESIGN).odb \
+		$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_timing_%.rpt)
+	python3 flow/views_compare.py --database $(BUILD)/final/timing.rpt --report $@ \
+		$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_timing_%.rpt) || { rm -f $@; false; }
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(@D)

@@ -12,3 +12,19 @@ read_strict_sdc constraints/${design}_$mode.sdc
 # The port budgets become plain delays against a register's clock pin, so the file needs no helper.
 file mkdir $build/views
 write_sdc $build/views/${design}_$mode.sdc
+
+# The timer names the library of each driving cell, which is the slow corner's, so a top timing the
+# block at another corner could not read the file. Without the name, the cell comes from whichever
+# corner's library is loaded. Every driving cell must lose its library name.
+set path $build/views/${design}_$mode.sdc
+set file [open $path]
+set text [read $file]
+close $file
+set drivers [regexp -all -line {^set_driving_cell } $text]
+set named [regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text]
+if {$drivers == 0 || $named != $drivers || [regexp -line {^set_driving_cell .*-library} $text]} {
+    error "${design}_$mode.sdc: $named of $drivers driving cells had a library name to remove"
+}
+set file [open $path w]
+puts -nonewline $file $text
+close $file
