@@ -67,8 +67,14 @@ own constraints must keep only one set.
 
 In the written SDCs the port budgets become plain delays against the clock pin of one register,
 whose arrival lies nearest the mean at both corners (``-reference_pin``). The SDCs name
-``BUFx4_ASAP7_75t_R`` from the kit's SS library as the driving cell of every input, so they must be
-read with the SS Liberty loaded. Every output has a load of 5 fF.
+``BUFx4_ASAP7_75t_R`` as the driving cell of every input without naming its library, so the cell
+comes from whichever corner's Liberty the top has loaded. Every output has a load of 5 fF.
+
+``make views`` also times the views flat at each corner, in a session with that corner alone: the
+netlist, the SPEF and the functional SDC, as a top would read them. On the clean-checkout layout
+this gave +8.16 ps of setup at SS and +7.28 ps of hold at FF, the final database's own worst slack
+on the same extraction to the hundredth of a ps (``kolda_ipr_timing.rpt``; the stage fails beyond
+0.5 ps). Sign-off's own extraction reads +12.3 ps and +6.6 ps on the same layout.
 
 SRAM views
 ~~~~~~~~~~
@@ -403,8 +409,10 @@ surviving mutants                   96.7% caught of all, 90% in control;       t
                                     1 survive (README, "Status")
 hold at FF                          +6.6 ps inside the block; a top's flat     the clean-checkout sign-off run
                                     timing may read it a few ps worse
-views against the database          same slack on a routed trial, not          run record "Hand-off views of the
-                                    repeated on the final layout               frozen RTL"
+views against the database          flat timing of the views equals the        ``make views`` on the clean-checkout
+                                    database's worst slack (+8.16 ps setup,    layout
+                                    +7.28 ps hold); the Liberty models'
+                                    arcs were not compared with flat timing
 DRC and antenna                     77 of 384 windows checked,                 the clean-checkout sign-off run
                                     0 violations, no
                                     antenna rules in the kit

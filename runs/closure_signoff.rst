@@ -69,13 +69,13 @@ within the 3 ps seen before.
 
 The project's clock report (``make clock_report``, extracted wires, no derates):
 
-======== ============================== ============ ==================================
-corner   insertion, earliest/mean/latest spread       port registers from the mean
-======== ============================== ============ ==================================
-SS       288.9 / 309.4 / 341.8 ps       52.9 ps      at most 15.4 ps
-TT       213.9 / 225.8 / 249.5 ps       35.6 ps      at most 7.5 ps
-FF       169.9 / 179.6 / 197.7 ps       27.7 ps      at most 7.6 ps
-======== ============================== ============ ==================================
+======== ================================ ============ ==================================
+corner   insertion, earliest/mean/latest   spread       port registers from the mean
+======== ================================ ============ ==================================
+SS       288.9 / 309.4 / 341.8 ps         52.9 ps      at most 15.4 ps
+TT       213.9 / 225.8 / 249.5 ps         35.6 ps      at most 7.5 ps
+FF       169.9 / 179.6 / 197.7 ps         27.7 ps      at most 7.6 ps
+======== ================================ ============ ==================================
 
 The spread includes the line SRAMs' clock pins. The scan shift bench shifted all 16 chains, of 1,202
 and 1,203 flops, through the final netlist.

@@ -91,10 +91,12 @@ script of our own.
 | netlist | `kolda_ipr.v` | final netlist without fill, decap and taps |
 | parasitics | `kolda_ipr.spef` | one file, extracted with the kit's `rcx_patterns.rules` |
 | constraints | `kolda_ipr_{func,shift}.sdc` | written by the timer after the tree, read back on the final netlist |
+| flat timing | `kolda_ipr_timing.rpt` | netlist, SPEF and functional SDC timed at each corner alone, which must equal the final database's worst slack within 0.5 ps |
+| Vt mix | `kolda_ipr_vt_mix.rpt` | cells by threshold voltage and TT leakage at closure and after recovery, with setup and hold at each corner |
 
 The timing views carry the SDC's derates (5% on cells and wires, 10% on the SRAMs), so a top that
-applies its own derates counts them twice. The written SDCs name the slow corner's buffer as the
-inputs' driving cell, so they need the SS Liberty loaded.
+applies its own derates counts them twice. The written SDCs name the inputs' driving cell without a
+library, so they can be read at any corner.
 
 ## Status
 
