@@ -97,12 +97,13 @@ gds: $(GDS)
 # Hand-off views
 # The abstract, parasitics, netlist and GDS of the final layout, a timing view for each corner from a
 # session that loads that corner alone, and each mode's constraints as the timer writes them, read
-# back on the final netlist, and the views timed flat at each corner against the final database.
+# back on the final netlist, the views timed flat at each corner against the final database, and
+# the timing views' port slack against flat timing.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .spef .v .gds $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc) _vt_mix.rpt \
-	_timing.rpt)
+	_timing.rpt _ports.rpt)
 
 # One session for the views: $(1) names its log, $(2) is the script, $(3) its settings and $(4) what it
 # writes, by default the target. A non-zero exit or an error in the log fails it and removes its output.
@@ -135,6 +136,20 @@ $(VIEWS)/$(DESIGN)_timing.rpt: flow/views_compare.py $(BUILD)/final/$(DESIGN).od
 		$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_timing_%.rpt)
 	python3 flow/views_compare.py --database $(BUILD)/final/timing.rpt --report $@ \
 		$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_timing_%.rpt) || { rm -f $@; false; }
+
+# Every port's worst slack from each corner's Liberty view, with the block's plain derate on its cell,
+# against flat timing of the views' netlist and SPEF under the same constraints, within 1 ps.
+$(VIEWS)/ports_model_%.txt: flow/setup.tcl flow/views_ports.tcl $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN).v \
+		$(VIEWS)/$(DESIGN)_func.sdc
+	$(call view_session,ports_model_$*,flow/views_ports.tcl,CORNER=$* SIDE=model)
+
+$(VIEWS)/ports_flat_%.txt: flow/setup.tcl flow/views_ports.tcl $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+		$(VIEWS)/$(DESIGN)_func.sdc
+	$(call view_session,ports_flat_$*,flow/views_ports.tcl,CORNER=$* SIDE=flat)
+
+$(VIEWS)/$(DESIGN)_ports.rpt: flow/views_ports.py $(VIEW_CORNERS:%=$(VIEWS)/ports_model_%.txt) \
+		$(VIEW_CORNERS:%=$(VIEWS)/ports_flat_%.txt)
+	python3 flow/views_ports.py --views $(VIEWS) --report $@ $(VIEW_CORNERS) || { rm -f $@; false; }
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(@D)
