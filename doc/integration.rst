@@ -59,11 +59,22 @@ contain the insertion delay. They have no driving cell on the inputs, so the top
 loads select the table entries. They model the functional mode only, so scan shift at the top must
 be timed flat with the netlist, the SPEF and the shift SDC.
 
-The Liberty views carry the derates of the block's SDC: 0.95 early and 1.05 late on every cell and
-wire inside the block, and 0.90 and 1.10 on the six SRAM macros. A top that applies its own OCV
-derates must exempt the block's Liberty cell from them, or the block's internal paths are derated
-twice. The written SDCs carry the same derates, so a flat run that reads them next to the top's
-own constraints must keep only one set.
+The block's SDC derates every cell and wire inside the block by 0.95 early and 1.05 late, and the
+six SRAM macros by 0.90 and 1.10. The Liberty views carry these derates in part only:
+
+* the setup and hold arcs of the inputs contain them, SRAM derates included;
+* the clock-to-output arcs do not. They are the nominal delays of the clock tree, the launching
+  register and the logic to the pin, none of which passes through an SRAM.
+
+The top must therefore give the block's Liberty cell a cell-delay derate of exactly 0.95 early and
+1.05 late, and no check derate, whatever it uses elsewhere. A top whose own plain derate is 0.95
+and 1.05 on cell delays gives the block that already; a top with other figures must set the block's
+cell apart at 0.95 and 1.05. With that derate, ``make views`` found every port's worst setup and
+hold slack from each Liberty view within 0.63 ps of flat timing of the views' netlist and SPEF
+under the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports; the stage fails
+beyond 1 ps). Without it, the clock-to-output arcs read up to 23.6 ps optimistic for setup and
+22.4 ps for hold at TT. The written SDCs carry the block's derates in full, so a flat run that reads
+them next to the top's own constraints must keep only one set.
 
 In the written SDCs the port budgets become plain delays against the clock pin of one register,
 whose arrival lies nearest the mean at both corners (``-reference_pin``). The SDCs name
@@ -409,10 +420,11 @@ surviving mutants                   96.7% caught of all, 90% in control;       t
                                     1 survive (README, "Status")
 hold at FF                          +6.6 ps inside the block; a top's flat     the clean-checkout sign-off run
                                     timing may read it a few ps worse
-views against the database          flat timing of the views equals the        ``make views`` on the clean-checkout
-                                    database's worst slack (+8.16 ps setup,    layout
-                                    +7.28 ps hold); the Liberty models'
-                                    arcs were not compared with flat timing
+Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the clean-checkout
+                                    derate: the top must derate the block's    layout
+                                    cell by 0.95 and 1.05 (up to 23.6 ps
+                                    optimistic at TT without it, within
+                                    0.63 ps of flat timing with it)
 DRC and antenna                     77 of 384 windows checked,                 the clean-checkout sign-off run
                                     0 violations, no
                                     antenna rules in the kit

@@ -91,11 +91,15 @@ script of our own.
 | netlist | `kolda_ipr.v` | final netlist without fill, decap and taps |
 | parasitics | `kolda_ipr.spef` | one file, extracted with the kit's `rcx_patterns.rules` |
 | constraints | `kolda_ipr_{func,shift}.sdc` | written by the timer after the tree, read back on the final netlist |
+| port timing | `kolda_ipr_ports.rpt` | every port's worst setup and hold slack from each Liberty view, with the top's derate on the block's cell, against flat timing, within 1 ps |
 | flat timing | `kolda_ipr_timing.rpt` | netlist, SPEF and functional SDC timed at each corner alone, which must equal the final database's worst slack within 0.5 ps |
 | Vt mix | `kolda_ipr_vt_mix.rpt` | cells by threshold voltage and TT leakage at closure and after recovery, with setup and hold at each corner |
 
-The timing views carry the SDC's derates (5% on cells and wires, 10% on the SRAMs), so a top that
-applies its own derates counts them twice. The written SDCs name the inputs' driving cell without a
+The timing views' input setup and hold arcs carry the SDC's derates (5% on cells and wires, 10% on
+the SRAMs), but their clock-to-output arcs carry none: the top must give the block's Liberty cell a
+cell-delay derate of 0.95 early and 1.05 late, and no check derate. With it, every port's slack from
+the Liberty views is within 0.63 ps of flat timing at each corner (`kolda_ipr_ports.rpt`); without
+it, the outputs read up to 23.6 ps optimistic. The written SDCs name the inputs' driving cell without a
 library, so they can be read at any corner.
 
 ## Status
