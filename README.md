@@ -10,6 +10,36 @@ It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line
 
 ![final layout](runs/routed.png)
 
+## Release 1.0
+
+This is release 1.0 of Kolda-IPR: the commit whose message begins "Release 1.0" on the main branch.
+Its RTL is the frozen RTL of commit 826498e. Its layout flow, constraints and sign-off configuration
+are those of commit be177ba, unchanged; the commits since then add the hand-off views' Vt-mix report,
+their flat timing and port timing checks, the SDCs' corner-free driving cells, the integration notes
+(`doc/integration.rst`) and run records, and change no layout stage.
+
+- Signed off: `make signoff` on a fresh clone of be177ba with an empty build folder ended SIGNOFF
+  PASS, 28 checks passed with the lock check included, and all five project scripts passed
+  (`runs/closure_signoff.rst`). `signoff/pending` is empty. Every figure in "Targets and results"
+  comes from that run unless its row names another run; each row names its run and commit.
+- Estimates, not signed-off figures: every path through the six SRAM macros, the power and the IR
+  drop rest on the SRAMs' typical-only views. The real SRAM views and layouts, and a DRC of the whole
+  block area, belong to the top (`doc/integration.rst`, "SRAM views").
+- Closed and open: see "Status" below, and the integration notes' "Known limitations and open
+  items", each with its figure and run.
+- The record of the release run, `make signoff` and `make views` on a fresh clone of this commit, is
+  added to `runs/` by the commits after it.
+
+To rebuild the release from a clean checkout, on a machine with the tools of `tools/README.rst`:
+
+    git clone <repository> kolda_ipr && cd kolda_ipr
+    git checkout <the release commit>
+    make signoff       # synthesis, layout to GDS, the full sign-off run and the project's scripts
+    make views         # the hand-off views in build/views, from the layout that make signoff built
+
+The layout runs at `THREADS=8` (the default) and repeats exactly only at a fixed thread count.
+Every stage's result lands in `build/`, which may be a link to a folder elsewhere.
+
 ## Targets and results
 
 The RTL is frozen at commit 826498e. The figures below come from `make signoff SIGNOFF_ARGS=--record`
@@ -115,7 +145,7 @@ Closed: the specification, interface and design review (`doc/`), the reference m
 the RTL of every unit at full size (frozen), the top-level testbench with its runs and cycle checks,
 the constraints of both modes, the whole flow from synthesis to GDS with scan stitched by clock
 leaf, clock tree, hold repair, routing, an ECO stage with leakage recovery, fill and the hand-off
-views, and the sign-off run. The hold buffers fell from 9,242 to 982 by stitching the scan chains
+views with the Vt-mix report and their timing checks, the integration notes, and the sign-off run. The hold buffers fell from 9,242 to 982 by stitching the scan chains
 leaf by leaf after the tree (`runs/hold_buffers.rst`), and TT leakage after recovery from 147 uW to
 98.7 uW with a give-back that follows the failing paths' fanout (`runs/eco_leakage_trace.rst`).
 
