@@ -18,8 +18,11 @@ INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_")
 
 
-def trace_chains(ports, instances):
-    """Follows each chain from scan_in to scan_out through repeaters, counting flops and inversions."""
+def trace_chains(ports, instances, order=None):
+    """Follows each chain from scan_in to scan_out through repeaters, counting flops and inversions.
+
+    With a list as order, each chain's scan flops are appended to it as a list of instance indexes,
+    from scan_in to scan_out."""
     loads = defaultdict(list)
     for index, (master, name, pins) in enumerate(instances):
         for pin, net in pins.items():
@@ -50,6 +53,9 @@ def trace_chains(ports, instances):
         net = f"scan_in[{chain}]"
         length = 0
         inversions = 0
+        flops = []
+        if order is not None:
+            order.append(flops)
         while True:
             hops = next_hops(net)
             if len(hops) != 1:
@@ -65,6 +71,7 @@ def trace_chains(ports, instances):
                 problems.append(f"chain {chain} reaches {instances[target][1]} a second time")
                 break
             in_chains.add(target)
+            flops.append(target)
             length += 1
             master, name, pins = instances[target]
             # Every scan flop of the kit drives QN alone, so each hop inverts.
