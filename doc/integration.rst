@@ -329,9 +329,12 @@ ports                               strip                  ports                
 The scan flops drive their successor from QN, so every hop inverts the shifted data, and a chain's
 polarity depends on its length and on any inverter among its buffers. The scan shift report
 (``make scan_shift``) gives each chain's length and whether it inverts, and its simulation shifts a
-random pattern through all 16 chains of the final netlist. The views include no scan description
-file, so the order of the flops in each chain must be traced in the final netlist from
-``scan_in[i]`` through the SI pins, as that script does.
+random pattern through all 16 chains of the final netlist. Since the commit after release 1.0,
+``make views`` also writes ``kolda_ipr_scan.def``: a DEF SCANCHAINS section with each chain's flops
+in shift order between ``scan_in[i]`` and ``scan_out[i]``, traced in the final netlist by the same
+tracer as the scan shift bench, with a comment giving each chain's length and whether it inverts.
+Views made by release 1.0 itself lack it; there the order must be traced in the final netlist from
+``scan_in[i]`` through the SI pins, as that script does. The file gives no test protocol.
 
 Neither SDC times ``scan_en`` itself, since both modes hold it by case analysis, and no capture mode
 is constrained. The tester should therefore change ``scan_en`` only while the clock is stopped.
@@ -428,8 +431,9 @@ Liberty views' derates              clock-to-output arcs carry no OCV          `
 DRC and antenna                     77 of 384 windows checked,                 the clean-checkout sign-off run
                                     0 violations, no
                                     antenna rules in the kit
-scan hand-off                       no scan description file, no capture       ``make views``, both SDCs
-                                    mode, ``scan_en`` untimed
+scan hand-off                       no capture mode, ``scan_en`` untimed, no   ``make views``, both SDCs
+                                    test protocol; the scan DEF comes after
+                                    release 1.0
 ``LANES``                           4 only, by an elaboration check            RTL
 =================================== ========================================== ===================================
 

@@ -29,6 +29,7 @@ frozen RTL, second run       SIGNOFF PASS     +16.6    0            +10.4    26 
 5a1b568, leaf-stitched scan  sign-off slack   +10.5    0            +6.4     26 gcells  0     21,150, 59%
 25a2eec, clean checkout      SIGNOFF FAIL     +10.5    0            +6.4     26 gcells  0, 0  21,150, 59%
 be177ba, clean checkout      SIGNOFF PASS     +12.3    0            +6.6     38 gcells  0, 0  21,154, 59%
+34cbc46, release 1.0         SIGNOFF PASS     +12.3    0            +6.6     38 gcells  0, 0  21,154, 59%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -47,4 +48,6 @@ The routed passes and the stop of the latest RTL at global route are recorded in
 ``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
 ``hold_buffers.rst``, the leakage recovery's give-back in ``eco_leakage_trace.rst``, and the
 clean-checkout sign-off, with its failed first attempt on ``25a2eec``, in ``closure_signoff.rst``.
+The clean-checkout sign-off and views of release 1.0 (``34cbc46``), whose layout is that of
+``be177ba`` file for file, are in ``release_signoff.rst``.
 The row of ``481d78c`` gives placement timing, since its global route stopped the flow.

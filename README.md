@@ -12,11 +12,13 @@ It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line
 
 ## Release 1.0
 
-This is release 1.0 of Kolda-IPR: the commit whose message begins "Release 1.0" on the main branch.
-Its RTL is the frozen RTL of commit 826498e. Its layout flow, constraints and sign-off configuration
-are those of commit be177ba, unchanged; the commits since then add the hand-off views' Vt-mix report,
-their flat timing and port timing checks, the SDCs' corner-free driving cells, the integration notes
-(`doc/integration.rst`) and run records, and change no layout stage.
+Release 1.0 of Kolda-IPR is commit 34cbc46, whose message begins "Release 1.0". Its RTL is the
+frozen RTL of commit 826498e. Its layout flow, constraints and sign-off configuration are those of
+commit be177ba, unchanged; the commits between them add the hand-off views' Vt-mix report, their
+flat timing and port timing checks, the SDCs' corner-free driving cells, the integration notes
+(`doc/integration.rst`) and run records, and change no layout stage. The commits after the release
+add the scan chain description to the views and the release run's record, change no layout stage
+either, and keep the release buildable.
 
 - Signed off: `make signoff` on a fresh clone of be177ba with an empty build folder ended SIGNOFF
   PASS, 28 checks passed with the lock check included, and all five project scripts passed
@@ -27,13 +29,16 @@ their flat timing and port timing checks, the SDCs' corner-free driving cells, t
   block area, belong to the top (`doc/integration.rst`, "SRAM views").
 - Closed and open: see "Status" below, and the integration notes' "Known limitations and open
   items", each with its figure and run.
-- The record of the release run, `make signoff` and `make views` on a fresh clone of this commit, is
-  added to `runs/` by the commits after it.
+- Release run: `make signoff` and `make views` on a fresh clone of 34cbc46 with an empty build folder
+  ended SIGNOFF PASS, 28 checks passed with the lock included, all five project scripts passed, and
+  every view was written with its read-back checks passing (`runs/release_signoff.rst`). Its
+  figures equal those of the be177ba run digit for digit, and its final DEF and netlist are the same
+  files.
 
 To rebuild the release from a clean checkout, on a machine with the tools of `tools/README.rst`:
 
     git clone <repository> kolda_ipr && cd kolda_ipr
-    git checkout <the release commit>
+    git checkout 34cbc46
     make signoff       # synthesis, layout to GDS, the full sign-off run and the project's scripts
     make views         # the hand-off views in build/views, from the layout that make signoff built
 
@@ -43,7 +48,7 @@ Every stage's result lands in `build/`, which may be a link to a folder elsewher
 ## Targets and results
 
 The RTL is frozen at commit 826498e. The figures below come from `make signoff SIGNOFF_ARGS=--record`
-on a fresh clone of be177ba with an empty build folder, which ended SIGNOFF PASS with every project
+on a fresh clone of be177ba with an empty build folder (the release run of 34cbc46 gave the same), which ended SIGNOFF PASS with every project
 script passing (record in `runs/closure_signoff.rst`, figures in `runs/signoff.csv`), unless the row
 names another run. Paths through the SRAMs, the power and the IR drop rest on the SRAMs'
 typical-only views and are estimates.
@@ -122,6 +127,7 @@ script of our own.
 | parasitics | `kolda_ipr.spef` | one file, extracted with the kit's `rcx_patterns.rules` |
 | constraints | `kolda_ipr_{func,shift}.sdc` | written by the timer after the tree, read back on the final netlist |
 | port timing | `kolda_ipr_ports.rpt` | every port's worst setup and hold slack from each Liberty view, with the top's derate on the block's cell, against flat timing, within 1 ps |
+| scan chains | `kolda_ipr_scan.def` | DEF SCANCHAINS section, each chain's flops in shift order between its scan ports (after release 1.0) |
 | flat timing | `kolda_ipr_timing.rpt` | netlist, SPEF and functional SDC timed at each corner alone, which must equal the final database's worst slack within 0.5 ps |
 | Vt mix | `kolda_ipr_vt_mix.rpt` | cells by threshold voltage and TT leakage at closure and after recovery, with setup and hold at each corner |
 
