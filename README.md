@@ -151,7 +151,8 @@ Closed: the specification, interface and design review (`doc/`), the reference m
 the RTL of every unit at full size (frozen), the top-level testbench with its runs and cycle checks,
 the constraints of both modes, the whole flow from synthesis to GDS with scan stitched by clock
 leaf, clock tree, hold repair, routing, an ECO stage with leakage recovery, fill and the hand-off
-views with the Vt-mix report and their timing checks, the integration notes, and the sign-off run. The hold buffers fell from 9,242 to 982 by stitching the scan chains
+views with the Vt-mix report and their timing checks, the integration notes, and the sign-off run.
+The hold buffers fell from 9,242 to 982 by stitching the scan chains
 leaf by leaf after the tree (`runs/hold_buffers.rst`), and TT leakage after recovery from 147 uW to
 98.7 uW with a give-back that follows the failing paths' fanout (`runs/eco_leakage_trace.rst`).
 
@@ -196,3 +197,10 @@ Open and known weaknesses:
   because every fourth cycle merges a half word. The `narrow` run measures 1.949 samples a cycle;
   there is no target, and the rated streams have no such blocks.
 - The SRAMs have typical views only, so every SRAM path, the power and the IR drop are estimates.
+- The Liberty views' clock-to-output arcs carry no OCV derate, while their input setup and hold arcs
+  carry the block's. A top that exempts the block's cell from derating reads its outputs up to
+  23.6 ps optimistic at TT; with a cell-delay derate of 0.95 and 1.05 on it, every port is within
+  0.63 ps of flat timing (`runs/handoff_views.rst`).
+- The hand-off has no test protocol and no capture-mode SDC, and neither SDC times `scan_en`. The
+  scan chain description (`kolda_ipr_scan.def`) is written by `make views` since the commit after
+  the release.
