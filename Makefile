@@ -15,7 +15,7 @@ SDC_CAPTURE = constraints/$(DESIGN)_capture.sdc
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
+.PHONY: all synth eco_rtl eco_synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
 .PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
@@ -42,6 +42,39 @@ $(NETLIST): $(BUILD)/synth/inputs.sha256
 	@tail -12 $(BUILD)/synth/synth.log
 
 synth: $(NETLIST)
+
+# RTL of release 1.2
+# The frozen RTL stays as it is, so that make rebuilds the layout of release 1.1, which the ECO
+# starts from. The RTL change is a patch in eco/, applied to a copy with its own file list and
+# design description.
+ECO_RTL = $(BUILD)/eco_rtl
+ECO_FILE_LIST = $(ECO_RTL)/files.f
+ECO_DESIGN = $(ECO_RTL)/design.json
+
+$(ECO_RTL)/inputs.sha256: FORCE
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) eco/rtl.patch design.json)
+
+$(ECO_FILE_LIST) $(ECO_DESIGN) &: $(ECO_RTL)/inputs.sha256
+	rm -rf $(ECO_RTL)/rtl
+	mkdir -p $(ECO_RTL)/rtl
+	cp $(RTL_FILES) $(ECO_RTL)/rtl/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_RTL)/rtl < eco/rtl.patch
+	sed -e 's,^rtl/,$(ECO_RTL)/rtl/,' $(FILE_LIST) > $(ECO_FILE_LIST)
+	sed -e 's,"rtl/,"$(ECO_RTL)/rtl/,' design.json > $(ECO_DESIGN)
+
+eco_rtl: $(ECO_FILE_LIST) $(ECO_DESIGN)
+
+# Synthesis of the release 1.2 RTL, the netlist that the ECO copies its changed logic from
+ECO_NETLIST = $(BUILD)/eco_synth/$(DESIGN).v
+
+$(BUILD)/eco_synth/inputs.sha256: FORCE | $(ECO_FILE_LIST)
+	$(call stamp,$(ECO_RTL)/inputs.sha256 tools/synth.tcl $(SDC_FUNC))
+
+$(ECO_NETLIST): $(BUILD)/eco_synth/inputs.sha256
+	$(SYNTH) $(ECO_FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/eco_synth/synth.log 2>&1 || (tail -20 $(BUILD)/eco_synth/synth.log; false)
+	@tail -12 $(BUILD)/eco_synth/synth.log
+
+eco_synth: $(ECO_NETLIST)
 
 # Cells per unit, from a second synthesis with the top's units kept apart
 $(BUILD)/synth/cell_counts.txt: $(BUILD)/synth/inputs.sha256
