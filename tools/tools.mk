@@ -14,5 +14,8 @@ OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 # Equivalence of a layout netlist with the RTL
 EQUIV = tools/equivalence.sh
 
+# Testbench runs of the RTL in four states, with {top}, {files} and the plusargs filled in by the script
+SIM_RTL = poppy sim --threads 1 --timescale 1ns/1ps --top {top} -f {files}
+
 # Gate-level benches of the layout netlist, with no cell delays; the bench fills in {top} and {files}
 SIM_GATES = poppy sim -nospecify --threads 2 --timescale 1ns/1ps --top {top} -f {files}
