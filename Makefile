@@ -19,7 +19,7 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 .PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
-.PHONY: check check_model check_units check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
+.PHONY: check check_model check_units check_four_state check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
 all: place
 
 # Stamps
@@ -342,7 +342,7 @@ vt_mix: $(BUILD)/final/$(DESIGN).odb
 
 # Continuous integration
 # Each step runs to its end even after another has failed, and the last line counts them.
-CHECK_STEPS = check_model check_units check_signoff check_flow check_equivalence check_early check_placed check_scan_order
+CHECK_STEPS = check_model check_units check_four_state check_signoff check_flow check_equivalence check_early check_placed check_scan_order
 
 check:
 	@passed=0; failed=0; \
@@ -358,8 +358,16 @@ check:
 check_model:
 	python3 -m model.test_model
 
-check_units:
-	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit tests/unit/run.sh
+# Unit benches and the four-state bench runs, on the release 1.2 RTL unless told otherwise
+check_units: $(ECO_FILE_LIST)
+	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit RTL_DIR=$(ECO_RTL)/rtl tests/unit/run.sh
+
+FOUR_STATE_DESIGN ?= $(ECO_DESIGN)
+FOUR_STATE_MODELS = $(GATE_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v
+
+check_four_state: $(FOUR_STATE_DESIGN)
+	python3 tests/four_state.py --design $(FOUR_STATE_DESIGN) --simulator "$(SIM_RTL)" --models $(FOUR_STATE_MODELS) \
+		--work $(BUILD)/four_state --report $(BUILD)/four_state/four_state.rpt
 
 # A run of some checks ends PARTIAL at best. It passes only with no check failed, so that every
 # failure is an open row of signoff/pending.

@@ -98,6 +98,7 @@ module kolda_ipr_tb;
 
   // blocks decoded from the descriptors
   int out_desc [0:DEPTH-1];
+  int edge_desc [0:DEPTH-1];
   bit drained [0:DEPTH-1];
   int ext_need [0:DEPTH-1];
   int cfl_beats [$];
@@ -363,8 +364,12 @@ module kolda_ipr_tb;
       outs = outs + beats;
 
       if (mode == 14 || mode == 15) begin
-        if (mode == 15)
+        if (mode == 15) begin
+          for (int beat = edges; beat < edges + (1 + width + height + 7) / 8; beat++)
+            if (beat < DEPTH)
+              edge_desc[beat] = i;
           edges = edges + (1 + width + height + 7) / 8;
+        end
         if (exts + beats > ext_count)
           fail_now($sformatf("the descriptors need more than the %0d beats of ext.hex", ext_count));
         for (int beat = 0; beat < beats; beat++)
@@ -535,6 +540,44 @@ module kolda_ipr_tb;
                          desc_ready, res_ready, ext_ready, recon_valid, edge_valid));
     end
   end
+
+  // four-state checks
+  // Every bit of a beat that transfers must be known, as a gate-level X check at the top would
+  // demand. The handshake outputs are checked in every cycle by the reset checks above.
+  always @(posedge clk) begin
+    if (armed && prev_rst_n) begin
+      check_recon_known();
+      check_edge_known();
+    end
+  end
+
+  task automatic check_recon_known();
+    string unknown;
+    string block;
+    if (recon_valid !== 1'b1 || recon_ready !== 1'b1 || !$isunknown({recon_last, recon_data}))
+      return;
+    unknown = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if ($isunknown(recon_data[10*lane +: 10]))
+        unknown = {unknown, $sformatf(" lane %0d is %b", lane, recon_data[10*lane +: 10])};
+    if ($isunknown(recon_last))
+      unknown = {unknown, $sformatf(" last is %b", recon_last)};
+    block = out_got < out_count ? describe(out_desc[out_got]) : "no descriptor";
+    report($sformatf("unknown bits in out beat %0d of %0d, in %s:%s", out_got, out_count, block, unknown));
+  endtask
+
+  task automatic check_edge_known();
+    string unknown;
+    string block;
+    if (edge_valid !== 1'b1 || edge_ready !== 1'b1 || !$isunknown(edge_data))
+      return;
+    unknown = "";
+    for (int sample = 0; sample < 8; sample++)
+      if ($isunknown(edge_data[10*sample +: 10]))
+        unknown = {unknown, $sformatf(" sample %0d is %b", sample, edge_data[10*sample +: 10])};
+    block = edge_got < edge_count ? describe(edge_desc[edge_got]) : "no descriptor";
+    report($sformatf("unknown bits in edge beat %0d of %0d, in %s:%s", edge_got, edge_count, block, unknown));
+  endtask
 
   // output port
   always @(posedge clk) begin

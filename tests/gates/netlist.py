@@ -64,11 +64,20 @@ def write_cell_models(netlist_masters, folder):
     return path
 
 
-def simulate(command, top, files, folder, log):
-    """Runs the simulator's command line (with {top} and {files} in it) and returns its exit code."""
+def simulate(command, top, files, folder, log, plusargs=(), cwd=None, timeout=None):
+    """Runs the simulator's command line (with {top} and {files} in it) and returns its exit code.
+
+    The run starts in folder unless cwd is given, and a run past timeout seconds is stopped and
+    returns None.
+    """
     file_list = os.path.abspath(os.path.join(folder, "files.f"))
     with open(file_list, "w") as output:
         output.write("\n".join(os.path.abspath(path) for path in files) + "\n")
-    words = [word.format(top=top, files=file_list) for word in command.split()]
+    words = [word.format(top=top, files=file_list) for word in command.split()] + list(plusargs)
     with open(log, "w") as output:
-        return subprocess.run(words, cwd=folder, stdout=output, stderr=subprocess.STDOUT).returncode
+        try:
+            return subprocess.run(words, cwd=cwd or folder, stdout=output, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            output.write(f"\nstopped after {timeout} s\n")
+            return None

@@ -26,7 +26,9 @@ run() {
   fi
 }
 
-rtl=$repo/rtl
+# RTL folder, by default the frozen RTL
+rtl=$(cd "${RTL_DIR:-$repo/rtl}" 2>/dev/null && pwd) || { echo "FAIL no RTL folder ${RTL_DIR:-}"; exit 1; }
+export RTL_DIR=$rtl
 tests=$repo/tests/unit
 gate="$rtl/ipr_clock_gate.sv $repo/tb/cells/ICGx1_ASAP7_75t_R.v"
 

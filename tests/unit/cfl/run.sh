@@ -8,6 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${1:-$root/build/unit/cfl}
 seed=${2:-1}
+rtl=${RTL_DIR:-$root/rtl}
 
 mkdir -p "$work"
 python3 "$here/gen_cases.py" "$work/cases" --seed "$seed"
@@ -15,14 +16,14 @@ python3 "$here/gen_cases.py" "$work/cases" --seed "$seed"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal \
   --x-assign unique --x-initial unique --top-module tb_cfl \
   -Mdir "$work/obj" -o tb_cfl \
-  "$root/rtl/ipr_pkg.sv" \
+  "$rtl/ipr_pkg.sv" \
   "$root/tb/cells/ICGx1_ASAP7_75t_R.v" \
   "$root/tb/models/fakeregfile_64x64.sv" \
-  "$root/rtl/ipr_clock_gate.sv" \
-  "$root/rtl/ipr_sram_cfl.sv" \
-  "$root/rtl/ipr_cfl_capture.sv" \
-  "$root/rtl/ipr_cfl_predict.sv" \
-  "$root/rtl/ipr_cfl.sv" \
+  "$rtl/ipr_clock_gate.sv" \
+  "$rtl/ipr_sram_cfl.sv" \
+  "$rtl/ipr_cfl_capture.sv" \
+  "$rtl/ipr_cfl_predict.sv" \
+  "$rtl/ipr_cfl.sv" \
   "$here/tb_cfl.sv" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 
 passed=0

@@ -7,15 +7,16 @@ root="$(cd "$here/../../.." && pwd)"
 work="${EDGE_WORK:-$root/build/unit/edge}"
 count="${EDGE_CASES:-600}"
 seed="${EDGE_SEED:-1}"
+rtl="${RTL_DIR:-$root/rtl}"
 
 mkdir -p "$work"
 python3 "$here/gen_cases.py" --out "$work/cases" --count "$count" --seed "$seed"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module edge_tb -Mdir "$work/obj" -o edge_tb \
-  "$root/rtl/ipr_pkg.sv" "$root/tb/cells/ICGx1_ASAP7_75t_R.v" "$root/rtl/ipr_clock_gate.sv" \
-  "$root/rtl/ipr_edge_select.sv" "$root/rtl/ipr_edge_mode.sv" "$root/rtl/ipr_edge_filter.sv" \
-  "$root/rtl/ipr_edge_upsample.sv" "$root/rtl/ipr_edge_dc.sv" "$root/rtl/ipr_edge.sv" \
+  "$rtl/ipr_pkg.sv" "$root/tb/cells/ICGx1_ASAP7_75t_R.v" "$rtl/ipr_clock_gate.sv" \
+  "$rtl/ipr_edge_select.sv" "$rtl/ipr_edge_mode.sv" "$rtl/ipr_edge_filter.sv" \
+  "$rtl/ipr_edge_upsample.sv" "$rtl/ipr_edge_dc.sv" "$rtl/ipr_edge.sv" \
   "$here/edge_tb.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 
 # The bench has a watchdog of its own; the time limit also covers a simulator that stops
