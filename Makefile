@@ -16,7 +16,7 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth eco_rtl eco_synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
+.PHONY: cts scan_order hold global_route route eco fill final functional_eco gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
 .PHONY: check check_model check_units check_four_state check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
@@ -105,7 +105,7 @@ fill_INPUT = $(BUILD)/eco/$(DESIGN).odb
 final_INPUT = $(BUILD)/fill/$(DESIGN).odb
 
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: FORCE | $($(1)_INPUT)
+$(BUILD)/$(1)/inputs.sha256: FORCE | $($(1)_INPUT) $($(1)_HOOKS)
 	$$(call stamp,flow/setup.tcl flow/$(1).tcl $($(1)_HOOKS) $(SDC_CAPTURE) $($(1)_INPUT))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
@@ -118,12 +118,23 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
+# Release 1.2: the functional ECO on the routed database of release 1.1, whose last stage is final.
+# Its database is the one handed off, and every check and view below reads it.
+functional_eco_INPUT = $(BUILD)/final/$(DESIGN).odb
+functional_eco_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(ECO_NETLIST)
+$(eval $(call layout_stage,functional_eco))
+
+RELEASE_STAGE = functional_eco
+RELEASE = $(BUILD)/$(RELEASE_STAGE)
+RELEASE_DB = $(RELEASE)/$(DESIGN).odb
+RELEASE_DEF = $(RELEASE)/$(DESIGN).def
+
 # GDS: the kit's cell layouts merged into the final DEF
 GDS = $(BUILD)/gds/$(DESIGN).gds
 
-$(GDS): $(BUILD)/final/$(DESIGN).odb flow/gds.py
+$(GDS): $(RELEASE_DB) flow/gds.py
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ -r flow/gds.py > $(BUILD)/gds/gds.log 2>&1 \
+	$(KLAYOUT) -zz -rd def_file=$(RELEASE_DEF) -rd gds_file=$@ -r flow/gds.py > $(BUILD)/gds/gds.log 2>&1 \
 		|| (tail -20 $(BUILD)/gds/gds.log; false)
 	@tail -3 $(BUILD)/gds/gds.log
 
@@ -150,15 +161,15 @@ define view_session
 	@cat $(VIEWS)/$(1).time
 endef
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views.tcl
-	$(call view_session,views,flow/views.tcl,,$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(RELEASE_DB) flow/setup.tcl flow/views.tcl
+	$(call view_session,views,flow/views.tcl,STAGE=$(RELEASE_STAGE),$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/timing_view.tcl $(SDC_FUNC)
-	$(call view_session,$*,flow/timing_view.tcl,CORNER=$*)
+$(VIEWS)/$(DESIGN)_%.lib: $(RELEASE_DB) flow/setup.tcl flow/timing_view.tcl $(SDC_FUNC)
+	$(call view_session,$*,flow/timing_view.tcl,STAGE=$(RELEASE_STAGE) CORNER=$*)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views_sdc.tcl flow/views_check.tcl \
+$(VIEWS)/$(DESIGN)_%.sdc: $(RELEASE_DB) flow/setup.tcl flow/views_sdc.tcl flow/views_check.tcl \
 		constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v
-	$(call view_session,sdc_$*,flow/views_sdc.tcl,MODE=$*)
+	$(call view_session,sdc_$*,flow/views_sdc.tcl,STAGE=$(RELEASE_STAGE) MODE=$*)
 	$(call view_session,check_$*,flow/views_check.tcl,MODE=$*)
 
 # Flat timing of the views at each corner in a session of its own, as a top reads them, which must
@@ -168,9 +179,9 @@ $(VIEWS)/$(DESIGN)_timing_%.rpt: flow/setup.tcl flow/views_timing.tcl $(VIEWS)/$
 		$(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_capture.sdc
 	$(call view_session,timing_$*,flow/views_timing.tcl,CORNER=$*)
 
-$(VIEWS)/$(DESIGN)_timing.rpt: flow/views_compare.py $(BUILD)/final/$(DESIGN).odb \
+$(VIEWS)/$(DESIGN)_timing.rpt: flow/views_compare.py $(RELEASE_DB) \
 		$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_timing_%.rpt)
-	python3 flow/views_compare.py --database $(BUILD)/final/timing.rpt --report $@ \
+	python3 flow/views_compare.py --database $(RELEASE)/timing.rpt --report $@ \
 		$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_timing_%.rpt) || { rm -f $@; false; }
 
 # Every port's worst slack from each corner's Liberty view, with the block's plain derate on its cell,
@@ -189,32 +200,33 @@ $(VIEWS)/$(DESIGN)_ports.rpt: flow/views_ports.py $(VIEW_CORNERS:%=$(VIEWS)/port
 
 # The scan chains in shift order, as a DEF SCANCHAINS section, traced in the final netlist
 $(VIEWS)/$(DESIGN)_scan.def: flow/scan_def.py tests/gates/scan_shift.py tests/gates/netlist.py $(VIEWS)/$(DESIGN).v
-	python3 flow/scan_def.py --netlist $(VIEWS)/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def --out $@ \
+	python3 flow/scan_def.py --netlist $(VIEWS)/$(DESIGN).v --def $(RELEASE_DEF) --out $@ \
 		--title "Generated by make views (flow/scan_def.py) from the layout of commit $$(git describe --always --dirty)" \
 		|| { rm -f $@; false; }
 
 # The test protocol in STIL, with the chains traced in the final netlist
 $(VIEWS)/$(DESIGN).stil: flow/stil.py flow/scan_def.py tests/gates/scan_shift.py tests/gates/netlist.py \
 		tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv $(VIEWS)/$(DESIGN).v
-	python3 flow/stil.py --netlist $(VIEWS)/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def --out $@ \
+	python3 flow/stil.py --netlist $(VIEWS)/$(DESIGN).v --def $(RELEASE_DEF) --out $@ \
 		--report $(VIEWS)/$(DESIGN)_stil.rpt \
 		--title "Generated by make views (flow/stil.py) from the layout of commit $$(git describe --always --dirty)" \
 		|| { rm -f $@; false; }
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+$(VIEWS)/$(DESIGN).v: $(RELEASE_DB)
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).v $@
+	cp $(RELEASE)/$(DESIGN).v $@
 
 $(VIEWS)/$(DESIGN).gds: $(GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Cells by threshold voltage and TT leakage at closure and after recovery, led by setup and hold at
-# each corner from the ECO stage's report. runs/vt_mix.rpt is a copy of it.
-$(VIEWS)/$(DESIGN)_vt_mix.rpt: $(BUILD)/final/$(DESIGN).odb flow/vt_mix.py
+# Cells by threshold voltage and TT leakage at closure and after the functional ECO, led by setup and
+# hold at each corner on the base layout and after the ECO, from its report. runs/vt_mix.rpt is a
+# copy of it.
+$(VIEWS)/$(DESIGN)_vt_mix.rpt: $(RELEASE_DB) flow/vt_mix.py
 	@mkdir -p $(@D)
-	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --timing $(BUILD)/eco/eco.rpt \
-		--label "after recovery" --report $@ \
+	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --timing $(RELEASE)/eco.rpt \
+		--label "after the ECO" --report $@ \
 		--title "Generated by make views (flow/vt_mix.py) from the layout of commit $$(git describe --always --dirty)" \
 		> /dev/null || { rm -f $@; false; }
 
@@ -229,9 +241,9 @@ runs/placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 
 picture: runs/placed.png
 
-runs/routed.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
-	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 || (tail $(BUILD)/final/picture.log; false)
-	convert $(BUILD)/final/picture_full.png -resize 800x -colors 32 $@
+runs/routed.png: $(RELEASE_DB) flow/picture.tcl
+	STAGE=$(RELEASE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(RELEASE)/picture.log 2>&1 || (tail $(RELEASE)/picture.log; false)
+	convert $(RELEASE)/picture_full.png -resize 800x -colors 32 $@
 
 routed_picture: runs/routed.png
 
@@ -242,7 +254,7 @@ congestion_picture: $(BUILD)/global_route/$(DESIGN).odb
 
 # Clock insertion delay and skew of the built tree, and the scan enable tree's delay from its pin
 # to the SE pins in capture mode, one session each for each corner
-CLOCK_STAGE ?= final
+CLOCK_STAGE ?= $(RELEASE_STAGE)
 clock_report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD)/clock_report $(REPORTS)
 	@for corner in slow typical fast; do \
@@ -258,16 +270,16 @@ clock_report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 	@grep -h "^insertion\|^scan_en" $(REPORTS)/clock.rpt
 
 # Hold buffers and fast-corner hold slack by class of endpoint, at a stage from the tree on
-HOLD_STAGE ?= final
+HOLD_STAGE ?= $(RELEASE_STAGE)
 hold_classes: $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb
 	@STAGE=$(HOLD_STAGE) $(PNR) -log $(BUILD)/$(HOLD_STAGE)/hold_classes.log flow/hold_classes.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/$(HOLD_STAGE)/hold_classes.log; false; }
 	@cat $(BUILD)/$(HOLD_STAGE)/hold_classes.rpt
 
 # Placed cells by class and flops by group
-cell_classes: $(BUILD)/final/$(DESIGN).odb
+cell_classes: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
-	python3 flow/cell_classes.py $(BUILD)/final/$(DESIGN).def > $(REPORTS)/cell_classes.rpt; status=$$?; \
+	python3 flow/cell_classes.py $(RELEASE_DEF) > $(REPORTS)/cell_classes.rpt; status=$$?; \
 		cat $(REPORTS)/cell_classes.rpt; exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -279,7 +291,7 @@ check_floorplan: $(BUILD)/place/$(DESIGN).odb
 # own scripts follow. Each script writes its report to $(BUILD)/reports and every one runs, so
 # that one run shows every miss. The SDC sets no slew limit on clock paths, so no clock slew
 # script of our own is needed.
-FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
+FINAL_NETLIST = $(RELEASE)/$(DESIGN).v
 GATE_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 REPORTS = $(BUILD)/reports
 SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report
@@ -293,7 +305,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory signoff_scripts || status=1; \
 	exit $$status
 
-signoff_run: $(GDS)
+signoff_run: $(GDS) $(ECO_DESIGN)
 	@mkdir -p $(REPORTS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		> $(REPORTS)/signoff.log 2>&1; status=$$?; cat $(REPORTS)/signoff.log; exit $$status
@@ -308,12 +320,12 @@ signoff_scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-final_floorplan: $(BUILD)/final/$(DESIGN).odb
+final_floorplan: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
-	python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/final/$(DESIGN).def \
+	python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(RELEASE_DEF) \
 		> $(REPORTS)/floorplan.rpt; status=$$?; tail -1 $(REPORTS)/floorplan.rpt; exit $$status
 
-scan_shift: $(BUILD)/final/$(DESIGN).odb
+scan_shift: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
 	python3 tests/gates/scan_shift.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
 		--work $(BUILD)/gates/scan_shift --report $(REPORTS)/scan_shift.rpt > /dev/null; status=$$?; \
@@ -321,20 +333,21 @@ scan_shift: $(BUILD)/final/$(DESIGN).odb
 
 # The at-speed capture procedure of the test protocol on the final netlist from 16 random states,
 # each flop after capture against the RTL clocked twice from the same state, with the protocol's
-# scan_en schedule asserted at the pins
-scan_capture: $(BUILD)/final/$(DESIGN).odb
+# scan_en schedule asserted at the pins. The RTL is that of release 1.2.
+scan_capture: $(RELEASE_DB) $(ECO_FILE_LIST)
 	@mkdir -p $(REPORTS)
 	python3 tests/gates/scan_capture.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
+		--rtl $(ECO_FILE_LIST) \
 		--work $(BUILD)/gates/scan_capture --report $(REPORTS)/scan_capture.rpt > /dev/null; status=$$?; \
 		tail -1 $(REPORTS)/scan_capture.rpt; exit $$status
 
-reset_x: $(BUILD)/final/$(DESIGN).odb
+reset_x: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
 	python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
 		--work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null; status=$$?; \
 		tail -1 $(REPORTS)/reset_x.rpt; exit $$status
 
-vt_mix: $(BUILD)/final/$(DESIGN).odb
+vt_mix: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
 	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --report $(REPORTS)/vt_mix.rpt \
 		> /dev/null; status=$$?; \
@@ -371,8 +384,8 @@ check_four_state: $(FOUR_STATE_DESIGN)
 
 # A run of some checks ends PARTIAL at best. It passes only with no check failed, so that every
 # failure is an open row of signoff/pending.
-check_signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS) \
+check_signoff: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS) \
 		> $(BUILD)/signoff_ci.log 2>&1; status=$$?; cat $(BUILD)/signoff_ci.log; \
 		test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci.log | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL) ' | grep -qvE 'failed:|error'
 
@@ -402,8 +415,8 @@ check_scan_order: $(BUILD)/scan_order/$(DESIGN).odb
 		|| (grep -E '^(FAIL|Error)' $(BUILD)/check_layout/scan_order_func.log; false)
 	$(EQUIV) $(FILE_LIST) $(BUILD)/scan_order/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equivalence_scan_order $(THREADS)
 
-check_early: $(BUILD)/scan_chains/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \
+check_early: $(BUILD)/scan_chains/$(DESIGN).odb $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \
 		> $(BUILD)/signoff_early.log 2>&1; status=$$?; cat $(BUILD)/signoff_early.log; test $$status -eq 0
 
 # The placed design's supply grid, with the cells on their rows, and the floorplan targets

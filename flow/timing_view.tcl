@@ -6,7 +6,7 @@ set corners [list $corner]
 set ::clock_tree_built 1
 set ::timing_view 1
 source flow/setup.tcl
-read_stage final
+read_stage $::env(STAGE)
 
 # Functional mode without the driving cell, on extracted wires
 read_strict_sdc constraints/${design}_func.sdc

@@ -1,7 +1,7 @@
 # Abstract and parasitics of the final layout
 
 source flow/setup.tcl
-read_stage final
+read_stage $::env(STAGE)
 file mkdir $build/views
 
 # Abstract

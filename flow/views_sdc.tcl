@@ -6,7 +6,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 set mode $::env(MODE)
-read_stage final
+read_stage $::env(STAGE)
 read_strict_sdc constraints/${design}_$mode.sdc
 
 # The port budgets become plain delays against a register's clock pin, so the file needs no helper.

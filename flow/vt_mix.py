@@ -78,9 +78,10 @@ def table(columns):
 
 
 def corner_timing(path):
-    """Setup and hold at each corner, at closure and after recovery, from the ECO stage's report."""
+    """Setup and hold at each corner from an ECO stage's report: at closure and after recovery, or
+    on the base layout and after the functional ECO."""
     rows = []
-    pattern = re.compile(r"^(at closure|after recovery)\s+(slow|typical|fast)\s+setup\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps"
+    pattern = re.compile(r"^(at closure|after recovery|base|after the ECO)\s+(slow|typical|fast)\s+setup\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps"
                          r"\s+hold\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps\s*$")
     with open(path) as text:
         for line in text:

@@ -1,5 +1,6 @@
 include = "signoff/kolda_ipr.limits.toml"
-design = "design.json"
+# release 1.2: the RTL with its ECO patch, as make eco_rtl writes it
+design = "$build/eco_rtl/design.json"
 
 # build root of the layout, as the Makefile's BUILD (signoff run -D build=FOLDER)
 [vars]
@@ -7,9 +8,34 @@ build = "build"
 
 # The sign-off tools read the layout as DEF, since the router's database format is its own.
 [files]
-synth = "$build/synth/kolda_ipr.v"
-def = "$build/final/kolda_ipr.def"
+synth = "$build/eco_synth/kolda_ipr.v"
+def = "$build/functional_eco/kolda_ipr.def"
 gds = "$build/gds/kolda_ipr.gds"
+
+# The functional ECO of release 1.2 starts from the routed layout of release 1.1, which make
+# rebuilds from the frozen RTL.
+[frozen]
+start = "$build/final/kolda_ipr.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# the patch and its repair route on M1 to M7, and the supply straps on M8 and M9 stay
+layers = ["M8", "V8", "M9"]
+except = ["_105971_", "_106139_", "_106140_", "_106141_", "_106234_", "_106237_", "_106239_",
+    "_106242_", "_114486_", "_114488_", "_125354_", "_125355_", "_125356_", "_125357_", "_132220_",
+    "_132221_", "_132222_", "_132223_", "_132224_", "_132225_"]
+reason = "the 20 gates of the old keep_a cones that feed nothing once the patch drives the four keep_a registers; the cells that the patch and its repair add are no change of the start"
+
+# Targets of the ECO: no base cell moves, and the patch with its repair stays a small change
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
 
 [[mode]]
 name = "func"

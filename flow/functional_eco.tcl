@@ -1,0 +1,288 @@
+# Functional ECO of release 1.2 on the routed database of release 1.1
+# The patch comes from the layout netlist and the synthesis of the changed RTL. Only its cells are
+# added, removed or reconnected, the new cells are placed with every other cell locked, and only
+# the nets that it touches lose their wires and are routed again.
+
+set corners {slow typical fast}
+set ::clock_tree_built 1
+source flow/setup.tcl
+read_stage final
+read_constraints
+set_dont_use $dont_use_cells
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+set stage functional_eco
+file mkdir $build/$stage
+set block [ord::get_db_block]
+set report [open $build/$stage/eco.rpt w]
+
+# Margins kept at every corner, as in the closure of the base layout
+set setup_margin 10
+set hold_margin 5
+
+proc corner_lines {label} {
+    set lines {}
+    foreach corner $::corners {
+        lappend lines [format "%-16s %-7s setup %8.2f ps  tns %10.2f ps  hold %8.2f ps  tns %8.2f ps" $label $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    return [join $lines \n]
+}
+
+extract_wires $build/$stage/base.spef
+puts $report [corner_lines "base"]
+
+# Patch
+exec python3 flow/functional_eco.py --layout $build/final/$design.v --synth $build/eco_synth/$design.v \
+    --liberty $platform/lib/NLDM --patch $build/$stage/patch.tcl --report $build/$stage/patch.rpt
+source $build/$stage/patch.tcl
+puts $report [exec head -4 $build/$stage/patch.rpt]
+
+# Every placed cell of the base is locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+global_route -start_incremental
+
+# Nets that lose or gain a pin
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+foreach name $eco_new_nets {
+    odb::dbNet_create $block $name
+}
+set new_cells {}
+foreach cell $eco_new_cells {
+    lassign $cell name master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "functional ECO: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "functional ECO: no net $net_name for $name/$pin"
+        }
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+    lappend new_cells $inst
+}
+
+foreach item $eco_reconnect {
+    lassign $item name pin net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+}
+
+set removed {}
+foreach name $eco_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "functional ECO: no cell $name to remove"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            touch [$iterm getNet]
+        }
+    }
+    lappend removed [list $name [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+}
+
+# Nets left with no pin go; the others lose their wires and are routed again
+set rerouted {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+}
+global_connect
+
+# New cells start at the mean place of the cells that they connect to. The fillers around that
+# place make room for them and for the repair after them, and the gaps that are left get new
+# fillers under names of their own.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set filler_cells {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match FILLER* $master_name] || [string match DECAP* $master_name]} {
+        set box [$inst getBBox]
+        lappend filler_cells [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+# A new cell that drives a register starts at that register, and one that connects only to other
+# new cells is placed once they are.
+set fillers_removed {}
+set unplaced {}
+set placed_new {}
+foreach inst $new_cells {
+    set sink NULL
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[[[$other getInst] getMaster] isSequential]} {
+                set sink [$other getInst]
+            }
+        }
+    }
+    if {$sink ne "NULL"} {
+        set box [$sink getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        lappend placed_new $inst
+    } else {
+        lappend unplaced $inst
+    }
+}
+while {[llength $unplaced] > 0} {
+    set waiting {}
+    set progress 0
+    foreach inst $unplaced {
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || ([lsearch -exact $new_cells $other_inst] >= 0 &&
+                        [lsearch -exact $placed_new $other_inst] < 0)} continue
+                set box [$other_inst getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            lappend waiting $inst
+            continue
+        }
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $inst setPlacementStatus PLACED
+        lappend placed_new $inst
+        set progress 1
+    }
+    if {!$progress} {
+        error "functional ECO: [llength $waiting] new cells connect to no placed cell"
+    }
+    set unplaced $waiting
+}
+
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+
+    # fillers within a micron and a half and a row of that place
+    set reach [expr {1500 + [[$inst getMaster] getWidth]}]
+    set kept {}
+    foreach item $filler_cells {
+        lassign $item other x_min y_min x_max y_max
+        if {$x_max < $x - $reach || $x_min > $x + $reach || $y_max < $y - $row_height || $y_min > $y + 2 * $row_height} {
+            lappend kept $item
+            continue
+        }
+        lappend fillers_removed [list [$other getName] [[$other getMaster] getName]]
+        odb::dbInst_destroy $other
+    }
+    set filler_cells $kept
+}
+detailed_placement
+check_placement
+
+global_route -end_incremental
+detailed_route -output_drc $build/$stage/violations.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+extract_wires $build/$stage/patched.spef
+puts $report [corner_lines "patched"]
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} \
+    > $build/$stage/patched_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 >> $build/$stage/patched_paths.rpt
+
+# Repair of what the patch broke, with every base cell still locked
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
+    source tools/functional_eco_repair.tcl
+    extract_wires $build/$stage/repaired.spef
+    puts $report [corner_lines "repaired"]
+}
+set antennas [check_antennas]
+puts $report "antenna violations: $antennas"
+
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Fill
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement -prefix FILLER_ECO_ $fillers
+global_connect
+check_placement
+
+extract_wires $build/$stage/wires.spef
+puts $report [corner_lines "after the ECO"]
+
+puts $report "cells added by the patch: [llength $new_cells]"
+puts $report "cells removed by the patch: [llength $removed]"
+foreach item $removed {
+    puts $report "  removed [lindex $item 0] [lindex $item 1]"
+}
+puts $report "fillers removed for the new cells: [llength $fillers_removed]"
+foreach item $fillers_removed {
+    puts $report "  removed [lindex $item 0] [lindex $item 1]"
+}
+puts $report "nets rerouted: [llength $rerouted]"
+close $report
+
+write_stage $stage
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/$stage/$design.v
+
+set report $build/$stage/timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_design_area >> $report
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 >> $report
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 >> $report
+}
+report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 8 >> $report
+report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 8 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# A patch that leaves setup or hold missed on the flow's extraction stops the build here.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    file delete $build/$stage/$design.odb
+    error "functional ECO: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps after repair"
+}
