@@ -135,4 +135,18 @@ B10   Release 1.0 held ``scan_en`` by case analysis in high     A capture mode t
       speed a transition reached a clock gate's SE pin
       1,182 ps late at SS, with 10,146 endpoints
       missing.
+B11   In four-state simulation the stress run of the   medium   The product stage drops a product whose weight   ``make check_four_state`` (12 of 12 runs in
+      RTL gave an unknown sample on out beat 47 (8x8            is 0, as it dropped one for Paeth (release 1.2,  four states; stress and narrow fail on the
+      D45, lane 3): the clamped lane read bank                  ``eco/rtl.patch``), and a functional ECO takes   release 1.1 RTL); sign-off ``equiv`` and
+      position 18, never written since reset, and               the change into release 1.1's routed database.   ``frozen``; ``runs/four_state.rst``,
+      multiplied it by a weight of 0. A chip's                                                                   ``runs/functional_eco.rst``
+      gate-level X checks count such a beat as a
+      failure.
+B12   A block reads a line word, not written since     medium   Open. The RTL and the two-state runs are         probe runs of ``ext``, ``backpressure`` and
+      reset, while the block above it is in flight.             unaffected. The spare event of a block in        ``reset`` at gate level
+      The spare's unknown valid bit and tag make                flight replaces a spare read early where that    (``runs/four_state.rst``); not in ``make
+      ``line_spare_we`` unknown, and in gate-level              block starts in the column; that a stale spare   reset_x``
+      simulation the edge unit's control state and              is harmless where it starts further left has
+      then ``res_ready``, ``recon_valid`` and                   not been shown.
+      ``desc_ready`` go unknown.
 ===== ================================================ ======== ================================================ ==========================================

@@ -89,6 +89,13 @@ The line SRAMs and the left column are not cleared by a reset and may hold any v
 corner store's valid bits are cleared. The stream after a reset must therefore start a new tile, with a configuration packet first,
 and its blocks must not claim neighbours from before the reset.
 
+In a four-state simulation that starts with every register and SRAM word unknown, the ready and valid
+outputs are known from the first clock edge with ``rst_n`` low, and every bit of a beat that
+transfers on ``recon_`` or ``edge_`` is known, from release 1.2 on. One exception is known: where a
+block reads a line word that no block has written since reset while the block above it is still in
+flight, a gate-level simulation can make ``res_ready``, ``recon_valid`` and ``desc_ready`` unknown,
+which RTL simulation does not show (specification, "Reset").
+
 Test
 ----
 

@@ -17,7 +17,10 @@ waits for that sample to come round the neighbour loop, which takes 9 to 11 cycl
 
 The RTL is frozen at commit ``826498e``, and the outline with it (see "Sizes and margins"). Any later
 RTL change needs a reason from a report, a review finding or a failing test, and is recorded in
-``runs/`` with that reason.
+``runs/`` with that reason. Release 1.2 changes one line of the lane as a patch, ``eco/rtl.patch``,
+which make applies to a copy of the frozen RTL, so that the layout of release 1.1 can still be rebuilt
+and the change reaches it by an ECO (``runs/four_state.rst``). This document describes the RTL with
+the patch.
 
 Ports
 -----
@@ -798,12 +801,20 @@ ready output and both valid outputs are low. The reset clears control state only
 the block scoreboard, the configuration, the CfL group and ``recon_last``. Every clock gate opens
 while the internal reset is asserted, so the data registers behind a gate (the left column, the FIFO
 entries, the table slots) take whatever their inputs hold, and the other data registers and the
-SRAMs keep their contents. No data register reaches an output before a write after reset. One is
-read before a write, with its value discarded: when a directional block's above index clamps at
-AboveRow[maxBaseX], the lane still loads the next tap of the edge bank and multiplies it by a weight
-forced to 0. Where w + h is a multiple of 16 that tap lies in a chunk that the edge unit never writes,
-so a four-state simulation shows an unknown sample there, while any known value of the tap gives the
-right one.
+SRAMs keep their contents. No valid output beat depends on a register that has not been written
+since reset. When a directional block's above index clamps at AboveRow[maxBaseX], the lane still
+loads the next tap of the edge bank, which may never have been written, but the weight of that tap is
+0 and the product stage drops a product whose weight is 0, so the tap never reaches the sum. In
+release 1.1 the product was kept, and a four-state simulation of the RTL showed an unknown sample
+there (``runs/four_state.rst``).
+
+One read of an unwritten word remains. A block may read its line pair while the block above it is
+still in flight, before that block has written its bottom row, and right after reset such a word
+holds unknown data. Its samples are replaced by the bypass, and its line spare is replaced by the
+spare event of that block where the block starts in the column, but the spare's valid bit and tag
+decide ``line_spare_we`` first. The RTL takes an unknown condition as false, while a gate-level
+four-state simulation carries the unknown into the edge unit's control state and on to the ready and
+valid outputs. This is an open item (design review, finding B12).
 
 The minimum reset is 4 cycles of ``clk`` with ``rst_n`` low. The first transfer may take place in the
 first cycle after ``rst_n`` rises. The neighbour stores are not cleared, so the stream after a reset
