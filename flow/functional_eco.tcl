@@ -222,7 +222,11 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
     > $build/$stage/patched_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 >> $build/$stage/patched_paths.rpt
 
-# Repair of what the patch broke, with every base cell still locked
+# Repair of what the patch broke, with every base cell still locked. The tie cells and their nets
+# are held too, since the repair otherwise splits ties at the CfL buffers, far from the patch.
+set ties [get_cells -filter "ref_name =~ TIE*" *]
+set_dont_touch $ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
     source tools/functional_eco_repair.tcl
     extract_wires $build/$stage/repaired.spef
