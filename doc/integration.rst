@@ -322,9 +322,40 @@ other data registers                kept, or loaded with whatever their inputs h
 =================================== ============================================================
 
 Because the neighbour stores are not cleared, the stream after a reset must start a new tile with a
-configuration packet, and none of its blocks may claim neighbours from before the reset. The
-four-state reset bench (``make reset_x``) checks on the final netlist that no control output is
-unknown in the 200 cycles after a reset from an unknown state.
+configuration packet, and none of its blocks may claim neighbours from before the reset.
+
+Four-state simulation
+---------------------
+
+A top that simulates the block in four states, with every register and SRAM word unknown at the
+start, sees every ready and valid output known from the first clock edge with ``rst_n`` low, and from
+release 1.2 on every bit of a beat that transfers on ``recon_`` or ``edge_`` known. Release 1.1's
+RTL gave unknown samples where a directional block's above index clamps (design review, B11). Two
+benches check this, and ``make signoff`` runs the second:
+
+=============================== ================================================= ================
+bench                           what must hold                                    release 1.1
+=============================== ================================================= ================
+``make check_four_state``       all twelve testbench runs on the RTL in four      stress and
+                                states, every transferred bit known               narrow fail
+``make reset_x``                on the final netlist, from an unknown start and   passes
+                                the 4-cycle reset: six control outputs known for
+                                200 idle cycles, and the stress and narrow
+                                streams with every beat known and equal to the
+                                model
+=============================== ================================================= ================
+
+The lane's unknown showed in RTL simulation alone. In the netlists the multiplier's partial products
+are AND gates, so an unknown tap times a weight of 0 gives 0, and ``make reset_x`` passes on release
+1.1's netlist too.
+
+One case is open (design review, B12). Where a block reads a line word that no block has written
+since reset while the block above it is still in flight, the word's spare bits are unknown, and a
+gate-level simulation carries them into the edge unit's control state and on to ``res_ready``,
+``recon_valid`` and ``desc_ready``. The RTL does not show it. It appears in the ``ext``,
+``backpressure`` and ``reset`` streams of the testbench at gate level, which ``make reset_x`` does
+not run (``tests/gates/reset_x.py --runs`` runs them). A top that meets it can load the line SRAMs
+with any known value before the first tile.
 
 Scan
 ----
@@ -502,8 +533,9 @@ SRAM views typical only             SRAM paths, power and IR drop are          t
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
                                     for up to about 400 cycles, no target
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
-four-state pessimism                unknown output samples from beat 47 of     four-state run of ``stress``
-                                    the stress run, none in two states
+four-state, unwritten line words    control outputs unknown at gate level in   probe runs of ``ext``,
+                                    the ``ext``, ``backpressure`` and          ``backpressure``, ``reset`` on
+                                    ``reset`` streams (B12); none in the RTL   the netlists
 cell count                          78,265 synthesized and                     the release 1.1 sign-off run
                                     87,594 placed, against the
                                     50,000 estimate and the 100,000 ceiling
@@ -536,9 +568,5 @@ scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  t
 ``LANES``                           4 only, by an elaboration check            RTL
 =================================== ========================================== ===================================
 
-The four-state pessimism comes from a directional lane whose above index clamps. The lane
-multiplies an edge tap that is never written after reset by a weight forced to 0, and an unknown
-times 0 stays unknown in simulation. A four-state gate-level simulation at the top will show the
-same unknown samples unless the edge banks are set to a known value after reset. Because DRC was
-drawn on windows, the top's full-chip DRC is the first check of the whole block area, and the
-first with the real SRAM layouts.
+Because DRC was drawn on windows, the top's full-chip DRC is the first check of the whole block
+area, and the first with the real SRAM layouts.
