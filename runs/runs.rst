@@ -32,6 +32,7 @@ be177ba, clean checkout      SIGNOFF PASS     +12.3    0            +6.6     38 
 34cbc46, release 1.0         SIGNOFF PASS     +12.3    0            +6.6     38 gcells  0, 0  21,154, 59%
 6c7b9f7, scan_en tree        SIGNOFF PASS     +11.8    0            +10.2    35 gcells  0, 0  21,140, 59%
 c09ee53, release 1.1         SIGNOFF PASS     +11.8    0            +10.2    35 gcells  0, 0  21,140, 59%
+baee48f, functional ECO      SIGNOFF PASS     +14.3    0            +10.2    35 gcells  0, 0  21,150, 59%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -45,9 +46,9 @@ sign-off run in ``frozen_signoff.rst``.
 
 The routed passes and the stop of the latest RTL at global route are recorded in
 ``first_route.rst``, the sign-off runs in ``first_signoff.rst`` and the clock tree in
-``clock_tree.rst``. ``routed.png`` shows the final layout of the release 1.1 sign-off run (``6c7b9f7``).
-``signoff.csv`` holds the main figures of that run, written by the sign-off command with
-``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
+``clock_tree.rst``. ``routed.png`` shows the final layout of the release 1.2 sign-off run (``baee48f``),
+release 1.1's with the functional ECO. ``signoff.csv`` holds the main figures of that run, written
+by the sign-off command with ``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
 ``hold_buffers.rst``, the leakage recovery's give-back in ``eco_leakage_trace.rst``, and the
 clean-checkout sign-off, with its failed first attempt on ``25a2eec``, in ``closure_signoff.rst``.
 The clean-checkout sign-off and views of release 1.0 (``34cbc46``), whose layout is that of
@@ -57,3 +58,7 @@ layout on a fresh clone of ``6c7b9f7``, in three modes, are in ``release_1_1.rst
 release run of ``c09ee53``, with the same figures and layout, in ``release_1_1_signoff.rst``, beside
 ``kolda_ipr.stil``, the STIL view that its ``make views`` wrote.
 The row of ``481d78c`` gives placement timing, since its global route stopped the flow.
+The four-state runs of release 1.1's RTL and the change of release 1.2 are in ``four_state.rst``,
+the functional ECO on release 1.1's routed database in ``functional_eco.rst``, and the sign-off of
+its layout on a fresh clone of ``baee48f`` in ``release_1_2.rst``. That row's overflow is the base's
+global route; the ECO's own routing ended with 0 router violations.
