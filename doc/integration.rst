@@ -10,12 +10,11 @@ SoC's power grid on M9. The streams and their rules are given in the specificati
 "Ports" to "Residual, external and output streams") and in the interface document, and are not
 repeated here.
 
-Figures from the final layout or from sign-off are those of the release 1.1 sign-off run:
-``make signoff`` and ``make views`` on a fresh clone of commit ``6c7b9f7`` with an empty build folder
-(record "Release 1.1: capture mode, timed scan enable and test protocol"), unless the text names
-another run. The release run on a fresh clone of the release commit ``c09ee53`` gave the same
-figures and the same final DEF and netlist (record "Release 1.1: sign-off and views on a clean
-checkout"). Every figure on a path through an SRAM, the power and the IR drop rests on the SRAMs'
+Figures from the final layout or from sign-off are those of the release 1.2 sign-off run:
+``make signoff`` and ``make views`` on a fresh clone of commit ``baee48f`` with an empty build folder
+(record "Release 1.2: sign-off of the functional ECO"), unless the text names another run. Release
+1.2's layout is release 1.1's with a functional ECO (section "The functional ECO of release 1.2"),
+so figures that the ECO did not move are those of the release 1.1 runs as well. Every figure on a path through an SRAM, the power and the IR drop rests on the SRAMs'
 typical-only views and is an estimate.
 
 =========================== ================================= ====================================
@@ -23,13 +22,15 @@ item                        value                             source
 =========================== ================================= ====================================
 die                         235.872 x 158.760 um              outline fixed at RTL freeze
 core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
-synthesized cells           78,265                            synthesis of the frozen RTL
-placed cells                87,594                            final DEF, without fill and taps
+synthesized cells           78,265                            synthesis of the frozen RTL, which
+                                                              the layout carries; 77,745 from the
+                                                              release 1.2 RTL, for ``equiv``
+placed cells                87,692                            final DEF, without fill and taps
 scan flops                  19,244                            final netlist
 hold buffers                1,076                             ``make hold_classes``
 ``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        3,724 (4.3%), 17,149 (19.6%),     ``make vt_mix``
-                            66,721 (76.2%)
+SLVT, LVT, RVT cells        3,762 (4.3%), 17,161 (19.6%),     ``make vt_mix``
+                            66,769 (76.1%)
 =========================== ================================= ====================================
 
 Views
@@ -80,9 +81,9 @@ The top must therefore give the block's Liberty cell a cell-delay derate of exac
 1.05 late, and no check derate, whatever it uses elsewhere. A top whose own plain derate is 0.95
 and 1.05 on cell delays gives the block that already; a top with other figures must set the block's
 cell apart at 0.95 and 1.05. With that derate, ``make views`` found every port's worst setup and
-hold slack from each Liberty view within 0.63 ps of flat timing of the views' netlist and SPEF
-under the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports, largest difference
-0.92 ps at SS; the stage fails beyond 1 ps). Without it, the clock-to-output arcs read up to 23.6 ps
+hold slack from each Liberty view within 1 ps of flat timing of the views' netlist and SPEF under
+the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports, largest difference
+0.92 ps at SS, 0.70 ps at TT and 0.58 ps at FF; the stage fails beyond 1 ps). Without it, the clock-to-output arcs read up to 23.6 ps
 optimistic for setup and 22.4 ps for hold at TT on the release 1.0 layout, which was not measured
 again on this one. The written SDCs carry the block's derates in full, so a flat run that reads
 them next to the top's own constraints must keep only one set.
@@ -95,9 +96,9 @@ comes from whichever corner's Liberty the top has loaded. Every output has a loa
 ``make views`` also times the views flat at each corner, in a session with that corner alone: the
 netlist, the SPEF and the capture-mode SDC, as a top would read them (release 1.0 used the
 functional SDC). The capture mode holds every functional path and the ``scan_en`` paths too. On the
-release 1.1 layout this gave +8.91 ps of setup at SS and +11.57 ps of hold at FF, the final
+release 1.2 layout this gave +8.90 ps of setup at SS and +11.57 ps of hold at FF, the final
 database's own worst slack on the same extraction to the hundredth of a ps (``kolda_ipr_timing.rpt``;
-the stage fails beyond 0.5 ps). Sign-off's own extraction reads +11.8 ps and +10.2 ps on the same
+the stage fails beyond 0.5 ps). Sign-off's own extraction reads +14.3 ps and +10.2 ps on the same
 layout.
 
 SRAM views
@@ -126,6 +127,36 @@ must be redone:
 If the real macros differ in size or pin side, the floorplan stage must be rerun, because each
 pair's channel is built around pins on the west edge of the unrotated macro.
 
+The functional ECO of release 1.2
+---------------------------------
+
+Release 1.2 is not a new layout. Its RTL change (a lane drops a product whose weight is 0, section
+"Four-state simulation") reached release 1.1's routed database by a scripted ECO, ``make
+functional_eco`` (record "Functional ECO of release 1.2 on the routed database of release 1.1").
+Make rebuilds that database from the frozen RTL and the unchanged flow, and its final DEF and
+netlist were the release 1.1 run's files, byte for byte. Sign-off's ``frozen`` check counted the
+change against that database: 118 cells added (89 from the synthesis of the new RTL around the four
+lanes' ``keep_a`` registers and 29 repair buffers on the lanes' nets), 20 removed (the gates of the
+old cones), none resized and none moved, and 371 nets rerouted: the 239 that the patch touched, whose
+wires the stage destroyed and routed again, and neighbours whose wires the detailed router changed,
+on M1 to M7.
+
+What a top reads from the block:
+
+* ports, pins and their order, the outline, the clock tree and the place of every cell that stayed
+  are release 1.1's, and M8, V8 and M9 are untouched, each with 0 changes in ``frozen``;
+* the abstract is the same file: the LEF written from the release 1.1 database and from the ECO's
+  database by the views script, in two sessions, was identical byte for byte (on the baee48f run's
+  layouts);
+* the netlist, SPEF, GDS, Liberty views, SDCs and STIL file are new files and must be taken from
+  release 1.2. The clock tree's insertion delays and the ``scan_en`` tree's delays are those of
+  release 1.1 to the tenth of a ps (``make clock_report``), and the worst slack of the flow's own
+  timing moved by 0.01 ps (section "Views").
+
+Sign-off's ``equiv`` check proved the final netlist equal to the synthesis of the release 1.2 RTL:
+all 126 outputs, the next states of all 19,245 registers and all 844 macro inputs, with ``scan_en``
+at 0.
+
 Pins and keep-outs
 ------------------
 
@@ -148,7 +179,8 @@ pins                                                edge    layer   span
 =================================================== ======= ======= ============================================
 
 The pin placer packs the pins anywhere inside these spans, and the LEF gives each pin's position.
-In the abstract of the release 1.1 layout (``make views``) they lie here:
+In the abstract of the release 1.1 layout (``make views``), which release 1.2 keeps byte for byte,
+they lie here:
 
 =================================== ======= ===========================================
 pins                                edge    placed at
@@ -213,7 +245,8 @@ power, 8K60 workload                46.0 mW                    sign-off power, a
 power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
 power of the clock network          5.5 mW                     sign-off power
 leakage, cells and macros           0.85 mW                    sign-off power
-leakage, cells, after recovery      99.8 uW                    ``make vt_mix``
+leakage, cells, after the ECO       100.35 uW                  ``make vt_mix`` (99.8 uW after
+                                                               recovery on release 1.1)
 leakage, cells, at timing closure   221.9 uW                   ``make vt_mix``
 =================================== ========================== ==========================================
 
@@ -241,7 +274,7 @@ TT       207.1 ps                   216.8 ps                   228.9 ps         
 FF       163.3 ps                   171.7 ps                   182.9 ps                   19.6 ps          6.7 ps
 ======== ========================== ========================== ========================== ================ ========================
 
-Sign-off measures the skew at the port registers as 12.3 ps at SS in ``func`` and 14.7 ps in
+Sign-off measures the skew at the port registers as 12.4 ps at SS in ``func`` and 14.7 ps in
 ``capture``, where every scan flop counts as a port register through ``scan_en``, against its limit
 of 47.6 ps, and the worst clock slew at a register as 30.8 ps at TT, against 60 ps.
 
@@ -276,24 +309,24 @@ so the block's hold checks assume that the outside launches and captures at the 
 budgets of ``desc_``, ``res_`` and ``recon_`` are the block's limits, and the specification gives
 the reason for each of the others (section "Ports").
 
-The block meets its budgets with this slack in the release 1.1 sign-off run, on its own
+The block meets its budgets with this slack in the release 1.2 sign-off run, on its own
 extraction and with 5% OCV:
 
 =========== =============================== ==============================
 mode        setup at SS, TT, FF             hold at SS, TT, FF
 =========== =============================== ==============================
-``func``    +11.8 ps,                       +29.4 ps,
-            +138.1 ps,                      +18.2 ps,
-            +184.7 ps                       +10.2 ps
-``shift``   +1,205.2 ps,                    +29.4 ps,
-            +1,298.8 ps,                    +18.2 ps,
-            +1,348.2 ps                     +10.2 ps
-``capture`` +11.8 ps,                       +29.4 ps,
-            +138.1 ps,                      +18.2 ps,
-            +184.7 ps                       +10.2 ps
-``scan_en`` +261.0 ps,                      +198.1 ps,
-in capture  +462.7 ps,                      +134.0 ps,
-            +571.0 ps                       +94.8 ps
+``func``    +14.3 ps,                       +29.4 ps,
+            +138.8 ps,                      +18.2 ps,
+            +184.6 ps                       +10.2 ps
+``shift``   +1,208.9 ps,                    +29.4 ps,
+            +1,299.5 ps,                    +18.2 ps,
+            +1,348.1 ps                     +10.2 ps
+``capture`` +14.3 ps,                       +29.4 ps,
+            +138.8 ps,                      +18.2 ps,
+            +184.6 ps                       +10.2 ps
+``scan_en`` +264.6 ps,                      +201.7 ps,
+in capture  +463.3 ps,                      +134.6 ps,
+            +570.9 ps                       +94.7 ps
 =========== =============================== ==============================
 
 The shift mode's worst setup path starts at ``scan_in``, whose 3,500 ps budget the protocol's
@@ -329,21 +362,21 @@ Four-state simulation
 
 A top that simulates the block in four states, with every register and SRAM word unknown at the
 start, sees every ready and valid output known from the first clock edge with ``rst_n`` low, and from
-release 1.2 on every bit of a beat that transfers on ``recon_`` or ``edge_`` known. Release 1.1's
-RTL gave unknown samples where a directional block's above index clamps (design review, B11). Two
-benches check this, and ``make signoff`` runs the second:
+release 1.2 on every bit of a beat that transfers on ``recon_`` or ``edge_`` known, except in the
+open case below. Release 1.1's RTL gave unknown samples where a directional block's above index
+clamps (design review, B11). Two benches check this, and ``make signoff`` runs the second:
 
-=============================== ================================================= ================
-bench                           what must hold                                    release 1.1
-=============================== ================================================= ================
-``make check_four_state``       all twelve testbench runs on the RTL in four      stress and
-                                states, every transferred bit known               narrow fail
-``make reset_x``                on the final netlist, from an unknown start and   passes
-                                the 4-cycle reset: six control outputs known for
-                                200 idle cycles, and the stress and narrow
-                                streams with every beat known and equal to the
-                                model
-=============================== ================================================= ================
+=============================== ============================================ =========== ===========
+bench                           what must hold                               release 1.1 release 1.2
+=============================== ============================================ =========== ===========
+``make check_four_state``       all twelve testbench runs on the RTL in four stress and  12 of 12
+                                states, every transferred bit known          narrow fail pass
+``make reset_x``                on the final netlist, from an unknown start  passes      passes
+                                and the 4-cycle reset: six control outputs
+                                known for 200 idle cycles, and the stress
+                                and narrow streams with every beat known and
+                                equal to the model
+=============================== ============================================ =========== ===========
 
 The lane's unknown showed in RTL simulation alone. In the netlists the multiplier's partial products
 are AND gates, so an unknown tap times a weight of 0 gives 0, and ``make reset_x`` passes on release
@@ -527,7 +560,7 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 1.1 sign-off run
+SRAM views typical only             SRAM paths, power and IR drop are          the release 1.2 sign-off run
                                     estimates, hold at FF +10.2 ps,
                                     IR drop 1.23% and 1.08%
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
@@ -535,29 +568,35 @@ narrow blocks                       1.949 samples a cycle, line reads held     `
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
 four-state, unwritten line words    control outputs unknown at gate level in   probe runs of ``ext``,
                                     the ``ext``, ``backpressure`` and          ``backpressure``, ``reset`` on
-                                    ``reset`` streams (B12); none in the RTL   the netlists
-cell count                          78,265 synthesized and                     the release 1.1 sign-off run
-                                    87,594 placed, against the
+                                    ``reset`` streams (B12); none in the RTL   the release 1.1 and 1.2 netlists
+four-state gate-level bench         cannot fail on release 1.1's netlist: its  ``make reset_x`` on both netlists
+                                    AND partial products give 0 for an
+                                    unknown tap and a weight of 0
+cell count                          78,265 synthesized and                     the release 1.2 sign-off run
+                                    87,692 placed, against the
                                     50,000 estimate and the 100,000 ceiling
 global route                        35 gcells over the adjusted capacity,      the release 1.1 sign-off run
                                     none past the reserve, 0 router
                                     violations
-surviving mutants                   96.7% caught of all, 90% in control;       the release 1.1 sign-off run
+surviving mutants                   96.7% caught of all, 90% in control;       the release 1.1 and 1.2 sign-off runs
                                     ``slot_y_end[7]`` of slot 3, ``g_left_we``
                                     ``[26].in_edge`` and ``s1_left`` stuck at
                                     1 survive (README, "Status")
-hold at FF                          +10.2 ps inside the block; a top's flat    the release 1.1 sign-off run
+hold at FF                          +10.2 ps inside the block; a top's flat    the release 1.2 sign-off run
                                     timing may read it a few ps worse
-Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0
-                                    derate: the top must derate the block's    and 1.1 layouts
+Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0,
+                                    derate: the top must derate the block's    1.1 and 1.2 layouts
                                     cell by 0.95 and 1.05 (up to 23.6 ps
                                     optimistic at TT without it on the
                                     release 1.0 layout, within 0.92 ps of
-                                    flat timing with it on release 1.1)
-DRC and antenna                     77 of 384 windows checked,                 the release 1.1 sign-off run
-                                    0 violations, no
-                                    antenna rules in the kit
-scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.1 sign-off run and
+                                    flat timing with it on release 1.1
+                                    and 1.2)
+DRC and antenna                     the deck's 258 rules on 77 of the 384      the release 1.2 sign-off run
+                                    windows: 0 markers in the judged rules,
+                                    54,776 in 12 rules that stock blocks
+                                    also break, not judged; no antenna
+                                    rules in the kit
+scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and
                                     and STIL view in; no pattern generation    ``make views``
                                     or fault coverage run; SRAMs unknown in
                                     capture, 512 read capture flops masked,
