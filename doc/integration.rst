@@ -12,7 +12,9 @@ repeated here.
 
 Figures from the final layout or from sign-off are those of the release 1.2 sign-off run:
 ``make signoff`` and ``make views`` on a fresh clone of commit ``baee48f`` with an empty build folder
-(record "Release 1.2: sign-off of the functional ECO"), unless the text names another run. Release
+(record "Release 1.2: sign-off of the functional ECO"), unless the text names another run. The
+release run on a fresh clone of the release commit ``f187156`` gave the same figures and the same
+final DEF and netlist (record "Release 1.2: sign-off and views on a clean checkout"). Release
 1.2's layout is release 1.1's with a functional ECO (section "The functional ECO of release 1.2"),
 so figures that the ECO did not move are those of the release 1.1 runs as well. Every figure on a path through an SRAM, the power and the IR drop rests on the SRAMs'
 typical-only views and is an estimate.

@@ -166,4 +166,6 @@ with scratch build folders, was the same file (SHA-256 ``a72cf401...18da1``).
 
 The commit label in ``kolda_ipr_vt_mix.rpt`` and ``kolda_ipr.stil`` of this run reads
 ``baee48f-dirty``, because the sign-off command had written its figures into ``runs/signoff.csv``
-before ``make views`` ran. ``signoff.csv`` in this folder holds those figures.
+before ``make views`` ran. ``signoff.csv`` in this folder holds those figures; ``kolda_ipr.stil``
+and ``vt_mix.rpt`` beside it come from the release run of ``f187156``
+(``release_1_2_signoff.rst``), which gave the same views but for their title lines.

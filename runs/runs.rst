@@ -33,6 +33,7 @@ be177ba, clean checkout      SIGNOFF PASS     +12.3    0            +6.6     38 
 6c7b9f7, scan_en tree        SIGNOFF PASS     +11.8    0            +10.2    35 gcells  0, 0  21,140, 59%
 c09ee53, release 1.1         SIGNOFF PASS     +11.8    0            +10.2    35 gcells  0, 0  21,140, 59%
 baee48f, functional ECO      SIGNOFF PASS     +14.3    0            +10.2    35 gcells  0, 0  21,150, 59%
+f187156, release 1.2         SIGNOFF PASS     +14.3    0            +10.2    35 gcells  0, 0  21,150, 59%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -60,5 +61,7 @@ release run of ``c09ee53``, with the same figures and layout, in ``release_1_1_s
 The row of ``481d78c`` gives placement timing, since its global route stopped the flow.
 The four-state runs of release 1.1's RTL and the change of release 1.2 are in ``four_state.rst``,
 the functional ECO on release 1.1's routed database in ``functional_eco.rst``, and the sign-off of
-its layout on a fresh clone of ``baee48f`` in ``release_1_2.rst``. That row's overflow is the base's
+its layout on a fresh clone of ``baee48f`` in ``release_1_2.rst``, and the release run of
+``f187156``, with the same figures and layout, in ``release_1_2_signoff.rst``, beside the STIL view
+and Vt-mix report that its ``make views`` wrote. That row's overflow is the base's
 global route; the ECO's own routing ended with 0 router violations.

@@ -12,7 +12,7 @@ It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line
 
 ## Release 1.2
 
-Release 1.2 of Kolda-IPR is the commit whose message begins "Release 1.2". It makes every valid
+Release 1.2 of Kolda-IPR is commit f187156, whose message begins "Release 1.2". It makes every valid
 output beat known in four-state simulation, so that a chip's gate-level simulation can run its X
 checks on the block. On release 1.1's RTL, a directional lane whose above index clamps at
 AboveRow[maxBaseX] multiplied the next edge bank tap, which nothing writes after reset, by a weight
@@ -52,10 +52,12 @@ Results:
   ECO's stage on extracted wires, as they did the final stage), documents and `runs/`, and no
   layout stage or sign-off input. `signoff/pending` is empty.
   Every figure in "Targets and results" comes from that run unless its row names another run.
-- Release run: `make signoff SIGNOFF_ARGS=--record` and `make views` on a fresh clone of the
-  release commit, beside the project so that the lock check compares, are to be recorded in
-  `runs/release_1_2_signoff.rst`. Until then `runs/kolda_ipr.stil`, `runs/vt_mix.rpt` and
-  `runs/routed.png` are the baee48f run's.
+- Release run: `make signoff SIGNOFF_ARGS=--record` and `make views` on a fresh clone of f187156
+  beside the project, with an empty build folder, ended SIGNOFF PASS in all three modes, 29 checks
+  passed with the lock, `frozen` and `equiv` among them, all six project scripts passed, and every
+  view was written with its read-back checks passing (`runs/release_1_2_signoff.rst`). Its figures
+  equal those of the baee48f run digit for digit, and its base and final DEF and netlist are the
+  same files. `runs/kolda_ipr.stil` and `runs/vt_mix.rpt` are its views, as `make views` wrote them.
 - The ECO, as sign-off's `frozen` check counted it against the rebuilt release 1.1 database:
   118 cells added (the patch's 89 and 29 repair buffers), 20 removed, 0 resized, 0 moved and 371
   nets rerouted (the 239 that the stage destroyed and routed again, and neighbours whose wires the
@@ -89,7 +91,7 @@ Results:
 To rebuild a release from a clean checkout, on a machine with the tools of `tools/README.rst`:
 
     git clone <repository> kolda_ipr && cd kolda_ipr
-    git checkout <commit>   # release 1.1: c09ee53; release 1.0: 34cbc46
+    git checkout <commit>   # release 1.2: f187156; release 1.1: c09ee53; release 1.0: 34cbc46
     make signoff       # synthesis, layout to GDS (from release 1.2 on, the release 1.1 layout and the
                        # functional ECO), the full sign-off run and the project's scripts
     make views         # the hand-off views in build/views, from the layout that make signoff built
@@ -165,7 +167,8 @@ The RTL is the frozen RTL of commit 826498e with the release 1.2 patch (`eco/rtl
 layout is release 1.1's with the functional ECO. The figures below come from `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone of baee48f with an empty build folder, which ended SIGNOFF
 PASS with every project script passing (record in `runs/release_1_2.rst`, figures in
-`runs/signoff.csv`), unless the row names another run. Paths through the SRAMs, the power and the
+`runs/signoff.csv`), unless the row names another run. The release run of f187156 gave the same
+figures (`runs/release_1_2_signoff.rst`). Paths through the SRAMs, the power and the
 IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | target | requirement | measured | run | commit |
@@ -270,7 +273,8 @@ library, so they can be read at any corner.
 Release 1.2 is signed off: `make signoff` on a fresh clone of baee48f ended SIGNOFF PASS in the
 `func`, `shift` and `capture` modes with `frozen` and `equiv` applied, and the project's six scripts
 passed (floorplan, scan shift, scan capture, four-state reset and streams, Vt mix and clock report).
-The lock check passed from a clone of the same commit beside the project (section "Release 1.2").
+The lock check passed from a clone of the same commit beside the project, and in the release run
+of f187156, which ended SIGNOFF PASS with the same figures (section "Release 1.2").
 `signoff/pending` is empty. The locked limits name the `func` and `shift` modes only, so the capture
 mode's clock and port entries, and the `[frozen]` section of the ECO with its goals, stand in the
 sign-off configuration, which `signoff validate` accepted. Release 1.1 stays buildable at c09ee53.
