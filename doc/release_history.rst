@@ -1,0 +1,236 @@
+Kolda-IPR release history
+=========================
+
+A release of Kolda-IPR is a commit at which the block is handed over, with a layout that has been
+signed off from a clean checkout. First ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with
+an empty build folder must end SIGNOFF PASS with every project script passing. The release commit,
+whose message begins "Release" and the release number, then names that run, and a release run of
+``make signoff`` and ``make views`` on a fresh clone of the release commit itself must give the same
+figures. Every release can be rebuilt by checking out its commit in a fresh clone and running the
+same two commands. Each section below gives what a release changed from the one before, the runs
+that signed it off and its results. What a top takes from the block is described in the
+integration notes.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``f187156``, whose message begins "Release 1.2". It makes every valid output
+beat known in four-state simulation, so that a chip's gate-level simulation can run its X checks on
+the block. On release 1.1's RTL, a directional lane whose above index clamps at AboveRow[maxBaseX]
+multiplied the next edge bank tap, which nothing writes after reset, by a weight forced to 0. The
+four-state stress and narrow runs therefore gave unknown samples from out beats 47 and 495 on
+(design review, finding B11, and run record "Four-state runs of the release 1.1 RTL and the change
+of release 1.2").
+
+Changes
+~~~~~~~
+
+* A lane drops a product whose weight is 0 through the register that already drops one for Paeth
+  (``keep_a <= (~paeth | pick_top) & (weight_a != 0)`` in ``ipr_lane.sv``), off the lane's late tap
+  and multiplier paths. The change is the patch ``eco/rtl.patch``, which make applies to a copy of
+  the frozen RTL of ``826498e``, and ``rtl/`` stays that RTL. The four-state run record explains
+  why the change sits there.
+* ``make check`` runs all twelve runs of the top-level testbench in four states on the release 1.2
+  RTL (``make check_four_state``) and fails on any unknown bit of a transferred beat. On release
+  1.1's RTL the stress and narrow runs fail it. The unit benches, sign-off's bench, coverage and
+  mutants run on the patched RTL.
+* The layout is not new. Make rebuilds release 1.1's routed database from the frozen RTL and the
+  unchanged flow, and its final DEF and netlist are the release 1.1 run's files (checksums in run
+  record "Functional ECO of release 1.2 on the routed database of release 1.1"). A scripted
+  functional ECO (``make functional_eco``) carries the change into that database. It synthesizes
+  the new RTL, finds the four ``keep_a`` registers whose next state changed, copies their new cones
+  in (89 cells) and removes the 20 gates that then feed nothing. It then places the new cells with
+  every other cell locked, reroutes only the touched nets, repairs setup (29 buffers), checks
+  antennas and fills again. The GDS, the views and sign-off read its database.
+* Sign-off judges the ECO with two more checks. ``[frozen]`` compares it with the rebuilt release
+  1.1 database, where ports, pins, pin order, outline, clock tree and placement must be kept and
+  M8, V8 and M9 left untouched. ``equiv`` compares the final netlist with the synthesis of the new
+  RTL.
+* ``make reset_x`` also runs the stress and narrow streams on the final netlist from an unknown
+  start and the 4-cycle reset, and every valid beat must be known and equal to the model.
+* The Vt-mix view gives the cells by threshold voltage and the TT leakage at closure and after the
+  functional ECO, with setup and hold at each corner on the base layout and after the ECO.
+
+Results
+~~~~~~~
+
+The release was signed off by ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+``baee48f`` with an empty build folder. It ended SIGNOFF PASS in all three modes with 28 checks
+passed, ``frozen`` and ``equiv`` among them, and all six project scripts passed. ``make views`` then
+wrote every view with its read-back checks passing (run record "Release 1.2: sign-off of the
+functional ECO"). That clone stood outside the project's folder, where the lock check has no locked
+copy to compare, so the check was not applicable there. ``signoff run --only lock`` from a clone of
+the same commit beside the project, on the same build, passed. The commits from ``baee48f`` to the
+release change documents, ``runs/`` and the clock report's two scripts, and no layout stage or
+sign-off input. Commit ``b6ca802`` makes those scripts time the ECO's stage on extracted wires, as
+they already did the final stage. ``signoff/pending`` is empty. The locked limits name the ``func``
+and ``shift`` modes only, so the capture mode's clock and port entries, and the ``[frozen]`` section
+with its goals, stand in the sign-off configuration, which ``signoff validate`` accepted.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` on a fresh clone of
+``f187156`` beside the project, with an empty build folder. It ended SIGNOFF PASS in all three modes
+with 29 checks passed, the lock, ``frozen`` and ``equiv`` among them, all six project scripts
+passed, and every view was written with its read-back checks passing (run record "Release 1.2:
+sign-off and views on a clean checkout"). Its figures equal those of the ``baee48f`` run digit for
+digit, and its base and final DEF and netlist are the same files. ``runs/kolda_ipr.stil`` and
+``runs/vt_mix.rpt`` are its views, as ``make views`` wrote them.
+
+Against the rebuilt release 1.1 database, sign-off's ``frozen`` check counted 118 cells added (the
+patch's 89 and 29 repair buffers), 20 removed, 0 resized, 0 moved and 371 nets rerouted. The
+rerouted nets are the 239 that the stage destroyed and routed again, and neighbours whose wires the
+detailed router changed. Every kept item had 0 changes. ``equiv`` proved all 126 outputs, the next
+states of all 19,245 registers and all 844 macro inputs of the final netlist equal to the synthesis
+of the release 1.2 RTL. Which views a top must take again, and which stay release 1.1's, is given in
+the integration notes, "The functional ECO of release 1.2".
+
+Sign-off's setup slack at SS rose from +11.8 ps to +14.3 ps, although the ECO left release 1.1's
+worst path, from ``recon_ready``, alone. Its data arrives as before, but sign-off launched the input
+from another reference register's clock, 3.6 ps earlier. The flow's own timing moved by 0.01 ps.
+The worst hold, +10.2 ps at FF, is on release 1.1's path into a line SRAM, which the ECO also left
+alone. The clock report's scripts of ``b6ca802`` gave the ``scan_en`` tree's delays on this layout
+equal to those of the release 1.1 layout. With the top's cell-delay derate on the block, every
+port's slack from the Liberty views was within 0.92 ps of flat timing in ``make views`` of the
+``baee48f`` run (``kolda_ipr_ports.rpt``).
+
+Every path through the six SRAM macros, the worst setup path of this run among them, the power and
+the IR drop rest on the SRAMs' typical-only views and are estimates.
+
+=========================================== =============================== ===============================
+figure                                      release 1.1 (``6c7b9f7`` run)   release 1.2 (``baee48f`` run)
+=========================================== =============================== ===============================
+setup at SS, ``func``                       +11.8 ps                        +14.3 ps (a CfL buffer read, an
+                                                                            estimate), +14.5 ps without an
+                                                                            SRAM
+hold, worst corner                          +10.2 ps                        +10.2 ps
+``scan_en`` to SE pins, capture mode        setup +261.0 ps at SS,          setup +264.6 ps at SS,
+                                            hold +94.8 ps at FF             hold +94.7 ps at FF
+scan shift setup, SS                        +1,205 ps                       +1,209 ps
+flow's own timing, SS setup and FF hold     +8.91 ps, +11.57 ps             +8.90 ps, +11.57 ps
+placed cells, hold buffers                  87,594, 1,076                   87,692, 1,076
+TT leakage after recovery                   99.8 uW                         100.35 uW
+four-state RTL runs passing                 10 of 12                        12 of 12
+(``make check_four_state``)
+=========================================== =============================== ===============================
+
+What did not come out as asked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level bench cannot fail on release 1.1's netlist. In the netlists the multiplier's partial
+products are AND gates, so the unknown tap times a weight of 0 gives 0, and ``make reset_x`` passes
+on release 1.1's netlist as on release 1.2's. The four-state unknown was an effect of RTL simulation
+alone (run record "Four-state runs of the release 1.1 RTL and the change of release 1.2").
+
+A second source of unknowns, found at gate level only, is not fixed in release 1.2. It is finding
+B12 of the design review, and the integration notes describe it in "Four-state simulation".
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``c09ee53``, whose message begins "Release 1.1". It makes the block testable
+as delivered. Release 1.0 held ``scan_en`` by case analysis in both of its modes, so its net to the
+19,244 SE pins of the scan flops and the 570 of the clock gates was never timed, and there was
+neither a capture mode nor a test protocol (design review, finding B10). The RTL is unchanged, the
+frozen RTL of commit ``826498e``.
+
+Changes
+~~~~~~~
+
+* The test protocol gives the shift at 200 MHz, stuck-at capture at the shift clock and at-speed
+  launch-off-capture at 952 ps, the ``scan_en`` schedule, and what the functional ports, reset and
+  the SRAMs do in test (specification, "Test", and interface, "Test").
+* A third mode, ``capture`` (``constraints/kolda_ipr_capture.sdc`` and the sign-off
+  configuration), times ``scan_en`` from its pin to all 19,814 SE pins at the functional period.
+  It gives the protocol's budget of 1,904 ps outside the block and a multicycle path of 3 for setup
+  and 2 for hold. The multicycle path holds only under the protocol's schedule, which the scan
+  capture bench asserts. The shift mode gives ``scan_in`` 3,500 ps in place of 1,000 ps, as the
+  protocol's timing leaves it.
+* The layout builds ``scan_en`` as a tree from its north pin (``flow/scan_enable.tcl``, with a root,
+  3 trunk, 12 stem, 69 branch and 826 leaf buffers) and times every stage in capture mode. The
+  layout is therefore new, and every figure of this release comes from it.
+* ``make views`` also writes ``kolda_ipr_capture.sdc``, ``kolda_ipr.stil`` (the STIL protocol) and
+  ``kolda_ipr_stil.rpt``, and times the views flat in capture mode.
+* ``make scan_capture`` runs the protocol's at-speed capture on the final netlist from 16 random
+  states against the RTL, as the sixth of ``make signoff``'s own scripts. ``make clock_report`` also
+  gives the delay of the ``scan_en`` tree to the SE pins at each corner.
+
+Results
+~~~~~~~
+
+The release was signed off by ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+``6c7b9f7`` with an empty build folder. It ended SIGNOFF PASS in all three modes with 28 checks
+passed, the lock check included, and all six project scripts passed (run record "Release 1.1:
+capture mode, timed scan enable and test protocol"). The commits from ``6c7b9f7`` to the release
+add the ``scan_en`` delay to the clock report, a cell class for the ``scan_en`` tree and documents,
+and change no layout stage. ``signoff/pending`` was empty.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` on a fresh clone of
+``c09ee53`` with an empty build folder. It ended SIGNOFF PASS in all three modes with 28 checks
+passed, the lock included, all six project scripts passed, and every view was written with its
+read-back checks passing (run record "Release 1.1: sign-off and views on a clean checkout"). Its
+figures equal those of the ``6c7b9f7`` run digit for digit, and its final DEF and netlist are the
+same files. ``runs/kolda_ipr.stil`` was its STIL view, as ``make views`` wrote it, until release 1.2
+replaced it with its own.
+
+With the top's cell-delay derate on the block, every port's slack from the Liberty views was within
+0.92 ps of flat timing in ``make views`` of the ``6c7b9f7`` run. Global routing left 35 gcells over
+the capacity that it may fill, none by more than one track and none past the reserve, and detailed
+routing filled them without a violation. The line SRAM inputs have 210 hold buffers (``make
+hold_classes`` on the ``6c7b9f7`` run's layout, which the release 1.2 ECO kept), for the most part
+one to an input, so merging chains into delay cells saved little there. Their growth at the global
+route's repair was not traced.
+
+When the nets of the ``scan_en`` tree were named like their driving buffers, sign-off's parasitics
+check counted those 911 nets as partly extracted, although the SPEF held every connection of them.
+The nets now carry names of their own (``scan_enable_*_out``) and the check passes. How the check
+reads a net that shares an instance's name was not taken further.
+
+Every path through the six SRAM macros, the power and the IR drop rest on the SRAMs' typical-only
+views and are estimates. The real SRAM views and layouts, and a DRC of the whole block area, belong
+to the top (integration notes, "SRAM views").
+
+=========================================== =============================== ===============================
+figure                                      release 1.0 (``34cbc46``)       release 1.1 (``6c7b9f7`` run)
+=========================================== =============================== ===============================
+setup at SS, ``func``                       +12.3 ps                        +11.8 ps
+hold, worst corner                          +6.6 ps                         +10.2 ps
+``scan_en`` to SE pins, capture mode        untimed (-1,182 ps at SS once   setup +261.0 ps at SS,
+                                            timed)                          hold +94.8 ps at FF
+scan shift setup, SS                        +3,599 ps (``scan_in`` at       +1,205 ps (``scan_in`` at
+                                            1,000 ps)                       3,500 ps)
+placed cells, hold buffers                  87,972, 982                     87,594, 1,076
+TT leakage after recovery                   98.7 uW                         99.8 uW
+=========================================== =============================== ===============================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``34cbc46``, whose message begins "Release 1.0". Its layout flow, constraints
+and sign-off configuration are those of commit ``be177ba``. The sign-off on a fresh clone of
+``be177ba`` ended SIGNOFF PASS (run record "Sign-off on a clean checkout"), and the release run on a
+fresh clone of ``34cbc46`` gave the same figures digit for digit (run record "Release 1.0: sign-off
+and views on a clean checkout"). The release has two modes, ``func`` and ``shift``, with no capture
+mode, an untimed ``scan_en`` and no test protocol. Its other figures are in those two records, and
+its hand-off views in run record "Hand-off views of the frozen RTL".
+
+Two changes ahead of the release set its hold buffers and leakage. Stitching the scan chains leaf
+by leaf after the clock tree brought the hold buffers from 9,242 to 982 (run record "Hold buffers
+by class, and the scan chains stitched by clock leaf"). A leakage recovery whose give-back follows
+the failing paths' fanout brought the TT leakage after recovery from 147 uW to 98.7 uW (run record
+"Leakage recovery: why whole rounds were given back").
+
+Three mutants of the sign-off draw survived in release 1.0, and the same three survive in releases
+1.1 and 1.2. None of them is caught by a directed case or proved unobservable:
+
+* ``slot_y_end[7]`` of slot 3 stuck at 1 adds false scoreboard hits. In every stream in AV1's decode
+  order, each of them falls on a block that finishes before one that the new block really reads, so
+  no block waits longer. The top-level bench's cycle checks (beats one a cycle, gaps of at most 11
+  cycles, rates of at least 2.9) therefore cannot see it. A stream out of AV1's order raised one gap
+  from 3 to 9 cycles, still within the bound. The control unit bench catches it.
+* ``g_left_we[26].in_edge`` stuck at 1 changes internal state (raw row 26 and edge bank position
+  158, for over a thousand cycles in some runs), but no output bit differed in any cycle of the
+  eleven draw runs and 194 random streams run side by side with the real design. The written rows
+  reach only bank positions that blocks of that size never read. An equivalence proof under the
+  size rule ended undecided after 40 minutes, so it is not proved.
+* ``s1_left`` stuck at 1 changes ``edge_data`` in cycles with ``edge_valid`` low (three runs of the
+  draw and 56 of 194 random streams), which the interface leaves undefined, so no bench based on the
+  specification can catch it. An equivalence check found that difference. No valid beat differs.
