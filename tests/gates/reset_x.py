@@ -47,12 +47,14 @@ def control_run(arguments, cells):
     start = time.time()
     status = netlist.simulate(arguments.simulator, "reset_x_tb", [cells, *arguments.models, arguments.netlist, BENCH],
                               folder, log, timeout=arguments.timeout)
+    seconds = time.time() - start
     with open(log, errors="replace") as text:
         shown = [line.strip() for line in text if re.match(r"^\s*(cycle \d+|RESET X)", line)]
     passed = status == 0 and any(line.startswith("RESET X PASS") for line in shown)
-    if not passed:
-        shown.append(f"FAIL control outputs: simulation exit {status}, see {log}")
-    return passed, shown, time.time() - start
+    if passed:
+        return True, [f"PASS control ({seconds:.1f} s): " + "; ".join(shown)], seconds
+    shown.append(f"FAIL control outputs: simulation exit {status}, {seconds:.1f} s, see {log}")
+    return False, shown, seconds
 
 
 def flop_outputs(instances):
