@@ -61,7 +61,7 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=ext",
-      "+test=corner",
+      "+test=corner +then=stale",
       "+test=narrow"
     ]
   },

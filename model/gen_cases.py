@@ -860,6 +860,74 @@ def tall_left_spare(walker):
     walker.transform_block(0, 16, 64, 16, 16, ipr.MODE_D135, 0, 0)
 
 
+def stale_spare_tiles(walker, blocks, corner, stale=100):
+    """Two tiles over the same columns, each a list of (plane, x, y, w, h, mode, angle).
+
+    The last block of the list is the block under test, at (x, y) with both neighbours. Its
+    top-left sample is set to ``stale`` in the first tile and to ``corner`` in the second, so
+    the line spare that the first tile leaves at column x with tag y holds the wrong value for
+    the second tile.
+    """
+    first, second = blocks
+    planes = {block[0] for block in second}
+    column, row = second[-1][1:3]
+    walker.policy = Policy(walker.rng)
+    for tile, value in ((first, stale), (second, corner)):
+        walker.config(1, 128, 4095, 4095)
+        walker.targets = {(plane, row - 1, column - 1): value for plane in planes}
+        for plane, x, y, w, h, mode, angle in tile:
+            walker.transform_block(plane, x, y, w, h, mode, angle, 0)
+        walker.targets = {}
+
+
+def stale_left_last(walker, planes):
+    """A 4x4 Paeth block at (28, 8) below a 32x8 block at (0, 0), right behind its left
+    neighbour, a 4x4 block at (24, 8).
+
+    The first tile leaves the line spare of column 28 (spare B of word 3) with tag 8 from a 4x8
+    block at (28, 0). In the second tile the block above starts at column 0, so nothing of it
+    writes that spare, and its beat of columns 28 to 31 is its last. The left neighbour waits
+    for the block above, because its AboveRow[3] is (27, 7). With both chroma planes the Cr
+    blocks come in between, so the left neighbour is done before the block reads its pair.
+    """
+    first = [(16, 0, 8, 8, ipr.MODE_DC, 0), (24, 0, 4, 8, ipr.MODE_DC, 0),
+             (28, 0, 4, 8, ipr.MODE_DC, 0)]
+    second = [(0, 0, 32, 8, ipr.MODE_DC, 0), (24, 8, 4, 4, ipr.MODE_DC, 0),
+              (28, 8, 4, 4, ipr.MODE_PAETH, 0)]
+    stale_spare_tiles(walker, [[(plane,) + block for block in tile for plane in planes]
+                               for tile in (first, second)], 900)
+
+
+def stale_left_done(walker):
+    """An 8x8 D135 block at (16, 16) whose left neighbour, the 8x8 block at (8, 16), is
+    followed by two more 8x8 blocks, as in a 32x32 block split HORZ_B.
+
+    The block above is 32x16 at (0, 0), and the first tile leaves the spare of column 16 (spare
+    A of word 2) with tag 16 from a 16x16 block at (16, 0).
+    """
+    first = [(0, 0, 16, 16, ipr.MODE_DC, 0), (16, 0, 16, 16, ipr.MODE_DC, 0)]
+    second = [(0, 0, 32, 16, ipr.MODE_DC, 0), (0, 16, 8, 8, ipr.MODE_DC, 0),
+              (8, 16, 8, 8, ipr.MODE_DC, 0), (0, 24, 8, 8, ipr.MODE_DC, 0),
+              (8, 24, 8, 8, ipr.MODE_DC, 0), (16, 16, 8, 8, ipr.MODE_D135, 0)]
+    stale_spare_tiles(walker, [[(0,) + block for block in tile] for tile in (first, second)],
+                      800)
+
+
+def stale_left_above(walker, planes, height, mode, angle):
+    """A block at (8, height), at most 8x8, below a block of 8 x height at (8, 0), whose left
+    neighbour is an 8x32 block at (0, 0) that starts above its row.
+
+    The block above starts in the column, so its bottom-left beat writes the line spare of
+    column 8 with tag ``height``. The block under test reads its line pair while the block
+    above is in flight and gets the first tile's spare with the same tag, which that beat must
+    replace whether it comes before or after the read.
+    """
+    first = [(0, 0, 8, 32, ipr.MODE_DC, 0), (8, 0, 8, height, ipr.MODE_DC, 0)]
+    second = first + [(8, height, 8, min(height, 8), mode, angle)]
+    stale_spare_tiles(walker, [[(plane,) + block for block in tile for plane in planes]
+                               for tile in (first, second)], 1000 - height)
+
+
 def narrow_pair(walker, row, col, blocks):
     """Luma blocks of one area 8 samples wide, then its Cb and Cr blocks.
 
@@ -1060,6 +1128,19 @@ def case_corner(root):
     return finish(walker, "corner", root)
 
 
+def case_stale(root):
+    walker = Walker(8101)
+    stale_left_last(walker, (0,))
+    stale_left_done(walker)
+    for height in (4, 16):
+        stale_left_above(walker, (0,), height, ipr.MODE_PAETH, 0)
+    stale_left_last(walker, (1,))
+    stale_left_last(walker, (1, 2))
+    for height in (8, 16):
+        stale_left_above(walker, (1, 2), height, ipr.MODE_D157, -1)
+    return finish(walker, "stale", root)
+
+
 def case_narrow(root):
     walker = Walker(9001)
 
@@ -1170,6 +1251,7 @@ CASES = {
     "modes10": case_modes10,
     "ext": case_ext,
     "corner": case_corner,
+    "stale": case_stale,
     "narrow": case_narrow,
 }
 

@@ -683,6 +683,45 @@ def test_mixed_case():
     check("mixed corner spares of the block before", spares == {"line", "row"}, str(spares))
 
 
+def test_stale_case():
+    """Every block under test of the stale case finds an earlier tile's line spare at its column
+    with its own row as the tag, holding a corner that would change its prediction."""
+    streams = stream.read_case(os.path.join(CASES, "stale"))
+    model = stream.StreamModel()
+    model.run(streams["desc"], streams["res"], streams["ext"])
+    spares = [{}, {}, {}]
+    earlier = [{}, {}, {}]
+    index = 0
+    tested = set()
+    for word in streams["desc"]:
+        item = stream.decode(word)
+        if isinstance(item, stream.Config):
+            earlier = [dict(plane) for plane in spares]
+            continue
+        block, _ = model.blocks[index]
+        above, left = model.edges[index]
+        index += 1
+        spares[block.plane][block.x] = (block.y + block.h, left[block.h - 1])
+        if not (block.have_a and block.have_l and block.mode in
+                (ipr.MODE_PAETH, ipr.MODE_D135, ipr.MODE_D157)):
+            continue
+        name = "stale plane %d at (%d, %d)" % (block.plane, block.x, block.y)
+        spare = earlier[block.plane].get(block.x)
+        check(name + " spare", spare is not None and spare[0] == block.y
+              and spare[1] != above[-1], str(spare))
+        if spare is None:
+            continue
+        args = (block.x, block.y, block.w, block.h, block.mode, block.angle, 1, 1,
+                block.filt_en, block.filt_type, 4095, 4095, 10)
+        wrong_above = dict(above)
+        wrong_left = dict(left)
+        wrong_above[-1] = wrong_left[-1] = spare[1]
+        check(name + " prediction", ipr.predict(above, left, *args)
+              != ipr.predict(wrong_above, wrong_left, *args))
+        tested.add((block.plane, block.mode, block.x, block.y))
+    check("stale blocks under test", len(tested) == 10, str(sorted(tested)))
+
+
 def main():
     for test in (test_dc_reciprocal, test_dc_values, test_prepare_edges,
                  test_case_late_window, test_case_corner_filter, test_strength_and_upsample,
@@ -690,7 +729,7 @@ def main():
                  test_reconstruct, test_descriptor_fields, test_stream_neighbours,
                  test_stream_cfl_group, test_store_check, test_scoreboard_reads,
                  test_case_files, test_case_coverage, test_directed_cases,
-                 test_mixed_case):
+                 test_mixed_case, test_stale_case):
         try:
             test()
         except Exception as error:

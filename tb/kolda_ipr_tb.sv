@@ -819,6 +819,24 @@ module kolda_ipr_tb;
     $display("transfers in the first cycle after reset: %0d of %0d resets", early_transfers, resets);
   endtask
 
+  // A second directed case in the same run, from its own reset, keeps the run count down.
+  function automatic bit directed(string name);
+    return name inside {"modes8", "modes10", "ext", "corner", "stale"};
+  endfunction
+
+  task automatic run_next_case();
+    if (!directed(test_name) || !directed(case_name) || case_name == test_name)
+      fail_now($sformatf("+then=%s must name another directed case after one without figures", case_name));
+    cfl_beats.delete();
+    load_case();
+    decode_case();
+    cycle_budget = cycle + STALL_LIMIT + 16 * longint'(desc_count + res_count + ext_count + edge_count);
+    $display("then case %s, %0d descriptors, %0d output beats", case_name, desc_count, out_count);
+    apply_reset();
+    wait_stream();
+    wait_tail();
+  endtask
+
   // main sequence
   initial begin : main
     real rate;
@@ -828,7 +846,7 @@ module kolda_ipr_tb;
       seed = 1;
 
     case (test_name)
-      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner", "narrow":
+      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner", "stale", "narrow":
         case_name = test_name;
       "backpressure":
         begin
@@ -867,6 +885,8 @@ module kolda_ipr_tb;
       apply_reset();
       wait_stream();
       wait_tail();
+      if ($value$plusargs("then=%s", case_name))
+        run_next_case();
     end
 
     rate = real'(LANES * out_count) / real'(last_out_cycle - first_desc_cycle + 1);
