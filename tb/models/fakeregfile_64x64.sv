@@ -11,7 +11,37 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
-  logic [63:0] memory [64];
+  localparam int WORDS = 64;
+  localparam int WIDTH = 64;
+
+  logic [WIDTH-1:0] memory [WORDS];
+
+  // Power-up contents
+  // With +sram_seed=N the array starts from contents drawn from N and the instance name, as
+  // silicon powers up with arbitrary contents, but repeatable. Without it the array starts as
+  // the simulator leaves it.
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = (value ^ (value >> 16)) * 32'h7feb352d;
+    value = (value ^ (value >> 15)) * 32'h846ca68b;
+    return value ^ (value >> 16);
+  endfunction
+
+  initial begin : power_up
+    int unsigned seed;
+    string name;
+    logic [31:0] hash;
+    if ($value$plusargs("sram_seed=%d", seed)) begin
+      name = $sformatf("%m");
+      hash = 32'h811c9dc5;
+      for (int i = 0; i < name.len(); i++)
+        hash = (hash ^ 32'(name.getc(i))) * 32'h01000193;
+      hash = mix(hash ^ mix(seed));
+      for (int a = 0; a < WORDS; a++)
+        for (int k = 0; k < WIDTH / 32; k++)
+          memory[a][32*k +: 32] = mix(hash ^ 32'(WIDTH / 32 * a + k));
+      $display("power-up contents of %m from sram seed %0d", seed);
+    end
+  end
 
   // write the bits whose mask bit is set
   always_ff @(posedge wclk) begin
