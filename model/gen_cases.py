@@ -1136,6 +1136,7 @@ def case_stale(root):
         stale_left_above(walker, (0,), height, ipr.MODE_PAETH, 0)
     stale_left_last(walker, (1,))
     stale_left_last(walker, (1, 2))
+    stale_left_above(walker, (1,), 16, ipr.MODE_D157, -1)
     for height in (8, 16):
         stale_left_above(walker, (1, 2), height, ipr.MODE_D157, -1)
     return finish(walker, "stale", root)
