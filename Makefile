@@ -15,11 +15,11 @@ SDC_CAPTURE = constraints/$(DESIGN)_capture.sdc
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all synth eco_rtl eco_synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
+.PHONY: all synth eco_rtl eco_synth rtl_1_3 synth_1_3 cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
 .PHONY: cts scan_order hold global_route route eco fill final functional_eco gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
-.PHONY: check check_model check_units check_four_state check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
+.PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
 all: place
 
 # Stamps
@@ -75,6 +75,37 @@ $(ECO_NETLIST): $(BUILD)/eco_synth/inputs.sha256
 	@tail -12 $(BUILD)/eco_synth/synth.log
 
 eco_synth: $(ECO_NETLIST)
+
+# RTL of release 1.3: the release 1.2 RTL with a second patch, and its synthesis, which the second
+# functional ECO copies from
+RTL_1_3 = $(BUILD)/rtl_1_3
+RTL_1_3_FILE_LIST = $(RTL_1_3)/files.f
+RTL_1_3_DESIGN = $(RTL_1_3)/design.json
+
+$(RTL_1_3)/inputs.sha256: FORCE
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) eco/rtl.patch eco/rtl_1_3.patch design.json)
+
+$(RTL_1_3_FILE_LIST) $(RTL_1_3_DESIGN) &: $(RTL_1_3)/inputs.sha256
+	rm -rf $(RTL_1_3)/rtl
+	mkdir -p $(RTL_1_3)/rtl
+	cp $(RTL_FILES) $(RTL_1_3)/rtl/
+	patch -s -p1 --no-backup-if-mismatch -d $(RTL_1_3)/rtl < eco/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(RTL_1_3)/rtl < eco/rtl_1_3.patch
+	sed -e 's,^rtl/,$(RTL_1_3)/rtl/,' $(FILE_LIST) > $(RTL_1_3_FILE_LIST)
+	sed -e 's,"rtl/,"$(RTL_1_3)/rtl/,' design.json > $(RTL_1_3_DESIGN)
+
+rtl_1_3: $(RTL_1_3_FILE_LIST) $(RTL_1_3_DESIGN)
+
+NETLIST_1_3 = $(BUILD)/synth_1_3/$(DESIGN).v
+
+$(BUILD)/synth_1_3/inputs.sha256: FORCE | $(RTL_1_3_FILE_LIST)
+	$(call stamp,$(RTL_1_3)/inputs.sha256 tools/synth.tcl $(SDC_FUNC))
+
+$(NETLIST_1_3): $(BUILD)/synth_1_3/inputs.sha256
+	$(SYNTH) $(RTL_1_3_FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/synth_1_3/synth.log 2>&1 || (tail -20 $(BUILD)/synth_1_3/synth.log; false)
+	@tail -12 $(BUILD)/synth_1_3/synth.log
+
+synth_1_3: $(NETLIST_1_3)
 
 # Cells per unit, from a second synthesis with the top's units kept apart
 $(BUILD)/synth/cell_counts.txt: $(BUILD)/synth/inputs.sha256
@@ -355,7 +386,7 @@ vt_mix: $(RELEASE_DB)
 
 # Continuous integration
 # Each step runs to its end even after another has failed, and the last line counts them.
-CHECK_STEPS = check_model check_units check_four_state check_signoff check_flow check_equivalence check_early check_placed check_scan_order
+CHECK_STEPS = check_model check_units check_four_state check_power_up check_signoff check_flow check_equivalence check_early check_placed check_scan_order
 
 check:
 	@passed=0; failed=0; \
@@ -371,16 +402,22 @@ check:
 check_model:
 	python3 -m model.test_model
 
-# Unit benches and the four-state bench runs, on the release 1.2 RTL unless told otherwise
-check_units: $(ECO_FILE_LIST)
-	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit RTL_DIR=$(ECO_RTL)/rtl tests/unit/run.sh
+# Unit benches and the four-state bench runs, on the release 1.3 RTL unless told otherwise
+check_units: $(RTL_1_3_FILE_LIST)
+	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit RTL_DIR=$(RTL_1_3)/rtl tests/unit/run.sh
 
-FOUR_STATE_DESIGN ?= $(ECO_DESIGN)
+FOUR_STATE_DESIGN ?= $(RTL_1_3_DESIGN)
 FOUR_STATE_MODELS = $(GATE_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v
 
 check_four_state: $(FOUR_STATE_DESIGN)
 	python3 tests/four_state.py --design $(FOUR_STATE_DESIGN) --simulator "$(SIM_RTL)" --models $(FOUR_STATE_MODELS) \
 		--work $(BUILD)/four_state --report $(BUILD)/four_state/four_state.rpt
+
+# Every run of the bench from SRAM contents drawn from a seed, as at power-up, with every register
+# starting at 0
+check_power_up: $(RTL_1_3_DESIGN)
+	python3 tests/power_up.py --design $(RTL_1_3_DESIGN) --simulator "$(SIM_RTL_ZERO)" --models $(FOUR_STATE_MODELS) \
+		--work $(BUILD)/power_up --report $(BUILD)/power_up/power_up.rpt --seeds 1 2 3
 
 # A run of some checks ends PARTIAL at best. It passes only with no check failed, so that every
 # failure is an open row of signoff/pending.

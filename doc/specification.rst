@@ -322,14 +322,37 @@ neighbours are reconstructed. Two spares keep it:
 
 ``LeftCol_A`` and ``AboveRow_L`` are the raw prepared edges of those blocks, which the edge unit hands
 on with each block. A block at ``(x, y)`` with both neighbours available takes its corner from the line
-spare of column ``x`` if it is valid with tag ``y``, else from the row spare of row ``y`` if it is
-valid with tag ``x``. While an earlier block that will write one of these two spares for it is still
-in flight, it waits for that block (see the scoreboard below).
+spare of column ``x`` if it is valid with tag ``y`` and may be used (see below), else from the row
+spare of row ``y`` if it is valid with tag ``x``. While an earlier block that will write one of these
+two spares for it is still in flight, it waits for that block (see the scoreboard below), and every
+beat of that block passes the edge unit's bypass. A spare event seen there writes the corner over any spare that was
+read: the line event of the block above, from any beat of its bottom row where it starts in column
+``x`` (the first beat of that row, or the first one seen if the block was decoded later), and the row
+event of the left neighbour, from the last beat of its top row where it starts in row ``y``.
 
-A tile start needs no clear of the above line. Every line word that a block of a tile reads has
-already been written by a block of the same tile, because the block above it in that column wrote its
-bottom row there, spares included. Stale words of an earlier tile are therefore never read, and the
-tile start and tile width fields ask nothing of the block.
+The edge unit may read the line pair of column ``x`` before the block above has written its bottom
+row there. That word still holds what an earlier block, tile or frame left, or the SRAM's power-up
+contents, so its spare may be valid with tag ``y`` and yet be stale. Such a spare decides nothing.
+The line spare is taken only if the controller's ``pr_line_wait`` is low and no beat of the row above
+has reached quad 0 of the raw above row. ``pr_line_wait`` is high while the block in preparation waits
+for a block in its own column, and the only such block is the block above, where it starts in column
+``x``. Its beats then come through the bypass, and its line event writes the corner. If
+``pr_line_wait`` is low when the pair arrives, every beat of that block was on the reconstruction bus
+before then. Its beat of column ``x`` is in the word if it came two or more cycles before the read was
+accepted (store visibility, see "Internal interfaces"), and a later one passed the bypass into quad 0,
+which drops the spare.
+
+A block above that starts left of column ``x`` has always left the reconstruction register some
+cycles before the read. The corner then lies inside its bottom row, so the left neighbour starts in
+row ``y``, and that neighbour reads ``AboveRow[w - 1]`` from the block above and waits for it. The edge
+unit prepares one block at a time, in order, so it starts on our block only after the left neighbour
+has been handed to its producer. The bottom row of the block above, which writes the spare of column
+``x`` as not valid, is then in the word, and the left neighbour's row event or row spare gives the
+corner.
+
+A tile start needs no clear of the above line, and the tile start and tile width fields ask nothing
+of the block. A line word read while the block above is in flight can hold a word of an earlier tile
+or frame, but its spare is not used and its samples are replaced by the bypass.
 
 Internal interfaces
 -------------------
@@ -375,6 +398,9 @@ signal                  meaning
                         next cycle, with no handshake
 ``gs_plane[1:0]``,      row corner store read of row group ``gs_row[6:2]``;
 ``gs_row[6:0]``         ``gs_data[22:0]`` holds ``{valid, tag x, value}`` in the next cycle
+``gl_drop_spare``       level, sampled one cycle before ``gl_rvalid``: the response comes with
+                        the valid bits of both corner spares of each word (bits 62 and 126)
+                        cleared
 ======================= ===================================================================
 
 Preparation (``ipr_ctrl`` to ``ipr_edge``):
@@ -388,6 +414,9 @@ signal                  meaning
 ``pr_dep_wait``         level, for the block under preparation: an earlier block of the same
                         plane that holds a sample of its raw edge that its mode reads has not
                         yet left the reconstruction register
+``pr_line_wait``        level, for the block under preparation: one of those blocks starts in
+                        its column (``tb_blk.x[11:2]`` equal to ``pr_quad_x``)
+``pr_quad_x[11:2]``     the column of the block under preparation, from ``ipr_edge``
 ``bk_valid``,           the block is prepared: its bank is complete; ``bk_take`` is a pulse
 ``bk_take``             from ``ipr_ctrl`` when it hands the block to a producer
 ``bk_seq``,              the block's sequence number, bank, prediction parameters (``pp_t``)
@@ -808,13 +837,12 @@ loads the next tap of the edge bank, which may never have been written, but the 
 release 1.1 the product was kept, and a four-state simulation of the RTL showed an unknown sample
 there (``runs/four_state.rst``).
 
-One read of an unwritten word remains. A block may read its line pair while the block above it is
-still in flight, before that block has written its bottom row, and right after reset such a word
-holds unknown data. Its samples are replaced by the bypass, and its line spare is replaced by the
-spare event of that block where the block starts in the column, but the spare's valid bit and tag
-decide ``line_spare_we`` first. The RTL takes an unknown condition as false, while a gate-level
-four-state simulation carries the unknown into the edge unit's control state and on to the ready and
-valid outputs. This is an open item (design review, finding B12).
+A block may also read its line pair while the block above it is still in flight, and right after
+reset that word holds unknown data. Its samples are replaced by the bypass, and its spare is not
+used while ``pr_line_wait`` is high (see "Neighbour stores and the corner"), so the unknown valid bit
+and tag reach no control flop. In releases 1.1 and 1.2 they decided ``line_spare_we``, which the RTL
+reads as false where an unknown condition is concerned, while a gate-level four-state simulation
+carried the unknown on to the ready and valid outputs (design review, finding B12).
 
 The minimum reset is 4 cycles of ``clk`` with ``rst_n`` low. The first transfer may take place in the
 first cycle after ``rst_n`` rises. The neighbour stores are not cleared, so the stream after a reset
