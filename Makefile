@@ -16,7 +16,7 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth eco_rtl eco_synth rtl_1_3 synth_1_3 cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts scan_order hold global_route route eco fill final functional_eco gds routed_picture congestion_picture clock_report
+.PHONY: cts scan_order hold global_route route eco fill final functional_eco functional_eco_1_3 gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
@@ -135,13 +135,17 @@ eco_HOOKS = tools/eco_repair.tcl
 fill_INPUT = $(BUILD)/eco/$(DESIGN).odb
 final_INPUT = $(BUILD)/fill/$(DESIGN).odb
 
+# A stage runs flow/STAGE.tcl unless STAGE_SCRIPT names another, with the settings in STAGE_SETTINGS.
 define layout_stage
+$(1)_SCRIPT ?= flow/$(1).tcl
 $(BUILD)/$(1)/inputs.sha256: FORCE | $($(1)_INPUT) $($(1)_HOOKS)
-	$$(call stamp,flow/setup.tcl flow/$(1).tcl $($(1)_HOOKS) $(SDC_CAPTURE) $($(1)_INPUT))
+	@mkdir -p $$(@D)
+	@echo "$($(1)_SETTINGS)" > $$(@D)/settings.txt
+	$$(call stamp,flow/setup.tcl $$($(1)_SCRIPT) $($(1)_HOOKS) $(SDC_CAPTURE) $($(1)_INPUT) $(if $($(1)_SETTINGS),$$(@D)/settings.txt))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@echo "stage $(1)"
-	@/usr/bin/time -f "stage $(1): %e s, %M kB" $(PNR) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2> $(BUILD)/$(1)/time.txt \
+	@$($(1)_SETTINGS) /usr/bin/time -f "stage $(1): %e s, %M kB" $(PNR) -log $(BUILD)/$(1)/$(1).log $$($(1)_SCRIPT) > /dev/null 2> $(BUILD)/$(1)/time.txt \
 		|| (tail -30 $(BUILD)/$(1)/$(1).log; false)
 	@cat $(BUILD)/$(1)/time.txt
 
@@ -150,12 +154,21 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # Release 1.2: the functional ECO on the routed database of release 1.1, whose last stage is final.
-# Its database is the one handed off, and every check and view below reads it.
+# Release 1.3 builds on its database.
 functional_eco_INPUT = $(BUILD)/final/$(DESIGN).odb
 functional_eco_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(ECO_NETLIST)
 $(eval $(call layout_stage,functional_eco))
 
-RELEASE_STAGE = functional_eco
+# Release 1.3: the same script on the database of release 1.2, with the synthesis of the release 1.3
+# RTL and names of its own for the new cells and fillers
+functional_eco_1_3_INPUT = $(BUILD)/functional_eco/$(DESIGN).odb
+functional_eco_1_3_SCRIPT = flow/functional_eco.tcl
+functional_eco_1_3_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(NETLIST_1_3)
+functional_eco_1_3_SETTINGS = ECO_BASE=functional_eco ECO_STAGE=functional_eco_1_3 ECO_SYNTH=$(NETLIST_1_3) \
+	ECO_PREFIX=eco13_ ECO_OPTIONS='--buffer-loads 4 --support u_edge.bypass_event*'
+$(eval $(call layout_stage,functional_eco_1_3))
+
+RELEASE_STAGE = functional_eco_1_3
 RELEASE = $(BUILD)/$(RELEASE_STAGE)
 RELEASE_DB = $(RELEASE)/$(DESIGN).odb
 RELEASE_DEF = $(RELEASE)/$(DESIGN).def
@@ -336,7 +349,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory signoff_scripts || status=1; \
 	exit $$status
 
-signoff_run: $(GDS) $(ECO_DESIGN)
+signoff_run: $(GDS) $(RTL_1_3_DESIGN)
 	@mkdir -p $(REPORTS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		> $(REPORTS)/signoff.log 2>&1; status=$$?; cat $(REPORTS)/signoff.log; exit $$status
@@ -364,19 +377,21 @@ scan_shift: $(RELEASE_DB)
 
 # The at-speed capture procedure of the test protocol on the final netlist from 16 random states,
 # each flop after capture against the RTL clocked twice from the same state, with the protocol's
-# scan_en schedule asserted at the pins. The RTL is that of release 1.2.
-scan_capture: $(RELEASE_DB) $(ECO_FILE_LIST)
+# scan_en schedule asserted at the pins. The RTL is that of release 1.3.
+scan_capture: $(RELEASE_DB) $(RTL_1_3_FILE_LIST)
 	@mkdir -p $(REPORTS)
 	python3 tests/gates/scan_capture.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
-		--rtl $(ECO_FILE_LIST) \
+		--rtl $(RTL_1_3_FILE_LIST) \
 		--work $(BUILD)/gates/scan_capture --report $(REPORTS)/scan_capture.rpt > /dev/null; status=$$?; \
 		tail -1 $(REPORTS)/scan_capture.rpt; exit $$status
 
+# Every run of the top-level testbench on the final netlist from an unknown start, with no control
+# output unknown after a reset and every transferred bit known and as expected
 reset_x: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
 	python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
-		--work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null; status=$$?; \
-		tail -1 $(REPORTS)/reset_x.rpt; exit $$status
+		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null; \
+		status=$$?; grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x.rpt; tail -2 $(REPORTS)/reset_x.rpt; exit $$status
 
 vt_mix: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
@@ -421,7 +436,7 @@ check_power_up: $(RTL_1_3_DESIGN)
 
 # A run of some checks ends PARTIAL at best. It passes only with no check failed, so that every
 # failure is an open row of signoff/pending.
-check_signoff: $(ECO_DESIGN)
+check_signoff: $(RTL_1_3_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS) \
 		> $(BUILD)/signoff_ci.log 2>&1; status=$$?; cat $(BUILD)/signoff_ci.log; \
 		test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci.log | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL) ' | grep -qvE 'failed:|error'
@@ -452,7 +467,7 @@ check_scan_order: $(BUILD)/scan_order/$(DESIGN).odb
 		|| (grep -E '^(FAIL|Error)' $(BUILD)/check_layout/scan_order_func.log; false)
 	$(EQUIV) $(FILE_LIST) $(BUILD)/scan_order/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equivalence_scan_order $(THREADS)
 
-check_early: $(BUILD)/scan_chains/$(DESIGN).odb $(ECO_DESIGN)
+check_early: $(BUILD)/scan_chains/$(DESIGN).odb $(RTL_1_3_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \
 		> $(BUILD)/signoff_early.log 2>&1; status=$$?; cat $(BUILD)/signoff_early.log; test $$status -eq 0
 

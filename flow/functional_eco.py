@@ -11,6 +11,7 @@ random patterns only suggest equal functions.
 """
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import os
@@ -214,6 +215,36 @@ class Design:
             stack.extend(input_net for pin, input_net in pins.items() if pin not in outputs)
         return leaves
 
+    def leaves(self, net):
+        """Every leaf of a net's cone, kept for each net on the way."""
+        if not hasattr(self, "leaf_sets"):
+            self.leaf_sets = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.leaf_sets:
+                stack.pop()
+                continue
+            if current in CONSTANTS:
+                self.leaf_sets[current] = frozenset()
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                self.leaf_sets[current] = frozenset([key])
+                stack.pop()
+                continue
+            name, _ = self.driver[current]
+            master, base, pins, outputs = self.cells[name]
+            inputs = [input_net for pin, input_net in pins.items() if pin not in outputs]
+            missing = [input_net for input_net in inputs if input_net not in self.leaf_sets]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.leaf_sets[current] = frozenset().union(*(self.leaf_sets[input_net] for input_net in inputs))
+            stack.pop()
+        return self.leaf_sets[net]
+
     def exact(self, net, patterns, width):
         """A net's value on every assignment of its leaves, which patterns gives by leaf key."""
         mask = (1 << width) - 1
@@ -309,6 +340,15 @@ def main():
     parser.add_argument("--exact-leaves", type=int, default=22,
                         help="a net of the layout stands in for one of the synthesis only if the two are proved equal "
                              "over every assignment of at most this many leaves")
+    parser.add_argument("--buffer-loads", type=int, default=0,
+                        help="new loads on a net of the layout go through a buffer of their own where there are more "
+                             "than this many, so that the layout's own paths keep their timing (0: never)")
+    parser.add_argument("--buffer", default="BUFx4f_ASAP7_75t_R")
+    parser.add_argument("--support", nargs="+", metavar="PATTERN",
+                        help="registers (instance name patterns) whose input is changed too where its synthesized cone "
+                             "reads a leaf that the layout's cone does not; with it, a net of the layout also stands in "
+                             "for one of the synthesis with the same values on the random patterns and the same leaves, "
+                             "and sign-off's equivalence check is the proof")
     arguments = parser.parse_args()
 
     library, sequential = read_liberty(arguments.liberty)
@@ -329,6 +369,17 @@ def main():
     for key in sorted(synth_sinks):
         if synth.value(synth_sinks[key]) != layout.value(layout_sinks[key]):
             changed.append(key)
+    # Random patterns seldom meet a change that sits behind wide comparisons, such as a new term of
+    # an enable that also needs a tag to match. Such a change gives the cone leaves that the old one
+    # lacks.
+    if arguments.support:
+        by_values = set(changed)
+        for key in sorted(synth_sinks):
+            if key in by_values or not any(fnmatch.fnmatchcase(key[0], pattern) for pattern in arguments.support):
+                continue
+            if not synth.leaves(synth_sinks[key]) <= layout.leaves(layout_sinks[key]):
+                changed.append(key)
+        report.append(f"sinks changed by their values: {len(by_values)}, by new leaves: {len(changed) - len(by_values)}")
     outputs = [name for name, (direction, _) in synth.ports.items() if direction == "output"]
     report.append(f"sinks compared: {len(synth_sinks)}, changed: {len(changed)}")
     for name, pin in changed:
@@ -341,12 +392,15 @@ def main():
     for key in changed:
         old_cells |= layout.cone(layout_sinks[key])
     by_value = {}
+    candidates = {}
     for net in list(layout.driver) + [net for net in layout.loads if net not in layout.driver]:
         value = layout.value(net)
         driver = layout.driver.get(net, (None,))[0]
         rank = (0 if driver in old_cells else 1, len(layout.loads.get(net, [])))
         if value not in by_value or rank < by_value[value][0]:
             by_value[value] = (rank, net)
+        if arguments.support:
+            candidates.setdefault(value, []).append((rank, net))
 
     # New cells from the synthesized cones, down to nets that the layout has
     new_cells = []
@@ -375,6 +429,12 @@ def main():
         if value in by_value and proved_equal(net, by_value[value][1]):
             reused[net] = by_value[value][1]
             return by_value[value][1]
+        if arguments.support and value in candidates:
+            leaves = synth.leaves(net)
+            for _, layout_net in sorted(candidates[value]):
+                if layout.leaves(layout_net) == leaves:
+                    reused[net] = layout_net
+                    return layout_net
         if net in new_nets:
             return new_nets[net]
         if net not in synth.driver or net in CONSTANTS:
@@ -429,6 +489,26 @@ def main():
             if pin not in outputs and input_net not in CONSTANTS:
                 load_count[input_net] -= 1
                 queue.append(input_net)
+
+    # Buffers for layout nets that the new cells load heavily
+    if arguments.buffer_loads > 0:
+        new_loads = {}
+        for index, (cell_name, master, source, connections) in enumerate(new_cells):
+            for pin, net in connections.items():
+                if pin not in synth.cells[source][3] and (net in layout.driver or net in layout.loads):
+                    new_loads.setdefault(net, []).append((index, pin))
+        buffers = 0
+        for net, loads in sorted(new_loads.items()):
+            if len(loads) <= arguments.buffer_loads:
+                continue
+            buffers += 1
+            buffer_name = f"{arguments.prefix}buffer_{buffers}"
+            buffer_net = f"{arguments.prefix}net_buffer_{buffers}"
+            new_nets[f"buffer {net}"] = buffer_net
+            for index, pin in loads:
+                new_cells[index][3][pin] = buffer_net
+            new_cells.append((buffer_name, arguments.buffer, None, {"A": net, "Y": buffer_net}))
+        report.append(f"buffers for layout nets with more than {arguments.buffer_loads} new loads: {buffers}")
 
     report.append(f"cells added: {len(new_cells)}, cells removed: {len(removed)}, "
                   f"layout nets read by the new cells: {len(set(reused.values()))}")

@@ -1,17 +1,30 @@
-# Functional ECO of release 1.2 on the routed database of release 1.1
+# Functional ECO on a routed database
 # The patch comes from the layout netlist and the synthesis of the changed RTL. Only its cells are
 # added, removed or reconnected, the new cells are placed with every other cell locked, and only
-# the nets that it touches lose their wires and are routed again.
+# the nets that it touches lose their wires and are routed again. By default it is the ECO of
+# release 1.2 on the final stage of release 1.1; ECO_BASE, ECO_STAGE, ECO_SYNTH, ECO_PREFIX and
+# ECO_OPTIONS name another base stage, stage, synthesized netlist, prefix of new names and options of
+# the patch script.
 
 set corners {slow typical fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_stage final
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set base [setting ECO_BASE final]
+set stage [setting ECO_STAGE functional_eco]
+set synth [setting ECO_SYNTH $build/eco_synth/$design.v]
+set prefix [setting ECO_PREFIX eco_]
+set options [setting ECO_OPTIONS ""]
+read_stage $base
 read_constraints
 set_dont_use $dont_use_cells
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-set stage functional_eco
 file mkdir $build/$stage
 set block [ord::get_db_block]
 set report [open $build/$stage/eco.rpt w]
@@ -34,7 +47,7 @@ extract_wires $build/$stage/base.spef
 puts $report [corner_lines "base"]
 
 # Patch
-exec python3 flow/functional_eco.py --layout $build/final/$design.v --synth $build/eco_synth/$design.v \
+exec python3 flow/functional_eco.py --layout $build/$base/$design.v --synth $synth --prefix $prefix {*}$options \
     --liberty $platform/lib/NLDM --patch $build/$stage/patch.tcl --report $build/$stage/patch.rpt
 source $build/$stage/patch.tcl
 puts $report [exec head -4 $build/$stage/patch.rpt]
@@ -249,7 +262,7 @@ foreach flavour {R L SL} {
         lappend fillers ${cell}_ASAP7_75t_$flavour
     }
 }
-filler_placement -prefix FILLER_ECO_ $fillers
+filler_placement -prefix FILLER_[string toupper $prefix] $fillers
 global_connect
 check_placement
 
@@ -281,8 +294,8 @@ foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 >> $report
     report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 >> $report
 }
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 8 >> $report
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*]] -group_path_count 8 >> $report
+report_checks -path_delay max -through [get_pins -of_objects [get_cells ${prefix}*]] -group_path_count 8 >> $report
+report_checks -path_delay min -through [get_pins -of_objects [get_cells ${prefix}*]] -group_path_count 8 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # A patch that leaves setup or hold missed on the flow's extraction stops the build here.
