@@ -386,10 +386,11 @@ scan_capture: $(RELEASE_DB) $(RTL_1_3_FILE_LIST)
 		tail -1 $(REPORTS)/scan_capture.rpt; exit $$status
 
 # Every run of the top-level testbench on the final netlist from an unknown start, with no control
-# output unknown after a reset and every transferred bit known and as expected
+# output unknown after a reset and every transferred bit known and as expected. The command is not
+# echoed, so that the failure message that sign-off's fault looks for appears only when it fails.
 reset_x: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
-	python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
+	@python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
 		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null; \
 		status=$$?; grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x.rpt; tail -2 $(REPORTS)/reset_x.rpt; exit $$status
 
