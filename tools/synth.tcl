@@ -52,11 +52,18 @@ link_design kolda_ipr
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $sdc
 
-# The inner stages guide the equivalence checker and leave the netlist as it is.
+# The inner stages guide the equivalence checker and leave the netlist as it is. With SYNTH_LIKE,
+# the operators are built as in the run that wrote that choices file, so that a netlist of changed RTL
+# stays close to the one that a layout was built from.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
 if {$counts eq ""} {
-    synthesize -stages [file dirname $netlist]/stages
+    synthesize -stages [file dirname $netlist]/stages {*}$like
+    report_choices > [file dirname $netlist]/choices.txt
 } else {
-    synthesize
+    synthesize {*}$like
 }
 report_results
 write_netlist $netlist
