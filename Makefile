@@ -98,11 +98,14 @@ rtl_1_3: $(RTL_1_3_FILE_LIST) $(RTL_1_3_DESIGN)
 
 NETLIST_1_3 = $(BUILD)/synth_1_3/$(DESIGN).v
 
-$(BUILD)/synth_1_3/inputs.sha256: FORCE | $(RTL_1_3_FILE_LIST)
-	$(call stamp,$(RTL_1_3)/inputs.sha256 tools/synth.tcl $(SDC_FUNC))
+# Its operators are built as in the synthesis of the frozen RTL, whose netlist the layout carries, so
+# that the ECO and sign-off's equivalence check compare like with like.
+$(BUILD)/synth_1_3/inputs.sha256: FORCE | $(RTL_1_3_FILE_LIST) $(NETLIST)
+	$(call stamp,$(RTL_1_3)/inputs.sha256 tools/synth.tcl $(SDC_FUNC) $(BUILD)/synth/choices.txt)
 
 $(NETLIST_1_3): $(BUILD)/synth_1_3/inputs.sha256
-	$(SYNTH) $(RTL_1_3_FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/synth_1_3/synth.log 2>&1 || (tail -20 $(BUILD)/synth_1_3/synth.log; false)
+	SYNTH_LIKE=$(BUILD)/synth/choices.txt $(SYNTH) $(RTL_1_3_FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/synth_1_3/synth.log 2>&1 \
+		|| (tail -20 $(BUILD)/synth_1_3/synth.log; false)
 	@tail -12 $(BUILD)/synth_1_3/synth.log
 
 synth_1_3: $(NETLIST_1_3)
@@ -165,7 +168,7 @@ functional_eco_1_3_INPUT = $(BUILD)/functional_eco/$(DESIGN).odb
 functional_eco_1_3_SCRIPT = flow/functional_eco.tcl
 functional_eco_1_3_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(NETLIST_1_3)
 functional_eco_1_3_SETTINGS = ECO_BASE=functional_eco ECO_STAGE=functional_eco_1_3 ECO_SYNTH=$(NETLIST_1_3) \
-	ECO_PREFIX=eco13_ ECO_OPTIONS='--buffer-loads 4 --support u_edge.bypass_event*'
+	ECO_PREFIX=eco13_ ECO_OPTIONS='--buffer-loads 0 --drive --support u_edge.bypass_event*'
 $(eval $(call layout_stage,functional_eco_1_3))
 
 RELEASE_STAGE = functional_eco_1_3

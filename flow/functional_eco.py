@@ -340,10 +340,14 @@ def main():
     parser.add_argument("--exact-leaves", type=int, default=22,
                         help="a net of the layout stands in for one of the synthesis only if the two are proved equal "
                              "over every assignment of at most this many leaves")
-    parser.add_argument("--buffer-loads", type=int, default=0,
+    parser.add_argument("--buffer-loads", type=int, default=-1,
                         help="new loads on a net of the layout go through a buffer of their own where there are more "
-                             "than this many, so that the layout's own paths keep their timing (0: never)")
+                             "than this many (0: on every such net), so that the layout's own paths keep their "
+                             "timing; below 0 never")
     parser.add_argument("--buffer", default="BUFx4f_ASAP7_75t_R")
+    parser.add_argument("--drive", action="store_true",
+                        help="new gates of the smallest drive take the next drive and low threshold voltage, since "
+                             "they are placed among locked cells, often far from their loads")
     parser.add_argument("--support", nargs="+", metavar="PATTERN",
                         help="registers (instance name patterns) whose input is changed too where its synthesized cone "
                              "reads a leaf that the layout's cone does not; with it, a net of the layout also stands in "
@@ -490,8 +494,22 @@ def main():
                 load_count[input_net] -= 1
                 queue.append(input_net)
 
+    # Stronger new gates
+    if arguments.drive:
+        stronger = 0
+        for index, (cell_name, master, source, connections) in enumerate(new_cells):
+            base = base_name(master)
+            found = re.match(r"^(\w+)x1$", base or "")
+            if not found or f"{found.group(1)}x2" not in library:
+                continue
+            if set(library[f"{found.group(1)}x2"]) != set(library[base]):
+                continue
+            new_cells[index] = (cell_name, f"{found.group(1)}x2_ASAP7_75t_L", source, connections)
+            stronger += 1
+        report.append(f"new gates given the next drive and low threshold voltage: {stronger}")
+
     # Buffers for layout nets that the new cells load heavily
-    if arguments.buffer_loads > 0:
+    if arguments.buffer_loads >= 0:
         new_loads = {}
         for index, (cell_name, master, source, connections) in enumerate(new_cells):
             for pin, net in connections.items():

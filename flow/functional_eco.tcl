@@ -145,8 +145,9 @@ foreach inst [$block getInsts] {
         lappend filler_cells [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-# A new cell that drives a register starts at that register, and one that connects only to other
-# new cells is placed once they are.
+# A new cell that drives a register starts at that register, a buffer that the patch puts on a net of
+# the base starts at that net's driver, so that the base keeps its wires, and one that connects only
+# to other new cells is placed once they are.
 set fillers_removed {}
 set unplaced {}
 set placed_new {}
@@ -156,6 +157,14 @@ foreach inst $new_cells {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach other [[$iterm getNet] getITerms] {
             if {[[[$other getInst] getMaster] isSequential]} {
+                set sink [$other getInst]
+            }
+        }
+    }
+    if {[string match ${prefix}buffer_* [$inst getName]]} {
+        set input_net [[$inst findITerm A] getNet]
+        foreach other [$input_net getITerms] {
+            if {[$other isOutputSignal] && [$other getInst] ne $inst} {
                 set sink [$other getInst]
             }
         }
