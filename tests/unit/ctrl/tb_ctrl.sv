@@ -15,6 +15,8 @@ module tb_ctrl;
   blk_t pr_blk;
   logic [1:0] pr_seq;
   logic pr_dep_wait;
+  logic pr_line_wait;
+  logic [COORD_W-1:2] pr_quad_x = '0;
   logic bk_valid = 1'b0;
   logic bk_take;
   logic [1:0] bk_seq = '0;
@@ -54,6 +56,8 @@ module tb_ctrl;
     .pr_blk(pr_blk),
     .pr_seq(pr_seq),
     .pr_dep_wait(pr_dep_wait),
+    .pr_line_wait(pr_line_wait),
+    .pr_quad_x(pr_quad_x),
     .bk_valid(bk_valid),
     .bk_take(bk_take),
     .bk_seq(bk_seq),
@@ -201,28 +205,57 @@ module tb_ctrl;
     rc_last = 1'b0;
   endtask
 
+  // line wait of the block under preparation for the column that the edge unit reports
+  task automatic line_wait_check(input string name, input logic [COORD_W-1:2] column,
+                                 input bit expected);
+    pr_quad_x = column;
+    #1;
+    if (pr_line_wait !== expected) begin
+      $error("%s: line wait %b for column %0d, expected %b", name, pr_line_wait, 4 * column, expected);
+      errors++;
+    end
+  endtask
+
   task automatic pair(input string name, input logic [63:0] first, input logic [63:0] second,
                       input bit wait_expected);
     logic [1:0] seq_a;
     logic [1:0] seq_b;
     blk_t blk_a;
     blk_t blk_b;
+    logic [COORD_W-1:2] column_a;
+    logic [COORD_W-1:2] column_b;
     queue.push_back(first);
     queue.push_back(second);
     accept(seq_a, blk_a);
     prepared_block(seq_a);
     accept(seq_b, blk_b);
+    column_a = blk_a.x[COORD_W-1:2];
+    column_b = blk_b.x[COORD_W-1:2];
+    pr_quad_x = column_b;
     repeat (2) @(negedge clk);
     if (pr_dep_wait !== wait_expected) begin
       $error("%s: wait %b while the first block is in flight, expected %b", name, pr_dep_wait,
              wait_expected);
       errors++;
     end
+
+    // Only a block that the second one waits for counts, and every bit of the column is compared.
+    line_wait_check(name, column_b, wait_expected && column_a == column_b);
+    line_wait_check(name, column_a, wait_expected);
+    for (int k = 0; k < COORD_W - 2; k++) begin
+      if ((column_a ^ (COORD_W - 2)'(1 << k)) != column_b) begin
+        line_wait_check(name, column_a ^ (COORD_W - 2)'(1 << k), 1'b0);
+      end
+    end
+    pr_quad_x = column_b;
+
     reconstruct(blk_a);
     if (pr_dep_wait !== 1'b0) begin
       $error("%s: wait still high after the first block left", name);
       errors++;
     end
+    line_wait_check(name, column_a, 1'b0);
+    pr_quad_x = column_b;
     prepared_block(seq_b);
     reconstruct(blk_b);
     @(negedge clk);

@@ -33,6 +33,7 @@ module nbr_store_tb;
   logic [7:0] gl_pair;
   logic gl_rvalid;
   logic [255:0] gl_rdata;
+  logic gl_drop_spare;
   logic [1:0] gt_plane;
   logic [2:0] gt_group;
   logic [159:0] gt_data;
@@ -189,11 +190,11 @@ module nbr_store_tb;
 
   // A read accepted in cycle accepted must show the newest value written by cycle accepted - 2;
   // values written later are also accepted.
-  function automatic bit agrees(int index, int unsigned value, longint accepted);
+  function automatic bit agrees(int index, int unsigned value, longint accepted, int unsigned ignore = 0);
     int entry;
     for (int k = 0; k < HISTORY; k++) begin
       entry = (history_head[index] - k + HISTORY) % HISTORY;
-      if (((value ^ history_value[index][entry]) & history_mask[index][entry]) == 0) begin
+      if (((value ^ history_value[index][entry]) & history_mask[index][entry] & ~ignore) == 0) begin
         return 1'b1;
       end
       if (history_time[index][entry] <= accepted - 2) begin
@@ -226,10 +227,14 @@ module nbr_store_tb;
   int reads_answered;
   int visibility_reads;
   int merge_visibility_reads;
+  int dropped_valid;
+  int merge_drops;
+  bit drop_last;
 
-  function automatic void check(string what, int index, int unsigned value, longint accepted);
+  function automatic void check(string what, int index, int unsigned value, longint accepted,
+                                int unsigned ignore = 0);
     checks++;
-    if (!agrees(index, value, accepted)) begin
+    if (!agrees(index, value, accepted, ignore)) begin
       errors++;
       if (errors <= 20) begin
         $display("error: cycle %0d %s index %0d accepted %0d: got %h expected %h", cycle, what, index, accepted,
@@ -285,8 +290,13 @@ module nbr_store_tb;
     end
   endfunction
 
-  function automatic void check_line(int plane, int pair, logic [255:0] data, longint accepted);
+  // A response read with gl_drop_spare high has the valid bit of every spare cleared, and its other
+  // bits as usual.
+  localparam int unsigned SPARE_VALID = 1 << 22;
+
+  function automatic void check_line(int plane, int pair, logic [255:0] data, longint accepted, bit drop);
     int word;
+    int index;
     int unsigned spare;
     for (int j = 0; j < 2; j++) begin
       word = 2 * pair + j;
@@ -298,7 +308,24 @@ module nbr_store_tb;
         for (int k = 0; k < 4; k++) begin
           spare |= int'(data[128*j+64*half+16*k+10 +: 6]) << (6 * k);
         end
-        check("line spare", SPARE_BASE + plane * FRAME_COLS / 4 + 2 * word + half, spare, accepted);
+        index = SPARE_BASE + plane * FRAME_COLS / 4 + 2 * word + half;
+        if (drop) begin
+          check("line spare, dropped", index, spare, accepted, SPARE_VALID);
+          checks++;
+          if ((spare & SPARE_VALID) != 0) begin
+            errors++;
+            if (errors <= 20) begin
+              $display("error: cycle %0d line spare index %0d accepted %0d: valid bit kept with gl_drop_spare",
+                       cycle, index, accepted);
+            end
+          end
+          if ((expected(index, accepted) & SPARE_VALID) != 0) begin
+            dropped_valid++;
+          end
+        end
+        else begin
+          check("line spare", index, spare, accepted);
+        end
       end
     end
   endfunction
@@ -334,6 +361,7 @@ module nbr_store_tb;
     int pair;
     int row;
     int group;
+    int spare_index;
   } beat_info_t;
 
   beat_info_t beat_age[AGES];
@@ -378,8 +406,17 @@ module nbr_store_tb;
         beat.row = (int'(rc_blk.y) + int'(rc_row)) % left_rows(beat.plane);
         beat.corner = beat.left && rc_row == 0;
         beat.group = int'(rc_blk.y) % left_rows(beat.plane);
+        beat.spare_index = SPARE_BASE + beat.plane * FRAME_COLS / 4 + (int'(rc_blk.x) + int'(rc_col)) / 4;
       end
       beat_age[0] = beat;
+
+      // The merge read of a 4-wide bottom row is captured three cycles after its beat, and must keep
+      // the valid bit of the other half's spare even while gl_drop_spare is high.
+      if (beat_age[3].line && beat_age[3].narrow && gl_drop_spare &&
+          (history_value[beat_age[3].spare_index ^ 1][history_head[beat_age[3].spare_index ^ 1]] &
+           SPARE_VALID) != 0) begin
+        merge_drops++;
+      end
 
       // line responses
       if (gl_rvalid) begin
@@ -389,7 +426,7 @@ module nbr_store_tb;
           $display("error: cycle %0d response without a request", cycle);
         end
         else begin
-          check_line(gl_queue_plane[0], gl_queue_pair[0], gl_rdata, gl_queue_time[0]);
+          check_line(gl_queue_plane[0], gl_queue_pair[0], gl_rdata, gl_queue_time[0], drop_last);
           void'(gl_queue_plane.pop_front());
           void'(gl_queue_pair.pop_front());
           void'(gl_queue_time.pop_front());
@@ -520,6 +557,10 @@ module nbr_store_tb;
       gs_plane <= 2'(gs_request_plane[0]);
       gs_row <= 7'(gs_request_row[0]);
     end
+
+    // spare drop, sampled by the store in the cycle before the response
+    drop_last = gl_drop_spare;
+    gl_drop_spare <= 1'($urandom_range(1));
     cycle++;
   end
 
@@ -603,6 +644,7 @@ module nbr_store_tb;
     scan_en = 1'b0;
     rc_valid = 1'b0;
     gl_valid = 1'b0;
+    gl_drop_spare = 1'b0;
     gl_plane = '0;
     gl_pair = '0;
     gt_plane = '0;
@@ -636,6 +678,11 @@ module nbr_store_tb;
     $display("blocks 4 wide %0d, wider %0d", narrow_count, wide_count);
     $display("line reads %0d, of them %0d two cycles after the beat, %0d after a merge, longest wait %0d",
              reads_accepted, visibility_reads, merge_visibility_reads, longest_wait);
+    $display("dropped responses with a valid spare %0d, merges under a drop %0d", dropped_valid, merge_drops);
+    if (dropped_valid == 0 || merge_drops == 0) begin
+      errors++;
+      $display("error: no response or merge met a valid spare under gl_drop_spare");
+    end
     $display("nbr_store: %0d checks, %0d errors", checks, errors);
     if (errors > 0) begin
       $display("0 passed, 1 failed");
