@@ -22,6 +22,7 @@ module edge_tb;
   localparam int R_DC = 858;
   localparam int R_PP = 859;
   localparam int R_EO = 871;
+  localparam int R_FLAGS = 1000;
 
   logic clk = 1'b0;
   always #1 clk = ~clk;
@@ -32,6 +33,8 @@ module edge_tb;
   blk_t pr_blk;
   logic [1:0] pr_seq;
   logic pr_dep_wait;
+  logic pr_line_wait;
+  logic [COORD_W-1:2] pr_quad_x;
   logic bk_valid;
   logic bk_take;
   logic [1:0] bk_seq;
@@ -54,6 +57,7 @@ module edge_tb;
   logic [7:0] gl_pair;
   logic gl_rvalid;
   logic [255:0] gl_rdata;
+  logic gl_drop_spare;
   logic [1:0] gt_plane;
   logic [2:0] gt_group;
   logic [159:0] gt_data;
@@ -78,6 +82,8 @@ module edge_tb;
     .pr_blk(pr_blk),
     .pr_seq(pr_seq),
     .pr_dep_wait(pr_dep_wait),
+    .pr_line_wait(pr_line_wait),
+    .pr_quad_x(pr_quad_x),
     .bk_valid(bk_valid),
     .bk_take(bk_take),
     .bk_seq(bk_seq),
@@ -100,6 +106,7 @@ module edge_tb;
     .gl_pair(gl_pair),
     .gl_rvalid(gl_rvalid),
     .gl_rdata(gl_rdata),
+    .gl_drop_spare(gl_drop_spare),
     .gt_plane(gt_plane),
     .gt_group(gt_group),
     .gt_data(gt_data),
@@ -220,6 +227,19 @@ module edge_tb;
   int case_errors;
   int failed_cases;
 
+  // spare drop: the cycle of acceptance, the first bypass of quad 0 and the line event of the block
+  // above, and the drop that the store sampled in the last cycle
+  int accept_at;
+  int quad0_at;
+  logic line_event_seen;
+  logic drop_sampled;
+  logic drop_expected;
+  int drop_checks;
+  int drop_high;
+  int dropped_reads;
+  int decoy_beats;
+  int last_events;
+
   // latency records: worst cycle of bk_valid after the last beat, by class
   int worst [4];
   int loop_cases [4];
@@ -296,6 +316,9 @@ module edge_tb;
     gather_done_at = -1;
     case_errors = errors;
     case_start_at = now;
+    accept_at = -1;
+    quad0_at = -1;
+    line_event_seen = 1'b0;
   endtask
 
   task automatic check_bank();
@@ -363,6 +386,7 @@ module edge_tb;
     pr_blk = '0;
     pr_seq = '0;
     pr_dep_wait = 1'b0;
+    pr_line_wait = 1'b0;
     bk_take = 1'b0;
     rc_valid = 1'b0;
     rc_seq = '0;
@@ -389,6 +413,11 @@ module edge_tb;
     prep_worst = 0;
     prep_cases = 0;
     failed_cases = 0;
+    drop_checks = 0;
+    drop_high = 0;
+    dropped_reads = 0;
+    decoy_beats = 0;
+    last_events = 0;
     checked = 0;
     now = 0;
     case_index = 0;
@@ -447,11 +476,33 @@ module edge_tb;
         rc_spare_left = beat.spare_left;
         rc_last = dep_beat == dep_beats - 1;
         if (rc_last) last_beat_at = now;
+
+        // beats that the unit takes into its bypass
+        if (accepted && now >= accept_at + 2 && dep_plane == int'(pr_blk.plane)) begin
+          if (pr_blk.have_a && dep_y + r + 1 == int'(pr_blk.y) && dep_x + c == int'(pr_blk.x) && quad0_at < 0) begin
+            quad0_at = now;
+          end
+          if (pr_blk.have_a && pr_blk.have_l && dep_x == int'(pr_blk.x) && dep_y + dep_h == int'(pr_blk.y)) begin
+            if (r == dep_h - 1 && c == 0) begin
+              line_event_seen = 1'b1;
+            end
+            else if (rc_last && line_event_seen && (word(R_FLAGS) & 1) != 0) begin
+              // A decoy spare on the last beat must not replace the line event's corner.
+              rc_spare_left = beat.spare_left ^ 10'h200;
+              beat.spare_left = rc_spare_left;
+              decoy_beats++;
+            end
+            else if (rc_last && !line_event_seen) begin
+              last_events++;
+            end
+          end
+        end
         dep_beat++;
         seed = seed * 1103515245 + 12345;
         dep_next = now + 1 + ((((seed >>> 16) & 7) == 0) ? 1 : 0);
       end
       pr_dep_wait = state == 1 && dep_wait && (dep_beat < dep_beats || now == last_beat_at);
+      pr_line_wait = pr_dep_wait && (dep_x >> 2) == (int'(pr_blk.x) >> 2);
 
       // the store sees a beat two cycles after the bus
       apply_beat(history[1]);
@@ -472,6 +523,11 @@ module edge_tb;
         gl_rvalid = 1'b1;
         gl_rdata = pair_queue.pop_front();
         void'(pair_due.pop_front());
+        // the store clears the valid bits of spares A and B of both words
+        if (drop_sampled) begin
+          for (int b = 62; b < 256; b += 64) gl_rdata[b] = 1'b0;
+          dropped_reads++;
+        end
       end
       // a line read answers three cycles after it is accepted, as the SRAM channel does
       if (gl_valid && gl_ready) begin
@@ -483,6 +539,7 @@ module edge_tb;
       pr_valid = state == 1 && !accepted && now >= valid_at;
       if (pr_valid && pr_ready) begin
         accepted = 1'b1;
+        accept_at = now;
       end
 
       if (dut.gather_done && gather_done_at < 0 && state == 1 && accepted) gather_done_at = now;
@@ -559,9 +616,33 @@ module edge_tb;
         $display("  DC square or one edge: %0d, %0d", loop_cases[2], worst[2]);
         $display("  DC rectangle: %0d, %0d", loop_cases[3], worst[3]);
         $display("independent 8x8 blocks, cycles from pr_valid to bk_valid (cases, worst): %0d, %0d", prep_cases, prep_worst);
+        $display("spare drop: %0d cycles checked, %0d high, %0d line reads dropped", drop_checks, drop_high, dropped_reads);
+        $display("last beats of the block above: %0d with a decoy spare after its line event, %0d without a line event",
+                 decoy_beats, last_events);
+        if (drop_high == 0 || dropped_reads == 0 || decoy_beats == 0 || last_events == 0) begin
+          fail("spare drop and last-beat events exercised", 1, 0);
+          failed_cases++;
+        end
         $display("%0d passed, %0d failed", checked - failed_cases, failed_cases + case_count - checked);
         if (errors != 0 || checked != case_count) $error("edge unit bench failed");
         $finish;
+      end
+    end
+  end
+
+  // gl_drop_spare and pr_quad_x, at the end of each cycle of a block's preparation
+  always @(posedge clk) begin
+    if (!rst) begin
+      drop_sampled = gl_drop_spare;
+      if (state == 1 && accepted && now > accept_at) begin
+        drop_expected = pr_line_wait || (quad0_at >= 0 && now > quad0_at);
+        drop_checks++;
+        if (gl_drop_spare) drop_high++;
+        if (gl_drop_spare !== drop_expected) begin
+          fail($sformatf("gl_drop_spare in cycle %0d (line wait %b, quad 0 bypassed in %0d)", now, pr_line_wait, quad0_at),
+               int'(drop_expected), int'(gl_drop_spare));
+        end
+        if (pr_quad_x !== pr_blk.x[COORD_W-1:2]) fail("pr_quad_x", int'(pr_blk.x[COORD_W-1:2]), int'(pr_quad_x));
       end
     end
   end

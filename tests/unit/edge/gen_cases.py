@@ -34,6 +34,10 @@ R_BANK = 598
 R_DC = 858
 R_PP = 859
 R_EO = 871
+R_FLAGS = 1000
+
+# the last beat of the block above carries another spare after a line event that the unit has seen
+FLAG_DECOY = 1
 
 CARE = 1 << 16
 
@@ -85,7 +89,7 @@ class Case:
         self.dep_samples = []
 
 
-def build(rng, index, special=None, offset=None):
+def build(rng, index, special=None, offset=None, dep_size=None):
     bitdepth = rng.choice([8, 10])
     plane = rng.choice([0, 0, 1, 2])
     w, h = rng.choice(SIZES if plane == 0 else [s for s in SIZES if max(s) <= 32])
@@ -128,7 +132,7 @@ def build(rng, index, special=None, offset=None):
         bitdepth, plane, w, h, mode, angle = 10, 0, 8, 8, model.MODE_D135, 0
         filt_en, filt_type, have_a, have_l, have_ar, have_bl = 1, 0, 1, 1, 0, 0
         x, y, max_x, max_y = 24, 16, 4095, 4095
-    if special in ("stale left", "stale above"):
+    if special in ("stale left", "stale above", "late above"):
         bitdepth, plane, w, h, mode, angle = 10, 0, 8, 8, model.MODE_D135, 0
         filt_en, filt_type, have_a, have_l, have_ar, have_bl = 1, 0, 1, 1, 0, 0
         x, y, max_x, max_y = 32, 32, 4095, 4095
@@ -156,6 +160,10 @@ def build(rng, index, special=None, offset=None):
         dep_kind = DEP_HIT
     elif special == "stale above":
         dep = (plane, x, y - 4, 4, 4)
+        dep_kind = DEP_HIT
+    elif special == "late above":
+        dw, dh = dep_size
+        dep = (plane, x, y - dh, dw, dh)
         dep_kind = DEP_HIT
     elif rng.random() < 0.65:
         choice = rng.choice(["above", "above", "left", "left", "noise"])
@@ -213,11 +221,15 @@ def build(rng, index, special=None, offset=None):
         if (dx == x and dy + dh == y) or (dx + dw == x and dy == y):
             corner_event = True
     corner_store = rng.choice(["line", "row"])
+    # A block above that starts left of the column writes an invalid line spare there, and its beat of
+    # column x makes the unit drop the line spare, so the corner comes from the row spare.
+    if dep is not None and dep_kind == DEP_HIT and in_dep(y - 1, x) and dep[1] != x:
+        corner_store = "row"
     # The row corner store, and the line while the block above is still in flight, may hold a
     # spare with the right tag from an earlier tile. The spare event of the block in flight
     # must win over it, whenever the store is read.
-    stale_row = special in ("stale left", "stale above")
-    stale_line = special == "stale above"
+    stale_row = special in ("stale left", "stale above", "late above")
+    stale_line = special in ("stale above", "late above")
     stale_corner = (corner + 300) % 1024
 
     # line store image: pairs from x >> 4, with the stale value where the block in flight writes
@@ -276,6 +288,10 @@ def build(rng, index, special=None, offset=None):
         elif offset is not None:
             delay = offset
         words[R_DEP + 6] = delay & 0xFFFFFFFF
+        if special == "late above":
+            # pr_valid comes late, so that the bottom row of the block above can pass before decode
+            words[R_DEP + 14] = dw * dh // 4
+            words[R_FLAGS] = FLAG_DECOY
         for r in range(dh):
             for c in range(dw):
                 if dep_kind == DEP_HIT:
@@ -399,6 +415,11 @@ def main():
     for offset in range(-2, 7):
         for special in ("stale left", "stale above"):
             cases.append(build(rng, len(cases), special, offset))
+    # the bottom row of a wider block above, from wholly before the block is decoded to wholly after
+    for size in ((8, 4), (16, 4), (32, 4), (64, 4)):
+        beats = size[0] * size[1] // 4
+        for offset in range(-beats, 1, max(1, beats // 16)):
+            cases.append(build(rng, len(cases), "late above", offset, size))
     dep_words = []
     for case in cases:
         case.words[R_DEP + 9] = len(dep_words)
