@@ -860,6 +860,28 @@ def tall_left_spare(walker):
     walker.transform_block(0, 16, 64, 16, 16, ipr.MODE_D135, 0, 0)
 
 
+def late_line_event(walker, width, corner):
+    """An 8x8 Paeth block at (64, 16) below a width x 16 block at (64, 0), whose left
+    neighbour is a 32x32 block at (32, 0) that starts above its row.
+
+    A Cb palette block before the block above lets the lanes run ahead of the reconstruction, and
+    a Cb block between the two luma blocks holds the block under test until the lanes are done
+    with the block above. Its decode then falls inside the bottom row of the block above, after the
+    beat of column 64, and its line read is answered while that block is still in flight, with the
+    spare dropped. Only the last beat of the block above, which repeats the spare event, gives the
+    corner: the row corner store has no spare of the row, because the left neighbour starts above it.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 128, 4095, 4095)
+    walker.targets = {(0, 15, 63): corner}
+    walker.transform_block(0, 32, 0, 32, 32, ipr.MODE_DC, 0, 0)
+    walker.targets = {}
+    walker.transform_block(1, 0, 0, 8, 8, ipr.MODE_PALETTE, 0, 0)
+    walker.transform_block(0, 64, 0, width, 16, ipr.MODE_DC, 0, 0)
+    walker.transform_block(1, 32, 0, 4, 4, ipr.MODE_DC, 0, 0)
+    walker.transform_block(0, 64, 16, 8, 8, ipr.MODE_PAETH, 0, 0)
+
+
 def stale_spare_tiles(walker, blocks, corner, stale=100):
     """Two tiles over the same columns, each a list of (plane, x, y, w, h, mode, angle).
 
@@ -1125,6 +1147,7 @@ def case_corner(root):
     walker = Walker(8001)
     stale_line_spare(walker)
     tall_left_spare(walker)
+    late_line_event(walker, 64, 900)
     return finish(walker, "corner", root)
 
 
