@@ -18,7 +18,7 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 .PHONY: all synth eco_rtl eco_synth rtl_1_3 synth_1_3 cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
 .PHONY: cts scan_order hold global_route route eco fill final functional_eco functional_eco_1_3 gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
-.PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
+.PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix prove_registers
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
 all: place
 
@@ -341,7 +341,7 @@ check_floorplan: $(BUILD)/place/$(DESIGN).odb
 FINAL_NETLIST = $(RELEASE)/$(DESIGN).v
 GATE_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 REPORTS = $(BUILD)/reports
-SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report
+SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report prove_registers
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -396,6 +396,16 @@ reset_x: $(RELEASE_DB)
 	@python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
 		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null; \
 		status=$$?; grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x.rpt; tail -2 $(REPORTS)/reset_x.rpt; exit $$status
+
+# The registers whose next states sign-off's equivalence check leaves undecided (signoff/pending),
+# proved equal to the synthesis over every assignment of their leaves
+PROVE_REGISTERS = u_cfl.u_capture.weighted_corner_q*
+
+prove_registers: $(RELEASE_DB) $(NETLIST_1_3)
+	@mkdir -p $(REPORTS)
+	python3 flow/prove_registers.py --netlist $(FINAL_NETLIST) --synth $(NETLIST_1_3) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+		--registers '$(PROVE_REGISTERS)' --report $(REPORTS)/prove_registers.rpt > /dev/null; status=$$?; \
+		tail -1 $(REPORTS)/prove_registers.rpt; exit $$status
 
 vt_mix: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)

@@ -1,6 +1,6 @@
 include = "signoff/kolda_ipr.limits.toml"
-# release 1.2: the RTL with its ECO patch, as make eco_rtl writes it
-design = "$build/eco_rtl/design.json"
+# release 1.3: the RTL with the patches of releases 1.2 and 1.3, as make rtl_1_3 writes it
+design = "$build/rtl_1_3/design.json"
 
 # build root of the layout, as the Makefile's BUILD (signoff run -D build=FOLDER)
 [vars]
@@ -8,34 +8,44 @@ build = "build"
 
 # The sign-off tools read the layout as DEF, since the router's database format is its own.
 [files]
-synth = "$build/eco_synth/kolda_ipr.v"
-def = "$build/functional_eco/kolda_ipr.def"
+synth = "$build/synth_1_3/kolda_ipr.v"
+def = "$build/functional_eco_1_3/kolda_ipr.def"
 gds = "$build/gds/kolda_ipr.gds"
 
-# The functional ECO of release 1.2 starts from the routed layout of release 1.1, which make
-# rebuilds from the frozen RTL.
+# The functional ECO of release 1.3 starts from the routed layout of release 1.2, which make rebuilds
+# from the frozen RTL, release 1.1's layout and the ECO of release 1.2.
 [frozen]
-start = "$build/final/kolda_ipr.def"
+start = "$build/functional_eco/kolda_ipr.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # the patch and its repair route on M1 to M7, and the supply straps on M8 and M9 stay
 layers = ["M8", "V8", "M9"]
-except = ["_105971_", "_106139_", "_106140_", "_106141_", "_106234_", "_106237_", "_106239_",
-    "_106242_", "_114486_", "_114488_", "_125354_", "_125355_", "_125356_", "_125357_", "_132220_",
-    "_132221_", "_132222_", "_132223_", "_132224_", "_132225_"]
-reason = "the 20 gates of the old keep_a cones that feed nothing once the patch drives the four keep_a registers; the cells that the patch and its repair add are no change of the start"
+except = ["remap19847", "_100468_", "_100473_", "_100474_", "_111473_", "_111474_", "_111475_",
+    "_111476_", "_111477_", "_111481_", "_111484_", "_111487_", "_111488_", "_111489_", "_121976_",
+    "_121977_", "_121978_", "_121979_"]
+reason = "the 18 gates of the old bypass_event cone that feed nothing once the patch drives bypass_event; the cells that the patch, its buffers and its repair add are no change of the start"
 
-# Targets of the ECO: no base cell moves, and the patch with its repair stays a small change
+# Targets of the ECO: no base cell moves, and the patch with its buffers and repair stays a small change
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 400
 
 [[goal]]
 figure = "nets_rerouted"
 max = 800
+
+# Release 1.2's layout netlist in place of release 1.3's, so that the gate-level reset bench meets the
+# unknown line spare of release 1.2 again. The fault's copy holds no database, so make is told to
+# leave the release stage as it is.
+[[fault]]
+name = "line_spare_unknown"
+build = "cp build/functional_eco/kolda_ipr.v build/functional_eco_1_3/kolda_ipr.v"
+needs = ["build/functional_eco/kolda_ipr.v", "build/functional_eco_1_3/kolda_ipr.v"]
+command = "make -o build/functional_eco_1_3/kolda_ipr.odb reset_x"
+says = "RESET X MONITOR FAIL"
 
 [[mode]]
 name = "func"
