@@ -142,11 +142,13 @@ B11   In four-state simulation the stress run of the   medium   The product stag
       multiplied it by a weight of 0. A chip's                                                                   ``runs/functional_eco.rst``
       gate-level X checks count such a beat as a
       failure.
-B12   A block reads a line word, not written since     medium   Open. The RTL and the two-state runs are         probe runs of ``ext``, ``backpressure`` and
-      reset, while the block above it is in flight.             unaffected. The spare event of a block in        ``reset`` at gate level
-      The spare's unknown valid bit and tag make                flight replaces a spare read early where that    (``runs/four_state.rst``); not in ``make
-      ``line_spare_we`` unknown, and in gate-level              block starts in the column; that a stale spare   reset_x``
-      simulation the edge unit's control state and              is harmless where it starts further left has
-      then ``res_ready``, ``recon_valid`` and                   not been shown.
-      ``desc_ready`` go unknown.
+B12   A block reads a line word, not written since     medium   Release 1.3 (``eco/rtl_1_3.patch``) clears the   ``make reset_x`` (every bench run on the
+      reset, while the block above it is in flight.             spare valid bits of a gather read while the      final netlist; ``ext``, ``backpressure``
+      The spare's unknown valid bit and tag make                block above, which starts in the column, is      and ``reset`` fail on release 1.2's
+      ``line_spare_we`` unknown, and in gate-level              still in the table or has reached quad 0, and    netlist, also as a sign-off fault);
+      simulation the edge unit's control state and              that block's last beat repeats its spare event.  ``+test=corner +then=stale``,
+      then ``res_ready``, ``recon_valid`` and                   A stale spare gave no wrong sample in release    ``make check_power_up``;
+      ``desc_ready`` go unknown (``ext``: descriptor            1.2: a block above that starts left of the       ``runs/stale_spare.rst``,
+      15 at cycle 503).                                         column has always left the reconstruction        ``runs/functional_eco_1_3.rst``
+                                                                register before the read.
 ===== ================================================ ======== ================================================ ==========================================

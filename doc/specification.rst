@@ -1217,13 +1217,22 @@ file            entry
 block that reads the block just before it (the neighbour loop), 2 for the first CfL block after its
 luma group, 0 for any other beat. A file without entries holds a single zero entry.
 
-The ``corner`` case (run ``+test=corner``) holds two short 10-bit streams, 13 blocks in 700 output
-beats, that depend on the exact cycle in which a neighbour's beat meets a gather. In the first, a tile
-starts where the previous tile left a line spare of column 8 with tag 4 and another value, and a 4x4
-Paeth block at (8, 4) has its line read accepted one cycle before the bottom row of the 4x4 palette
-block above it is in the reconstruction register. The read returns the old tile's spare, which must
-not replace the corner that the spare event of that bottom row has already written. In the second, a
-16x64 V block with only a left neighbour has all that its mode reads ready a cycle before the
-left-column group that holds ``LeftCol[63]`` is written, and the 16x16 D135 block below it takes that
-sample as its corner from the line spare, so the V block must not be handed over before its last
-group is written.
+The ``corner`` case holds three short 10-bit streams, 18 blocks in 1,248 output beats, that depend on
+the exact cycle in which a neighbour's beat meets a gather. In the first, a tile starts where the
+previous tile left a line spare of column 8 with tag 4 and another value, and a 4x4 Paeth block at
+(8, 4) has its line read accepted one cycle before the bottom row of the 4x4 palette block above it is
+in the reconstruction register. The read returns the old tile's spare, which must not replace the
+corner that the spare event of that bottom row has already written. In the second, a 16x64 V block
+with only a left neighbour has all that its mode reads ready a cycle before the left-column group that
+holds ``LeftCol[63]`` is written, and the 16x16 D135 block below it takes that sample as its corner
+from the line spare, so the V block must not be handed over before its last group is written. In the
+third, an 8x8 Paeth block is decoded while the bottom row of the 64x16 block above it, which starts in
+its column, is already in reconstruction, so only the last beat of that block gives its corner.
+
+The ``stale`` case leaves line spares valid with the right tag under the blocks of a second tile over
+the same columns, in nine variants (luma and chroma, the block above starting in the column or left
+of it, the left neighbour done or still in flight). The model's test checks that each spare would
+change the prediction if it were taken. The testbench runs it after the ``corner`` case, with a reset
+between them, as the run ``+test=corner +then=stale``, because sign-off takes twelve runs at most.
+``+sram_seed=N`` starts the six SRAM models from contents drawn from the seed, and ``make
+check_power_up`` runs every bench run with seeds 1 to 3.

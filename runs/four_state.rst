@@ -84,4 +84,6 @@ followed by the edge unit's chunk flags, ``bk_valid`` and the controller. The RT
 condition as false. In two states a stale spare that fires early is overwritten by the spare event
 of the block in flight, which is the case that the ``corner`` run covers, but we have not shown
 that this holds when the block in flight above starts left of the column. This is not changed in
-release 1.2 and stays an open item (design review, finding B12).
+release 1.2 and stays an open item (design review, finding B12). Release 1.3 fixes it, and ``make
+reset_x`` now runs every stream of the bench (record "Release 1.3: the line spare read early, and
+the functional ECO on release 1.2's database").
