@@ -34,6 +34,9 @@ be177ba, clean checkout      SIGNOFF PASS     +12.3    0            +6.6     38 
 c09ee53, release 1.1         SIGNOFF PASS     +11.8    0            +10.2    35 gcells  0, 0  21,140, 59%
 baee48f, functional ECO      SIGNOFF PASS     +14.3    0            +10.2    35 gcells  0, 0  21,150, 59%
 f187156, release 1.2         SIGNOFF PASS     +14.3    0            +10.2    35 gcells  0, 0  21,150, 59%
+f893c5a, functional ECO      SIGNOFF FAIL     +13.9    0            +10.4    35 gcells  0, 0  --
+                             (goals, equiv
+                             open)
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -47,9 +50,8 @@ sign-off run in ``frozen_signoff.rst``.
 
 The routed passes and the stop of the latest RTL at global route are recorded in
 ``first_route.rst``, the sign-off runs in ``first_signoff.rst`` and the clock tree in
-``clock_tree.rst``. ``routed.png`` shows the final layout of the release 1.2 sign-off run (``baee48f``),
-release 1.1's with the functional ECO. ``signoff.csv`` holds the main figures of that run, written
-by the sign-off command with ``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
+``clock_tree.rst``. ``routed.png`` shows the final layout of release 1.3, release 1.2's with the functional ECO of
+release 1.3. ``signoff.csv`` holds the main figures of the latest sign-off run with ``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
 ``hold_buffers.rst``, the leakage recovery's give-back in ``eco_leakage_trace.rst``, and the
 clean-checkout sign-off, with its failed first attempt on ``25a2eec``, in ``closure_signoff.rst``.
 The clean-checkout sign-off and views of release 1.0 (``34cbc46``), whose layout is that of
@@ -65,3 +67,7 @@ its layout on a fresh clone of ``baee48f`` in ``release_1_2.rst``, and the relea
 ``f187156``, with the same figures and layout, in ``release_1_2_signoff.rst``, beside the STIL view
 and Vt-mix report that its ``make views`` wrote. That row's overflow is the base's
 global route; the ECO's own routing ended with 0 router violations.
+The stale line spare runs are in ``stale_spare.rst``, the change of release 1.3 and its functional
+ECO on release 1.2's database in ``functional_eco_1_3.rst``, and its sign-off on a fresh clone of
+``f893c5a`` in ``release_1_3.rst``. Its area is left empty, since we did not redo the count of the
+rows above; sign-off gives 14,965 um2 of cell area against 14,931 um2 on release 1.2's layout.
