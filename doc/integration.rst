@@ -10,14 +10,13 @@ SoC's power grid on M9. The streams and their rules are given in the specificati
 "Ports" to "Residual, external and output streams") and in the interface document, and are not
 repeated here.
 
-Figures from the final layout or from sign-off are those of the release 1.2 sign-off run:
-``make signoff`` and ``make views`` on a fresh clone of commit ``baee48f`` with an empty build folder
-(record "Release 1.2: sign-off of the functional ECO"), unless the text names another run. The
-release run on a fresh clone of the release commit ``f187156`` gave the same figures and the same
-final DEF and netlist (record "Release 1.2: sign-off and views on a clean checkout"). Release
-1.2's layout is release 1.1's with a functional ECO (section "The functional ECO of release 1.2"),
-so figures that the ECO did not move are those of the release 1.1 runs as well. Every figure on a path through an SRAM, the power and the IR drop rests on the SRAMs'
-typical-only views and is an estimate.
+Figures from the final layout or from sign-off are those of the release 1.3 sign-off run:
+``make signoff`` and ``make views`` on a fresh clone of commit ``f893c5a`` with an empty build folder
+(record "Release 1.3: sign-off of the functional ECO on release 1.2's database"), unless the text
+names another run. Release 1.3's layout is release 1.1's with the functional ECOs of releases 1.2
+and 1.3 (sections "The functional ECO of release 1.2" and "The functional ECO of release 1.3"), so
+figures that the ECOs did not move are those of the release 1.1 runs as well. Every figure on a path
+through an SRAM, the power and the IR drop rests on the SRAMs' typical-only views and is an estimate.
 
 =========================== ================================= ====================================
 item                        value                             source
@@ -25,14 +24,16 @@ item                        value                             source
 die                         235.872 x 158.760 um              outline fixed at RTL freeze
 core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
 synthesized cells           78,265                            synthesis of the frozen RTL, which
-                                                              the layout carries; 77,745 from the
-                                                              release 1.2 RTL, for ``equiv``
-placed cells                87,692                            final DEF, without fill and taps
+                                                              the layout carries; 77,759 from the
+                                                              release 1.3 RTL, for ``equiv``
+placed cells                87,992                            final DEF, without fill and taps
 scan flops                  19,244                            final netlist
-hold buffers                1,076                             ``make hold_classes``
+hold buffers                1,076                             ``make hold_classes`` on release
+                                                              1.2's layout; the ECO of release
+                                                              1.3 adds none
 ``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        3,762 (4.3%), 17,161 (19.6%),     ``make vt_mix``
-                            66,769 (76.1%)
+SLVT, LVT, RVT cells        3,798 (4.3%), 17,247 (19.6%),     ``make vt_mix``
+                            66,947 (76.1%)
 =========================== ================================= ====================================
 
 Views
@@ -98,9 +99,9 @@ comes from whichever corner's Liberty the top has loaded. Every output has a loa
 ``make views`` also times the views flat at each corner, in a session with that corner alone: the
 netlist, the SPEF and the capture-mode SDC, as a top would read them (release 1.0 used the
 functional SDC). The capture mode holds every functional path and the ``scan_en`` paths too. On the
-release 1.2 layout this gave +8.90 ps of setup at SS and +11.57 ps of hold at FF, the final
+release 1.3 layout this gave +7.97 ps of setup at SS and +11.57 ps of hold at FF, the final
 database's own worst slack on the same extraction to the hundredth of a ps (``kolda_ipr_timing.rpt``;
-the stage fails beyond 0.5 ps). Sign-off's own extraction reads +14.3 ps and +10.2 ps on the same
+the stage fails beyond 0.5 ps). Sign-off's own extraction reads +13.9 ps and +10.4 ps on the same
 layout.
 
 SRAM views
@@ -158,6 +159,26 @@ What a top reads from the block:
 Sign-off's ``equiv`` check proved the final netlist equal to the synthesis of the release 1.2 RTL:
 all 126 outputs, the next states of all 19,245 registers and all 844 macro inputs, with ``scan_en``
 at 0.
+
+The functional ECO of release 1.3
+---------------------------------
+
+Release 1.3 is not a new layout either. Its RTL change (a line spare read before the block above has
+written its word decides nothing, section "Four-state simulation") reached release 1.2's routed
+database by the same ECO script, ``make functional_eco_1_3`` (record "Release 1.3: the line spare
+read early, and the functional ECO on release 1.2's database"). Make rebuilds release 1.2's database
+with the checksums of its release runs. Sign-off's ``frozen`` check counted 318 cells added (111 gates
+around the line SRAMs' spare valid capture registers, the controller and ``bypass_event``, 167
+buffers on the base nets that they read, and the repair's), 18 removed, none resized and none moved,
+and 3,493 nets rerouted on M1 to M7, with ports, pins and their order, the outline, the clock tree,
+every placed cell and M8, V8 and M9 unchanged. The abstract LEF is release 1.2's, and so release
+1.1's, byte for byte. The netlist, SPEF, GDS, Liberty views, SDCs and STIL file are new files and must
+be taken from release 1.3.
+
+Sign-off's ``equiv`` check proved the final netlist equal to the synthesis of the release 1.3 RTL at
+all 126 outputs, all 844 macro inputs and 19,238 of the 19,245 registers, with ``scan_en`` at 0. It
+left seven bits of ``u_cfl.u_capture.weighted_corner_q``, a product that neither release changes,
+undecided, and ``make prove_registers`` proved all 20 bits over every assignment of their leaves.
 
 Pins and keep-outs
 ------------------
@@ -247,8 +268,8 @@ power, 8K60 workload                46.0 mW                    sign-off power, a
 power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
 power of the clock network          5.5 mW                     sign-off power
 leakage, cells and macros           0.85 mW                    sign-off power
-leakage, cells, after the ECO       100.35 uW                  ``make vt_mix`` (99.8 uW after
-                                                               recovery on release 1.1)
+leakage, cells, after the ECOs      101.29 uW                  ``make vt_mix`` (100.35 uW on
+                                                               release 1.2, 99.8 uW on 1.1)
 leakage, cells, at timing closure   221.9 uW                   ``make vt_mix``
 =================================== ========================== ==========================================
 
@@ -311,24 +332,24 @@ so the block's hold checks assume that the outside launches and captures at the 
 budgets of ``desc_``, ``res_`` and ``recon_`` are the block's limits, and the specification gives
 the reason for each of the others (section "Ports").
 
-The block meets its budgets with this slack in the release 1.2 sign-off run, on its own
+The block meets its budgets with this slack in the release 1.3 sign-off run, on its own
 extraction and with 5% OCV:
 
 =========== =============================== ==============================
 mode        setup at SS, TT, FF             hold at SS, TT, FF
 =========== =============================== ==============================
-``func``    +14.3 ps,                       +29.4 ps,
-            +138.8 ps,                      +18.2 ps,
-            +184.6 ps                       +10.2 ps
-``shift``   +1,208.9 ps,                    +29.4 ps,
-            +1,299.5 ps,                    +18.2 ps,
-            +1,348.1 ps                     +10.2 ps
-``capture`` +14.3 ps,                       +29.4 ps,
-            +138.8 ps,                      +18.2 ps,
-            +184.6 ps                       +10.2 ps
-``scan_en`` +264.6 ps,                      +201.7 ps,
-in capture  +463.3 ps,                      +134.6 ps,
-            +570.9 ps                       +94.7 ps
+``func``    +13.9 ps,                       +29.4 ps,
+            +139.6 ps,                      +18.2 ps,
+            +184.9 ps                       +10.4 ps
+``shift``   +1,207.5 ps,                    +29.4 ps,
+            +1,300.3 ps,                    +18.2 ps,
+            +1,348.3 ps                     +10.4 ps
+``capture`` +13.9 ps,                       +29.4 ps,
+            +139.6 ps,                      +18.2 ps,
+            +184.9 ps                       +10.4 ps
+``scan_en`` +262.6 ps,                      +200.0 ps,
+in capture  +463.7 ps,                      +135.2 ps,
+            +570.9 ps                       +94.8 ps
 =========== =============================== ==============================
 
 The shift mode's worst setup path starts at ``scan_in``, whose 3,500 ps budget the protocol's
@@ -364,33 +385,32 @@ Four-state simulation
 
 A top that simulates the block in four states, with every register and SRAM word unknown at the
 start, sees every ready and valid output known from the first clock edge with ``rst_n`` low, and from
-release 1.2 on every bit of a beat that transfers on ``recon_`` or ``edge_`` known, except in the
-open case below. Release 1.1's RTL gave unknown samples where a directional block's above index
-clamps (design review, B11). Two benches check this, and ``make signoff`` runs the second:
+release 1.3 on every control output known after the reset and every bit of a beat that transfers on
+``recon_`` or ``edge_`` known. Release 1.1's RTL gave unknown samples where a directional block's
+above index clamps (design review, B11). Releases 1.1 and 1.2 gave unknown control outputs at gate
+level where a block reads a line word that no block has written since reset while the block above it
+is still in flight, because the word's spare valid bit and tag reached the edge unit's control state
+(B12). Release 1.3 clears the spare valid bits of such a read. Two benches check this, and ``make
+signoff`` runs the second:
 
-=============================== ============================================ =========== ===========
-bench                           what must hold                               release 1.1 release 1.2
-=============================== ============================================ =========== ===========
-``make check_four_state``       all twelve testbench runs on the RTL in four stress and  12 of 12
-                                states, every transferred bit known          narrow fail pass
-``make reset_x``                on the final netlist, from an unknown start  passes      passes
-                                and the 4-cycle reset: six control outputs
-                                known for 200 idle cycles, and the stress
-                                and narrow streams with every beat known and
-                                equal to the model
-=============================== ============================================ =========== ===========
+=============================== ============================================ =========== =========== ===========
+bench                           what must hold                               release 1.1 release 1.2 release 1.3
+=============================== ============================================ =========== =========== ===========
+``make check_four_state``       all twelve testbench runs on the RTL in four stress and  12 of 12    12 of 12
+                                states, every transferred bit known          narrow fail
+``make reset_x``                on the final netlist, from an unknown start  not run     7 of 12     12 of 12
+                                and the testbench's 4-cycle reset, every     on all      (``ext``,
+                                run of the testbench: no control output      runs        back-
+                                unknown after a reset, every transferred                 pressure
+                                bit known and equal to the model, and six                and reset
+                                control outputs known for 200 idle cycles                fail)
+=============================== ============================================ =========== =========== ===========
 
-The lane's unknown showed in RTL simulation alone. In the netlists the multiplier's partial products
-are AND gates, so an unknown tap times a weight of 0 gives 0, and ``make reset_x`` passes on release
-1.1's netlist too.
-
-One case is open (design review, B12). Where a block reads a line word that no block has written
-since reset while the block above it is still in flight, the word's spare bits are unknown, and a
-gate-level simulation carries them into the edge unit's control state and on to ``res_ready``,
-``recon_valid`` and ``desc_ready``. The RTL does not show it. It appears in the ``ext``,
-``backpressure`` and ``reset`` streams of the testbench at gate level, which ``make reset_x`` does
-not run (``tests/gates/reset_x.py --runs`` runs them). A top that meets it can load the line SRAMs
-with any known value before the first tile.
+A stale spare never gave a wrong sample in two-state simulation either, in release 1.2 or before:
+the block above, where it starts in the column, replaces an early spare by its spare event, and one
+that starts left of the column has always left the reconstruction register before the read
+(specification, "Neighbour stores and the corner"). The testbench's ``stale`` case and ``make
+check_power_up``, which starts the SRAM models from random contents, run this.
 
 Scan
 ----
@@ -562,20 +582,17 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 1.2 sign-off run
-                                    estimates, hold at FF +10.2 ps,
+SRAM views typical only             SRAM paths, power and IR drop are          the release 1.3 sign-off run
+                                    estimates, hold at FF +10.4 ps,
                                     IR drop 1.23% and 1.08%
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
                                     for up to about 400 cycles, no target
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
-four-state, unwritten line words    control outputs unknown at gate level in   probe runs of ``ext``,
-                                    the ``ext``, ``backpressure`` and          ``backpressure``, ``reset`` on
-                                    ``reset`` streams (B12); none in the RTL   the release 1.1 and 1.2 netlists
-four-state gate-level bench         cannot fail on release 1.1's netlist: its  ``make reset_x`` on both netlists
-                                    AND partial products give 0 for an
-                                    unknown tap and a weight of 0
-cell count                          78,265 synthesized and                     the release 1.2 sign-off run
-                                    87,692 placed, against the
+four-state gate-level bench         cannot fail on release 1.1's netlist for   ``make reset_x``
+                                    B11: its AND partial products give 0 for
+                                    an unknown tap and a weight of 0
+cell count                          78,265 synthesized and                     the release 1.3 sign-off run
+                                    87,992 placed, against the
                                     50,000 estimate and the 100,000 ceiling
 global route                        35 gcells over the adjusted capacity,      the release 1.1 sign-off run
                                     none past the reserve, 0 router
@@ -584,7 +601,7 @@ surviving mutants                   96.7% caught of all, 90% in control;       t
                                     ``slot_y_end[7]`` of slot 3, ``g_left_we``
                                     ``[26].in_edge`` and ``s1_left`` stuck at
                                     1 survive (README, "Status")
-hold at FF                          +10.2 ps inside the block; a top's flat    the release 1.2 sign-off run
+hold at FF                          +10.4 ps inside the block; a top's flat    the release 1.3 sign-off run
                                     timing may read it a few ps worse
 Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0,
                                     derate: the top must derate the block's    1.1 and 1.2 layouts
@@ -593,9 +610,9 @@ Liberty views' derates              clock-to-output arcs carry no OCV          `
                                     release 1.0 layout, within 0.92 ps of
                                     flat timing with it on release 1.1
                                     and 1.2)
-DRC and antenna                     the deck's 258 rules on 77 of the 384      the release 1.2 sign-off run
+DRC and antenna                     the deck's rules on 77 of the 384          the release 1.3 sign-off run
                                     windows: 0 markers in the judged rules,
-                                    54,776 in 12 rules that stock blocks
+                                    54,889 in rules that stock blocks
                                     also break, not judged; no antenna
                                     rules in the kit
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and

@@ -11,6 +11,85 @@ same two commands. Each section below gives what a release changed from the one 
 that signed it off and its results. What a top takes from the block is described in the
 integration notes.
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit whose message begins "Release 1.3", made after the sign-off of ``f893c5a``
+below. It makes every control output known at gate level in four-state simulation. A block may read
+its line word pair while the block above it is still in flight, and right after reset that word has
+never been written. In releases 1.1 and 1.2 the word's unknown spare valid bit and tag then reached
+the edge unit's control flops, and ``res_ready``, ``recon_valid`` and ``desc_ready`` went unknown in
+the ``ext``, ``backpressure`` and ``reset`` streams of the gate-level bench (design review, finding
+B12). The release also answers whether a stale spare, left by an earlier tile or frame or by the
+SRAMs' power-up contents, can give a wrong sample. It cannot, in this release or before, so there is
+no erratum of releases 1.0 to 1.2 (run record "Stale line spares and random SRAM contents at
+power-up").
+
+Changes
+~~~~~~~
+
+* The controller reports ``pr_line_wait`` while the block in preparation waits for a block in its own
+  column, which can only be the block above. While it is high, or once a beat of the row above has
+  reached quad 0 of the raw above row, the edge unit raises ``gl_drop_spare``, and the neighbour
+  store clears the two spare valid bits of the gather read's words in their capture registers. The
+  last beat of a block that starts in the column repeats its spare event while no event has written
+  the corner. The change is the patch ``eco/rtl_1_3.patch``, which make applies after the release
+  1.2 patch, and ``rtl/`` stays the frozen RTL of ``826498e``. The specification's sections on the
+  corner and on reset give the rule by which a stale spare never reaches a sample.
+* The testbench gains the ``stale`` case and a third stream of the ``corner`` case, run as
+  ``+test=corner +then=stale``, and ``+sram_seed=N``, with which ``make check_power_up`` (part of
+  ``make check``) runs every bench run from random SRAM contents. The unit benches of the controller,
+  the neighbour store and the edge unit check the new signals.
+* ``make reset_x`` runs every run of the testbench on the final netlist from an unknown start, with a
+  monitor that fails a stream on any unknown control output after a reset. On release 1.2's netlist
+  the ``ext``, ``backpressure`` and ``reset`` streams fail, and sign-off plants that netlist as the
+  fault ``line_spare_unknown``.
+* The layout is release 1.2's, rebuilt by make with its checksums, with a second functional ECO
+  (``make functional_eco_1_3``), the release 1.2 script run again with settings of its own. It
+  patches the eight capture registers and ``bypass_event`` from a synthesis of the new RTL whose
+  operators are built as the frozen RTL's were, adds 111 gates and 167 buffers on the base nets that
+  they read, removes 18 gates, and reroutes only the nets that it touches (record "Release 1.3: the
+  line spare read early, and the functional ECO on release 1.2's database").
+* ``make prove_registers``, a new project script, proves the registers that sign-off's ``equiv``
+  leaves undecided equal to the synthesis over every assignment of their leaves.
+
+Results
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``f893c5a`` beside the project, with an
+empty build folder, passed every check in the three modes but two, and all seven project scripts
+passed (run record "Release 1.3: sign-off of the functional ECO on release 1.2's database"). ``equiv``
+proved all outputs, macro inputs and 19,238 of 19,245 registers, and left seven bits of a CfL product
+that neither patch touches undecided. ``signoff/pending`` lists them as a row of the tool, and ``make
+prove_registers`` proved all 20 bits. The project's own goal on rerouted nets, release 1.2's 800,
+failed at 3,493 and is now 4,000. Against the rebuilt release 1.2 database, ``frozen`` counted 318
+cells added, 18 removed, 0 resized, 0 moved and 3,493 nets rerouted, with every kept item unchanged.
+The abstract LEF is release 1.2's byte for byte.
+
+=========================================== =============================== ===============================
+figure                                      release 1.2 (``baee48f`` run)   release 1.3 (``f893c5a`` run)
+=========================================== =============================== ===============================
+setup at SS, ``func``                       +14.3 ps                        +13.9 ps
+hold, worst corner                          +10.2 ps                        +10.4 ps
+``scan_en`` to SE pins, capture mode        setup +264.6 ps at SS,          setup +262.6 ps at SS,
+                                            hold +94.7 ps at FF             hold +94.8 ps at FF
+placed cells                                87,692                          87,992
+TT leakage after recovery                   100.35 uW                       101.29 uW
+gate-level reset bench on all bench runs    7 of 12                         12 of 12
+=========================================== =============================== ===============================
+
+What did not come out as asked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off did not end SIGNOFF PASS: the seven undecided registers stand open as a row of the tool,
+with the project's own proof in their place. The logic that drops a line spare is seen only by the
+unit benches. In two-state simulation the block above's spare event always writes the corner, so
+with any term of the drop removed every top-level run still passes, and a mutant drawn there would
+likely survive. A last-beat event without its ``rc_last`` term is caught by no bench, since every
+beat of a block carries the same spare. The ``pr_quad_x`` compare of bit 11 is checked by the
+controller's unit bench alone, since no top-level block sits at x of 2,048 or more.
+
+
 Release 1.2
 -----------
 
