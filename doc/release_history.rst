@@ -14,8 +14,7 @@ integration notes.
 Release 1.3
 -----------
 
-Release 1.3 is the commit whose message begins "Release 1.3", made after the sign-off of ``f893c5a``
-below. It makes every control output known at gate level in four-state simulation. A block may read
+Release 1.3 is commit ``51809fa``, whose message begins "Release 1.3". It makes every control output known at gate level in four-state simulation. A block may read
 its line word pair while the block above it is still in flight, and right after reset that word has
 never been written. In releases 1.1 and 1.2 the word's unknown spare valid bit and tag then reached
 the edge unit's control flops, and ``res_ready``, ``recon_valid`` and ``desc_ready`` went unknown in
@@ -65,6 +64,13 @@ prove_registers`` proved all 20 bits. The project's own goal on rerouted nets, r
 failed at 3,493 and is now 4,000. Against the rebuilt release 1.2 database, ``frozen`` counted 318
 cells added, 18 removed, 0 resized, 0 moved and 3,493 nets rerouted, with every kept item unchanged.
 The abstract LEF is release 1.2's byte for byte.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` on a fresh clone of
+``51809fa`` beside the project, with an empty build folder. It ended SIGNOFF OPEN with 29 checks
+passed, ``goals`` among them, and ``equiv`` open on the same seven registers, all seven project
+scripts passed, and every view was written with its checks passing (run record "Release 1.3:
+sign-off and views on a clean checkout"). Its figures and its base and final files equal those of
+the ``f893c5a`` run.
 
 =========================================== =============================== ===============================
 figure                                      release 1.2 (``baee48f`` run)   release 1.3 (``f893c5a`` run)

@@ -37,6 +37,8 @@ f187156, release 1.2         SIGNOFF PASS     +14.3    0            +10.2    35 
 f893c5a, functional ECO      SIGNOFF FAIL     +13.9    0            +10.4    35 gcells  0, 0  --
                              (goals, equiv
                              open)
+51809fa, release 1.3         SIGNOFF OPEN     +13.9    0            +10.4    35 gcells  0, 0  --
+                             (equiv)
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -69,5 +71,7 @@ and Vt-mix report that its ``make views`` wrote. That row's overflow is the base
 global route; the ECO's own routing ended with 0 router violations.
 The stale line spare runs are in ``stale_spare.rst``, the change of release 1.3 and its functional
 ECO on release 1.2's database in ``functional_eco_1_3.rst``, and its sign-off on a fresh clone of
-``f893c5a`` in ``release_1_3.rst``. Its area is left empty, since we did not redo the count of the
+``f893c5a`` in ``release_1_3.rst``, and the release run of ``51809fa``, with the same figures and
+layout, in ``release_1_3_signoff.rst``, beside the STIL view and Vt-mix report that its ``make views``
+wrote. Its area is left empty, since we did not redo the count of the
 rows above; sign-off gives 14,965 um2 of cell area against 14,931 um2 on release 1.2's layout.

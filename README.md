@@ -6,7 +6,7 @@ transform, predicts every AV1 intra mode (DC, V, H, the directional modes with a
 filtering, the smooth modes, Paeth and CfL), takes palette and filter-intra predictions from their
 own unit, adds the residuals and sends the reconstructed samples to the loop filter, four a cycle.
 It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line SRAMs and two
-64x64 CfL buffers. The current release is 1.3 (its commit is given in the release history).
+64x64 CfL buffers. The current release is 1.3 (commit 51809fa).
 
 ![final layout](runs/routed.png)
 
@@ -116,7 +116,9 @@ the `func`, `shift` and `capture` modes, the lock, `frozen` and the reset bench'
 but two. `equiv` left seven registers of a CfL product, which neither patch touches, undecided. That
 is the one row of `signoff/pending`, a row of the tool, and `make prove_registers` proves them. The
 project's own goal on rerouted nets, kept from release 1.2, failed at 3,493 nets and was raised to
-4,000. All seven project scripts passed. Releases 1.2 (f187156), 1.1 (c09ee53) and 1.0 (34cbc46) stay
+4,000. All seven project scripts passed. The release run of 51809fa, with that goal, ended SIGNOFF
+OPEN with 29 checks passed and `equiv` open, and gave the same figures and layout (run record
+"Release 1.3: sign-off and views on a clean checkout"). Releases 1.2 (f187156), 1.1 (c09ee53) and 1.0 (34cbc46) stay
 buildable from their commits. The release history gives each release's changes, runs and results.
 
 Closed:
