@@ -151,4 +151,12 @@ B12   A block reads a line word, not written since     medium   Release 1.3 (``e
       ``desc_ready`` go unknown (``ext``: descriptor            1.2: a block above that starts left of the       ``runs/stale_spare.rst``,
       15 at cycle 503).                                         column has always left the reconstruction        ``runs/functional_eco_1_3.rst``
                                                                 register before the read.
+B13   A functional ECO that gives the 20 registers of  medium   The sweep of the patch script keeps the driver   ``make reset_x`` (every bench run on the
+      the CfL corner product the synthesis's form               of every net that a reconnected register or a    final netlist and on the plain synthesis);
+      reconnected six of them to nets of the old                new cell reads, and the script stops if a net    ``runs/cfl_corner_trace.rst`` (the trial
+      cone, then swept those nets' drivers as dead.             that it reads would lose its driver. The RTL is  netlist fails 11 of 12 streams, the same
+      ``weighted_corner_q[0]`` to ``[5]`` read                  unchanged: the corner is written at the first    patch with the fixed sweep passes 12 of
+      undriven nets, and the gate-level reset bench             value of every capture group, before any         12, and so does the plain synthesis)
+      failed 11 of 12 streams at the first CfL                  average reads it (specification, "CfL as
+      block (``narrow``: out beat 128, cycle 197).              built").
 ===== ================================================ ======== ================================================ ==========================================

@@ -636,6 +636,16 @@ time, starts the Cb block only when the last luma block is taken and has its ban
 One 8x4 Cb block after 4x4 luma blocks gives 9, with its bank ready in cycle 2. No block of the
 latency case needs replication.
 
+The group's corner value (``corner_q`` of ``ipr_cfl_capture``) has no reset. After power-up it is
+unknown, and a reset leaves it as it was. It is written at the group's first Q3 value, the first beat
+that reaches the sums, and again at the value in the last coded row and column. The replication
+products are registered in every cycle, so the corner product is unknown from power-up until the
+first group has written the corner and the first CfL block has loaded its weights. The average that
+a CfL block's beats use is the one registered as its first beat issues, once its group's sums are
+complete. Every product that reaches a sample, of weight 0 or not, therefore reads a corner written
+in its own group, whatever form synthesis gives the multiplier. ``make reset_x`` runs every bench run from an unknown start on
+the plain synthesis as well as on the final netlist.
+
 Scoreboard
 ----------
 

@@ -344,6 +344,11 @@ def main():
                         help="new loads on a net of the layout go through a buffer of their own where there are more "
                              "than this many (0: on every such net), so that the layout's own paths keep their "
                              "timing; below 0 never")
+    parser.add_argument("--buffer-nets", metavar="FILE",
+                        help="file of nets of the layout, one a line, whose new loads go through a buffer of their "
+                             "own, such as those whose slack can't take the loads; in place of --buffer-loads")
+    parser.add_argument("--reads", metavar="FILE",
+                        help="writes the nets of the layout that new cells read, one a line")
     parser.add_argument("--buffer", default="BUFx4f_ASAP7_75t_R")
     parser.add_argument("--drive", action="store_true",
                         help="new gates of the smallest drive take the next drive and low threshold voltage, since "
@@ -353,6 +358,10 @@ def main():
                              "reads a leaf that the layout's cone does not; with it, a net of the layout also stands in "
                              "for one of the synthesis with the same values on the random patterns and the same leaves, "
                              "and sign-off's equivalence check is the proof")
+    parser.add_argument("--reform", nargs="+", metavar="PATTERN",
+                        help="registers (instance name patterns) taken as changed although their function is the "
+                             "same, because the synthesis builds their cones in another form than the layout, which "
+                             "the equivalence check cannot match; the layout then carries the synthesized form")
     arguments = parser.parse_args()
 
     library, sequential = read_liberty(arguments.liberty)
@@ -384,6 +393,18 @@ def main():
             if not synth.leaves(synth_sinks[key]) <= layout.leaves(layout_sinks[key]):
                 changed.append(key)
         report.append(f"sinks changed by their values: {len(by_values)}, by new leaves: {len(changed) - len(by_values)}")
+    if arguments.reform:
+        taken = set(changed)
+        reformed = [key for key in sorted(synth_sinks) if key not in taken
+                    and any(fnmatch.fnmatchcase(key[0], pattern) for pattern in arguments.reform)]
+        unmatched = [pattern for pattern in arguments.reform
+                     if not any(fnmatch.fnmatchcase(name, pattern) for name, _ in synth_sinks)]
+        if unmatched:
+            raise SystemExit("--reform names no register: " + ", ".join(unmatched))
+        changed += reformed
+        report.append(f"sinks taken as changed for their form alone: {len(reformed)}")
+        for name, pin in reformed:
+            report.append(f"  reformed {name}/{pin}")
     outputs = [name for name, (direction, _) in synth.ports.items() if direction == "output"]
     report.append(f"sinks compared: {len(synth_sinks)}, changed: {len(changed)}")
     for name, pin in changed:
@@ -468,8 +489,11 @@ def main():
 
     # Cells of the old cones that feed nothing once the sinks are reconnected
     load_count = {net: len(loads) for net, loads in layout.loads.items()}
-    for name, pin, _ in reconnect:
+    for name, pin, net in reconnect:
         load_count[layout.cells[name][2][pin]] -= 1
+        # a sink that reads a net of the layout directly keeps that net's driver
+        if net in layout.driver or net in layout.loads:
+            load_count[net] = load_count.get(net, 0) + 1
     for cell_name, master, source, connections in new_cells:
         for pin, net in connections.items():
             if net in layout.driver or net in layout.loads:
@@ -494,6 +518,15 @@ def main():
                 load_count[input_net] -= 1
                 queue.append(input_net)
 
+    # A net that the patch reads must keep its driver
+    swept = set(removed)
+    read_nets = {net for _, _, net in reconnect}
+    for cell_name, master, source, connections in new_cells:
+        read_nets.update(net for pin, net in connections.items() if pin not in synth.cells[source][3])
+    lost = sorted(net for net in read_nets if net in layout.driver and layout.driver[net][0] in swept)
+    if lost:
+        raise SystemExit(f"the sweep removed the drivers of {len(lost)} nets that the patch reads, such as {lost[0]}")
+
     # Stronger new gates
     if arguments.drive:
         stronger = 0
@@ -509,7 +542,18 @@ def main():
         report.append(f"new gates given the next drive and low threshold voltage: {stronger}")
 
     # Buffers for layout nets that the new cells load heavily
-    if arguments.buffer_loads >= 0:
+    chosen = None
+    if arguments.buffer_nets:
+        with open(arguments.buffer_nets) as text:
+            chosen = set(text.read().split())
+        unknown = sorted(net for net in chosen if net not in layout.driver and net not in layout.loads)
+        if unknown:
+            raise SystemExit(f"--buffer-nets names nets that the layout lacks, such as {unknown[0]}")
+    if arguments.reads:
+        with open(arguments.reads, "w") as output:
+            for net in sorted(net for net in read_nets if net in layout.driver or net in layout.loads):
+                output.write(net + "\n")
+    if arguments.buffer_loads >= 0 or chosen is not None:
         new_loads = {}
         for index, (cell_name, master, source, connections) in enumerate(new_cells):
             for pin, net in connections.items():
@@ -517,7 +561,10 @@ def main():
                     new_loads.setdefault(net, []).append((index, pin))
         buffers = 0
         for net, loads in sorted(new_loads.items()):
-            if len(loads) <= arguments.buffer_loads:
+            if chosen is not None:
+                if net not in chosen:
+                    continue
+            elif len(loads) <= arguments.buffer_loads:
                 continue
             buffers += 1
             buffer_name = f"{arguments.prefix}buffer_{buffers}"
@@ -526,7 +573,10 @@ def main():
             for index, pin in loads:
                 new_cells[index][3][pin] = buffer_net
             new_cells.append((buffer_name, arguments.buffer, None, {"A": net, "Y": buffer_net}))
-        report.append(f"buffers for layout nets with more than {arguments.buffer_loads} new loads: {buffers}")
+        if chosen is not None:
+            report.append(f"buffers for the {len(chosen)} layout nets named in {arguments.buffer_nets}: {buffers}")
+        else:
+            report.append(f"buffers for layout nets with more than {arguments.buffer_loads} new loads: {buffers}")
 
     report.append(f"cells added: {len(new_cells)}, cells removed: {len(removed)}, "
                   f"layout nets read by the new cells: {len(set(reused.values()))}")
