@@ -16,7 +16,7 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth eco_rtl eco_synth rtl_1_3 synth_1_3 cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts scan_order hold global_route route eco fill final functional_eco functional_eco_1_3 gds routed_picture congestion_picture clock_report
+.PHONY: cts scan_order hold global_route route eco fill final functional_eco functional_eco_1_3 functional_eco_1_4 gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix prove_registers
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
@@ -171,7 +171,19 @@ functional_eco_1_3_SETTINGS = ECO_BASE=functional_eco ECO_STAGE=functional_eco_1
 	ECO_PREFIX=eco13_ ECO_OPTIONS='--buffer-loads 0 --drive --support u_edge.bypass_event*'
 $(eval $(call layout_stage,functional_eco_1_3))
 
-RELEASE_STAGE = functional_eco_1_3
+# Release 1.4: the same script on the database of release 1.3. The RTL is release 1.3's. The 20
+# registers of the CfL corner product take the form that the synthesis of that RTL builds, since the
+# equivalence check can't match the frozen RTL's form of some of them with it. A base net that the
+# patch reads gets a buffer only where its setup slack is under 50 ps, and the repair keeps the
+# base's own worst slack where that is under the margins, so that it mends only the patch's paths.
+functional_eco_1_4_INPUT = $(BUILD)/functional_eco_1_3/$(DESIGN).odb
+functional_eco_1_4_SCRIPT = flow/functional_eco.tcl
+functional_eco_1_4_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(NETLIST_1_3)
+functional_eco_1_4_SETTINGS = ECO_BASE=functional_eco_1_3 ECO_STAGE=functional_eco_1_4 ECO_SYNTH=$(NETLIST_1_3) \
+	ECO_PREFIX=eco14_ ECO_BUFFER_SLACK=50 ECO_MARGIN_FROM_BASE=1 ECO_OPTIONS='--reform u_cfl.u_capture.weighted_corner_q*'
+$(eval $(call layout_stage,functional_eco_1_4))
+
+RELEASE_STAGE = functional_eco_1_4
 RELEASE = $(BUILD)/$(RELEASE_STAGE)
 RELEASE_DB = $(RELEASE)/$(DESIGN).odb
 RELEASE_DEF = $(RELEASE)/$(DESIGN).def
@@ -388,14 +400,23 @@ scan_capture: $(RELEASE_DB) $(RTL_1_3_FILE_LIST)
 		--work $(BUILD)/gates/scan_capture --report $(REPORTS)/scan_capture.rpt > /dev/null; status=$$?; \
 		tail -1 $(REPORTS)/scan_capture.rpt; exit $$status
 
-# Every run of the top-level testbench on the final netlist from an unknown start, with no control
-# output unknown after a reset and every transferred bit known and as expected. The command is not
-# echoed, so that the failure message that sign-off's fault looks for appears only when it fails.
-reset_x: $(RELEASE_DB)
+# Every run of the top-level testbench from an unknown start, with no control output unknown after a
+# reset and every transferred bit known and as expected: on the final netlist, and on the plain
+# synthesis of the RTL (sign-off's files.synth), whose gates may hold another form of the same logic.
+# The commands are not echoed, so that the failure message that sign-off's fault looks for appears
+# only when it fails.
+reset_x: $(RELEASE_DB) $(NETLIST_1_3)
 	@mkdir -p $(REPORTS)
-	@python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
-		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null; \
-		status=$$?; grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x.rpt; tail -2 $(REPORTS)/reset_x.rpt; exit $$status
+	@status=0; \
+	python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
+		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null \
+		|| status=1; \
+	grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x.rpt; tail -2 $(REPORTS)/reset_x.rpt; \
+	python3 tests/gates/reset_x.py --netlist $(NETLIST_1_3) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
+		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x_synth --report $(REPORTS)/reset_x_synth.rpt \
+		> /dev/null || status=1; \
+	grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x_synth.rpt; tail -2 $(REPORTS)/reset_x_synth.rpt; \
+	exit $$status
 
 # The registers whose next states sign-off's equivalence check leaves undecided (signoff/pending),
 # proved equal to the synthesis over every assignment of their leaves

@@ -4,7 +4,8 @@
 # the nets that it touches lose their wires and are routed again. By default it is the ECO of
 # release 1.2 on the final stage of release 1.1; ECO_BASE, ECO_STAGE, ECO_SYNTH, ECO_PREFIX and
 # ECO_OPTIONS name another base stage, stage, synthesized netlist, prefix of new names and options of
-# the patch script.
+# the patch script, and ECO_BUFFER_SLACK the setup slack below which a base net that the patch reads
+# gets a buffer.
 
 set corners {slow typical fast}
 set ::clock_tree_built 1
@@ -29,9 +30,12 @@ file mkdir $build/$stage
 set block [ord::get_db_block]
 set report [open $build/$stage/eco.rpt w]
 
-# Margins kept at every corner, as in the closure of the base layout
+# Margins kept at every corner, as in the closure of the base layout. With ECO_MARGIN_FROM_BASE set,
+# a margin that the base itself doesn't keep is lowered to the base's worst slack, so that the repair
+# mends only what the patch made worse and leaves the base's own paths and wires alone.
 set setup_margin 10
 set hold_margin 5
+set margin_from_base [setting ECO_MARGIN_FROM_BASE 0]
 
 proc corner_lines {label} {
     set lines {}
@@ -45,8 +49,58 @@ proc corner_lines {label} {
 
 extract_wires $build/$stage/base.spef
 puts $report [corner_lines "base"]
+if {$margin_from_base} {
+    set setup_margin [expr {min($setup_margin, [sta::worst_slack -max])}]
+    set hold_margin [expr {min($hold_margin, [sta::worst_slack -min])}]
+    puts $report [format "margins kept: setup %.2f ps, hold %.2f ps" $setup_margin $hold_margin]
+}
 
 # Patch
+# With ECO_BUFFER_SLACK (ps), a first pass lists the nets of the base that the patch reads, and only
+# those whose setup slack at SS is below that figure get a buffer of their own for the new loads, so
+# that the loads and their wires don't slow the base's paths where they have no time to give.
+set buffer_slack [setting ECO_BUFFER_SLACK ""]
+if {$buffer_slack ne ""} {
+    exec python3 flow/functional_eco.py --layout $build/$base/$design.v --synth $synth --prefix $prefix {*}$options \
+        --liberty $platform/lib/NLDM --patch $build/$stage/plan.tcl --report $build/$stage/plan.rpt \
+        --reads $build/$stage/reads.txt
+    set reads [open $build/$stage/reads.txt]
+    set read_nets [split [string trim [read $reads]] \n]
+    close $reads
+    set chosen [open $build/$stage/buffer_nets.txt w]
+    set slack_report [open $build/$stage/read_slack.rpt w]
+    set buffered 0
+    foreach name $read_nets {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            error "functional ECO: no net $name in the timer"
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] == 0} {
+            set drivers [get_ports -quiet -of_objects $net]
+        }
+        set slack ""
+        foreach driver $drivers {
+            set value [get_property $driver slack_max]
+            if {[string is double -strict $value] && ($slack eq "" || $value < $slack)} {
+                set slack $value
+            }
+        }
+        if {$slack eq ""} {
+            error "functional ECO: no setup slack at the driver of $name"
+        }
+        set buffer [expr {$slack < $buffer_slack}]
+        puts $slack_report [format "%-40s %10.2f ps %s" $name $slack [expr {$buffer ? "buffer" : ""}]]
+        if {$buffer} {
+            puts $chosen $name
+            incr buffered
+        }
+    }
+    close $chosen
+    close $slack_report
+    puts "[llength $read_nets] nets of the base read by the patch, $buffered with setup slack below $buffer_slack ps"
+    lappend options --buffer-nets $build/$stage/buffer_nets.txt
+}
 exec python3 flow/functional_eco.py --layout $build/$base/$design.v --synth $synth --prefix $prefix {*}$options \
     --liberty $platform/lib/NLDM --patch $build/$stage/patch.tcl --report $build/$stage/patch.rpt
 source $build/$stage/patch.tcl
