@@ -175,12 +175,13 @@ $(eval $(call layout_stage,functional_eco_1_3))
 # registers of the CfL corner product take the form that the synthesis of that RTL builds, since the
 # equivalence check can't match the frozen RTL's form of some of them with it. A base net that the
 # patch reads gets a buffer only where its setup slack is under 50 ps, and the repair keeps the
-# base's own worst slack where that is under the margins, so that it mends only the patch's paths.
+# base's own worst slack where that is under the margins, so that it mends only the patch's paths,
+# and does so by threshold voltage alone, so that no wire outside the patch changes.
 functional_eco_1_4_INPUT = $(BUILD)/functional_eco_1_3/$(DESIGN).odb
 functional_eco_1_4_SCRIPT = flow/functional_eco.tcl
 functional_eco_1_4_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(NETLIST_1_3)
 functional_eco_1_4_SETTINGS = ECO_BASE=functional_eco_1_3 ECO_STAGE=functional_eco_1_4 ECO_SYNTH=$(NETLIST_1_3) \
-	ECO_PREFIX=eco14_ ECO_BUFFER_SLACK=50 ECO_MARGIN_FROM_BASE=1 ECO_OPTIONS='--reform u_cfl.u_capture.weighted_corner_q*'
+	ECO_PREFIX=eco14_ ECO_BUFFER_SLACK=50 ECO_MARGIN_FROM_BASE=1 ECO_REPAIR=vt ECO_OPTIONS='--reform u_cfl.u_capture.weighted_corner_q*'
 $(eval $(call layout_stage,functional_eco_1_4))
 
 RELEASE_STAGE = functional_eco_1_4

@@ -4,8 +4,8 @@
 # the nets that it touches lose their wires and are routed again. By default it is the ECO of
 # release 1.2 on the final stage of release 1.1; ECO_BASE, ECO_STAGE, ECO_SYNTH, ECO_PREFIX and
 # ECO_OPTIONS name another base stage, stage, synthesized netlist, prefix of new names and options of
-# the patch script, and ECO_BUFFER_SLACK the setup slack below which a base net that the patch reads
-# gets a buffer.
+# the patch script, ECO_BUFFER_SLACK the setup slack below which a base net that the patch reads
+# gets a buffer, ECO_MARGIN_FROM_BASE the margins, and ECO_REPAIR the kind of repair.
 
 set corners {slow typical fast}
 set ::clock_tree_built 1
@@ -303,8 +303,49 @@ report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_co
 set ties [get_cells -filter "ref_name =~ TIE*" *]
 set_dont_touch $ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
+# With ECO_REPAIR=vt the repair only moves new cells on setup paths under the margin to their twin
+# of the next lower threshold voltage (RVT to LVT to SLVT). Twins have the same footprint and pins,
+# so no wire changes; the router's repair, which routes again, can change the wires of nets far from
+# the patch.
+proc vt_repair {prefix margin} {
+    set swapped 0
+    for {set round 1} {$round <= 8 && [sta::worst_slack -max] < $margin} {incr round} {
+        set cells {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set name [get_full_name [get_property $point pin]]
+                set slash [string last / $name]
+                if {$slash > 0 && [string match ${prefix}* [string range $name 0 [expr {$slash - 1}]]]} {
+                    dict set cells [string range $name 0 [expr {$slash - 1}]] 1
+                }
+            }
+        }
+        set count 0
+        foreach name [dict keys $cells] {
+            set master [get_property [get_cells $name] ref_name]
+            if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+                replace_cell [get_cells $name] ${stem}[dict get {R L L SL} $flavour]
+                incr count
+            }
+        }
+        puts $::report [format "threshold voltage repair, round %d: %d new cells one step faster, setup %.2f ps" \
+            $round $count [sta::worst_slack -max]]
+        if {$count == 0} {
+            break
+        }
+        incr swapped $count
+    }
+    return $swapped
+}
+
+set repair_kind [setting ECO_REPAIR full]
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
-    source tools/functional_eco_repair.tcl
+    if {$repair_kind eq "vt"} {
+        puts $report "threshold voltage repair: [vt_repair $prefix $setup_margin] swaps"
+    } else {
+        source tools/functional_eco_repair.tcl
+    }
     extract_wires $build/$stage/repaired.spef
     puts $report [corner_lines "repaired"]
 }
