@@ -354,7 +354,7 @@ check_floorplan: $(BUILD)/place/$(DESIGN).odb
 FINAL_NETLIST = $(RELEASE)/$(DESIGN).v
 GATE_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 REPORTS = $(BUILD)/reports
-SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report prove_registers
+SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -419,8 +419,10 @@ reset_x: $(RELEASE_DB) $(NETLIST_1_3)
 	grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x_synth.rpt; tail -2 $(REPORTS)/reset_x_synth.rpt; \
 	exit $$status
 
-# The registers whose next states sign-off's equivalence check leaves undecided (signoff/pending),
-# proved equal to the synthesis over every assignment of their leaves
+# Registers proved equal to the synthesis over every assignment of their leaves. It stood in for
+# sign-off's equivalence check on the CfL corner product in release 1.3, whose layout carried
+# another form of it; since release 1.4 the check decides those registers, and this is no sign-off
+# script.
 PROVE_REGISTERS = u_cfl.u_capture.weighted_corner_q*
 
 prove_registers: $(RELEASE_DB) $(NETLIST_1_3)

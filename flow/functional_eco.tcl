@@ -172,11 +172,13 @@ foreach name $eco_removed {
 
 # Nets left with no pin go; the others lose their wires and are routed again
 set rerouted {}
+set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
+        incr destroyed
         continue
     }
     set wire [$net getWire]
@@ -383,6 +385,7 @@ foreach item $fillers_removed {
     puts $report "  removed [lindex $item 0] [lindex $item 1]"
 }
 puts $report "nets rerouted: [llength $rerouted]"
+puts $report "nets removed with the cells that they joined: $destroyed"
 close $report
 
 write_stage $stage

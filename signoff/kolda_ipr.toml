@@ -50,9 +50,10 @@ reason = "the 187 gates of the old form of the CfL corner product that feed noth
 
 # Targets of the ECO, from its plan before the run: the patch adds 237 gates and 15 buffers (the base
 # nets that it reads with under 50 ps of setup slack) and removes 187 gates; the repair may add some
-# cells on the patch's own paths. The patch touches 397 nets, whose wires are destroyed and routed
-# again, and the detailed router may change some neighbours to clear violations beside them. No base
-# cell moves or changes size.
+# cells on the patch's own paths. No base cell moves or changes size. The patch routes 397 nets anew
+# and removes 225 with the gates that they joined, which sign-off also counts as rerouted, and the
+# detailed router may change some neighbours to clear violations beside them. The first goal of 500
+# left out the 225 removed nets; a partial sign-off run counted 627 against it.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -71,7 +72,7 @@ max = 187
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 700
 
 # Release 1.2's layout netlist in place of the release's, so that the gate-level reset bench meets the
 # unknown line spare of release 1.2 again. The fault's copy holds no database, so make is told to
