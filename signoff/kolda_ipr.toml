@@ -84,6 +84,16 @@ needs = ["build/functional_eco/kolda_ipr.v", "build/functional_eco_1_4/kolda_ipr
 command = "make -o build/functional_eco_1_4/kolda_ipr.odb -o build/synth_1_3/kolda_ipr.v reset_x"
 says = "RESET X MONITOR FAIL"
 
+# The final netlist with the D pins of weighted_corner_q[0] to [5] on nets that nothing drives, as the
+# patch script left them before its sweep kept the drivers of the nets that reconnected registers
+# read: the gate-level reset bench then meets unknown CfL samples.
+[[fault]]
+name = "cfl_corner_undriven"
+build = "python3 tests/gates/undrive_pins.py --netlist build/functional_eco_1_4/kolda_ipr.v --instances 'u_cfl\\.u_capture\\.weighted_corner_q\\[[0-5]\\].*' --pin D"
+needs = ["build/functional_eco_1_4/kolda_ipr.v", "build/synth_1_3/kolda_ipr.v"]
+command = "make -o build/functional_eco_1_4/kolda_ipr.odb -o build/synth_1_3/kolda_ipr.v reset_x"
+says = "reset x FAIL"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kolda_ipr_func.sdc"]
