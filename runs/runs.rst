@@ -39,6 +39,7 @@ f893c5a, functional ECO      SIGNOFF FAIL     +13.9    0            +10.4    35 
                              open)
 51809fa, release 1.3         SIGNOFF OPEN     +13.9    0            +10.4    35 gcells  0, 0  --
                              (equiv)
+bfbb6db, functional ECO      SIGNOFF PASS     +13.9    0            +10.4    35 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -52,8 +53,7 @@ sign-off run in ``frozen_signoff.rst``.
 
 The routed passes and the stop of the latest RTL at global route are recorded in
 ``first_route.rst``, the sign-off runs in ``first_signoff.rst`` and the clock tree in
-``clock_tree.rst``. ``routed.png`` shows the final layout of release 1.3, release 1.2's with the functional ECO of
-release 1.3. ``signoff.csv`` holds the main figures of the latest sign-off run with ``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
+``clock_tree.rst``. ``routed.png`` shows the final layout of the latest release. ``signoff.csv`` holds the main figures of the latest sign-off run with ``--record``. The scan chains stitched by clock leaf and the hold buffers by class are recorded in
 ``hold_buffers.rst``, the leakage recovery's give-back in ``eco_leakage_trace.rst``, and the
 clean-checkout sign-off, with its failed first attempt on ``25a2eec``, in ``closure_signoff.rst``.
 The clean-checkout sign-off and views of release 1.0 (``34cbc46``), whose layout is that of
@@ -75,3 +75,8 @@ ECO on release 1.2's database in ``functional_eco_1_3.rst``, and its sign-off on
 layout, in ``release_1_3_signoff.rst``, beside the STIL view and Vt-mix report that its ``make views``
 wrote. Its area is left empty, since we did not redo the count of the
 rows above; sign-off gives 14,965 um2 of cell area against 14,931 um2 on release 1.2's layout.
+The trace of the unknown CfL samples on a layout that carries the synthesized corner product is in
+``cfl_corner_trace.rst``, the functional ECO of release 1.4 on release 1.3's database, with the
+cause of release 1.3's rerouted nets, in ``functional_eco_1_4.rst``, and its sign-off on a fresh
+clone of ``bfbb6db`` in ``release_1_4.rst`` (cell area 14,973 um2). ``routed.png`` now shows release
+1.4's final layout.
