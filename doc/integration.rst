@@ -10,14 +10,12 @@ SoC's power grid on M9. The streams and their rules are given in the specificati
 "Ports" to "Residual, external and output streams") and in the interface document, and are not
 repeated here.
 
-Figures from the final layout or from sign-off are those of the release 1.3 sign-off run:
-``make signoff`` and ``make views`` on a fresh clone of commit ``f893c5a`` with an empty build folder
-(record "Release 1.3: sign-off of the functional ECO on release 1.2's database"), unless the text
-names another run. The release run on a fresh clone of the release commit ``51809fa`` gave the same
-figures and the same final DEF and netlist (record "Release 1.3: sign-off and views on a clean
-checkout"). Release 1.3's layout is release 1.1's with the functional ECOs of releases 1.2
-and 1.3 (sections "The functional ECO of release 1.2" and "The functional ECO of release 1.3"), so
-figures that the ECOs did not move are those of the release 1.1 runs as well. Every figure on a path
+Figures from the final layout or from sign-off are those of the release 1.4 sign-off run:
+``make signoff`` and ``make views`` on a fresh clone of commit ``bfbb6db`` with an empty build folder
+(record "Release 1.4: sign-off of the functional ECO on release 1.3's database"), unless the text
+names another run. Release 1.4's layout is release 1.1's with the functional ECOs of releases 1.2,
+1.3 and 1.4 (sections "The functional ECO of release 1.2" to "The functional ECO of release 1.4"),
+so figures that the ECOs did not move are those of the release 1.1 runs as well. Every figure on a path
 through an SRAM, the power and the IR drop rests on the SRAMs' typical-only views and is an estimate.
 
 =========================== ================================= ====================================
@@ -28,14 +26,14 @@ core                        231.552 x 154.440 um              ``flow/floorplan.t
 synthesized cells           78,265                            synthesis of the frozen RTL, which
                                                               the layout carries; 77,759 from the
                                                               release 1.3 RTL, for ``equiv``
-placed cells                87,992                            final DEF, without fill and taps
+placed cells                88,057                            final DEF, without fill and taps
 scan flops                  19,244                            final netlist
 hold buffers                1,076                             ``make hold_classes`` on release
-                                                              1.2's layout; the ECO of release
-                                                              1.3 adds none
+                                                              1.2's layout; the ECOs of releases
+                                                              1.3 and 1.4 add none
 ``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        3,798 (4.3%), 17,247 (19.6%),     ``make vt_mix``
-                            66,947 (76.1%)
+SLVT, LVT, RVT cells        3,830 (4.3%), 17,294 (19.6%),     ``make vt_mix``
+                            66,933 (76.0%)
 =========================== ================================= ====================================
 
 Views
@@ -101,7 +99,7 @@ comes from whichever corner's Liberty the top has loaded. Every output has a loa
 ``make views`` also times the views flat at each corner, in a session with that corner alone: the
 netlist, the SPEF and the capture-mode SDC, as a top would read them (release 1.0 used the
 functional SDC). The capture mode holds every functional path and the ``scan_en`` paths too. On the
-release 1.3 layout this gave +7.97 ps of setup at SS and +11.57 ps of hold at FF, the final
+release 1.4 layout this gave +7.97 ps of setup at SS and +11.57 ps of hold at FF, the final
 database's own worst slack on the same extraction to the hundredth of a ps (``kolda_ipr_timing.rpt``;
 the stage fails beyond 0.5 ps). Sign-off's own extraction reads +13.9 ps and +10.4 ps on the same
 layout.
@@ -181,6 +179,23 @@ Sign-off's ``equiv`` check proved the final netlist equal to the synthesis of th
 all 126 outputs, all 844 macro inputs and 19,238 of the 19,245 registers, with ``scan_en`` at 0. It
 left seven bits of ``u_cfl.u_capture.weighted_corner_q``, a product that neither release changes,
 undecided, and ``make prove_registers`` proved all 20 bits over every assignment of their leaves.
+
+The functional ECO of release 1.4
+---------------------------------
+
+Release 1.4 changes no function. Its ECO, ``make functional_eco_1_4`` on release 1.3's database
+(rebuilt by make with the checksums of its runs), gives the 20 registers of the CfL corner product
+(``u_cfl.u_capture.weighted_corner_q``) the form that the synthesis of the release 1.3 RTL builds, so
+that sign-off's ``equiv`` check compares like with like (record "Release 1.4: the CfL corner product
+in its synthesized form, by a functional ECO on release 1.3's database"). Sign-off's ``frozen`` check
+counted 252 cells added (237 gates and 15 buffers on base nets that the patch reads with little
+slack), 187 gates of the old form removed, none resized and none moved, and 627 nets rerouted on M1
+to M7, 225 of them nets removed with the old gates; ports, pins and their order, the outline, the
+clock tree, every placed cell and M8, V8 and M9 are unchanged. ``equiv`` proved the final netlist
+equal to the synthesis at all 126 outputs, all 19,245 registers and all 844 macro inputs, with
+``scan_en`` at 0. The abstract LEF is release 1.3's, and so release 1.1's, byte for byte. The
+netlist, SPEF, GDS, Liberty views, SDCs and STIL file are new files and must be taken from release
+1.4.
 
 Pins and keep-outs
 ------------------
@@ -270,8 +285,9 @@ power, 8K60 workload                46.0 mW                    sign-off power, a
 power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
 power of the clock network          5.5 mW                     sign-off power
 leakage, cells and macros           0.85 mW                    sign-off power
-leakage, cells, after the ECOs      101.29 uW                  ``make vt_mix`` (100.35 uW on
-                                                               release 1.2, 99.8 uW on 1.1)
+leakage, cells, after the ECOs      101.87 uW                  ``make vt_mix`` (101.29 uW on
+                                                               release 1.3, 100.35 uW on 1.2,
+                                                               99.8 uW on 1.1)
 leakage, cells, at timing closure   221.9 uW                   ``make vt_mix``
 =================================== ========================== ==========================================
 
@@ -334,24 +350,24 @@ so the block's hold checks assume that the outside launches and captures at the 
 budgets of ``desc_``, ``res_`` and ``recon_`` are the block's limits, and the specification gives
 the reason for each of the others (section "Ports").
 
-The block meets its budgets with this slack in the release 1.3 sign-off run, on its own
+The block meets its budgets with this slack in the release 1.4 sign-off run, on its own
 extraction and with 5% OCV:
 
 =========== =============================== ==============================
 mode        setup at SS, TT, FF             hold at SS, TT, FF
 =========== =============================== ==============================
 ``func``    +13.9 ps,                       +29.4 ps,
-            +139.6 ps,                      +18.2 ps,
-            +184.9 ps                       +10.4 ps
-``shift``   +1,207.5 ps,                    +29.4 ps,
-            +1,300.3 ps,                    +18.2 ps,
-            +1,348.3 ps                     +10.4 ps
+            +140.8 ps,                      +18.2 ps,
+            +186.2 ps                       +10.4 ps
+``shift``   +1,207.4 ps,                    +29.4 ps,
+            +1,301.5 ps,                    +18.2 ps,
+            +1,349.6 ps                     +10.4 ps
 ``capture`` +13.9 ps,                       +29.4 ps,
-            +139.6 ps,                      +18.2 ps,
-            +184.9 ps                       +10.4 ps
+            +140.8 ps,                      +18.2 ps,
+            +186.2 ps                       +10.4 ps
 ``scan_en`` +262.6 ps,                      +200.0 ps,
-in capture  +463.7 ps,                      +135.2 ps,
-            +570.9 ps                       +94.8 ps
+in capture  +464.8 ps,                      +136.4 ps,
+            +572.2 ps                       +96.1 ps
 =========== =============================== ==============================
 
 The shift mode's worst setup path starts at ``scan_in``, whose 3,500 ps budget the protocol's
@@ -407,6 +423,11 @@ bench                           what must hold                               rel
                                 bit known and equal to the model, and six                and reset
                                 control outputs known for 200 idle cycles                fail)
 =============================== ============================================ =========== =========== ===========
+
+Release 1.4 passes both as release 1.3 does, and ``make reset_x`` now also runs every bench run on
+the plain synthesis of the RTL, whose corner product has another form than release 1.3's layout
+(12 of 12). The CfL corner register has no reset, but it is written at the first value of every
+capture group, before any CfL average reads it (specification, "CfL as built").
 
 A stale spare never gave a wrong sample in two-state simulation either, in release 1.2 or before:
 the block above, where it starts in the column, replaces an early spare by its spare event, and one
@@ -584,7 +605,7 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 1.3 sign-off run
+SRAM views typical only             SRAM paths, power and IR drop are          the release 1.4 sign-off run
                                     estimates, hold at FF +10.4 ps,
                                     IR drop 1.23% and 1.08%
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
@@ -593,8 +614,8 @@ palette and filter-intra rate       not measured                               `
 four-state gate-level bench         cannot fail on release 1.1's netlist for   ``make reset_x``
                                     B11: its AND partial products give 0 for
                                     an unknown tap and a weight of 0
-cell count                          78,265 synthesized and                     the release 1.3 sign-off run
-                                    87,992 placed, against the
+cell count                          78,265 synthesized and                     the release 1.4 sign-off run
+                                    88,057 placed, against the
                                     50,000 estimate and the 100,000 ceiling
 global route                        35 gcells over the adjusted capacity,      the release 1.1 sign-off run
                                     none past the reserve, 0 router
@@ -603,7 +624,7 @@ surviving mutants                   96.7% caught of all, 90% in control;       t
                                     ``slot_y_end[7]`` of slot 3, ``g_left_we``
                                     ``[26].in_edge`` and ``s1_left`` stuck at
                                     1 survive (README, "Status")
-hold at FF                          +10.4 ps inside the block; a top's flat    the release 1.3 sign-off run
+hold at FF                          +10.4 ps inside the block; a top's flat    the release 1.4 sign-off run
                                     timing may read it a few ps worse
 Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0,
                                     derate: the top must derate the block's    1.1 and 1.2 layouts
@@ -612,9 +633,9 @@ Liberty views' derates              clock-to-output arcs carry no OCV          `
                                     release 1.0 layout, within 0.92 ps of
                                     flat timing with it on release 1.1
                                     and 1.2)
-DRC and antenna                     the deck's rules on 77 of the 384          the release 1.3 sign-off run
+DRC and antenna                     the deck's rules on 77 of the 384          the release 1.4 sign-off run
                                     windows: 0 markers in the judged rules,
-                                    54,889 in rules that stock blocks
+                                    54,927 in rules that stock blocks
                                     also break, not judged; no antenna
                                     rules in the kit
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and

@@ -6,51 +6,49 @@ transform, predicts every AV1 intra mode (DC, V, H, the directional modes with a
 filtering, the smooth modes, Paeth and CfL), takes palette and filter-intra predictions from their
 own unit, adds the residuals and sends the reconstructed samples to the loop filter, four a cycle.
 It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line SRAMs and two
-64x64 CfL buffers. The current release is 1.3 (commit 51809fa).
+64x64 CfL buffers. The current release is 1.4.
 
 ![final layout](runs/routed.png)
 
 ## Targets and results
 
 The RTL is the frozen RTL of commit 826498e with the patches of releases 1.2 and 1.3 (`eco/`), and
-the layout is release 1.1's with the functional ECOs of releases 1.2 and 1.3. The figures below come
-from `make signoff SIGNOFF_ARGS=--record` on a fresh clone of f893c5a with an empty build folder
-(run record "Release 1.3: sign-off of the functional ECO on release 1.2's database", figures in
-`runs/signoff.csv`), unless the row names another run. Every check passed but two: `equiv` left seven
-registers undecided, which `signoff/pending` lists as a row of the tool and `make prove_registers`
-proves, and the project's own goal on rerouted nets, since raised. Paths through the SRAMs, the power
-and the IR drop rest on the SRAMs' typical-only views and are estimates.
+the layout is release 1.1's with the functional ECOs of releases 1.2, 1.3 and 1.4. The figures below
+come from `make signoff SIGNOFF_ARGS=--record` on a fresh clone of bfbb6db with an empty build folder,
+which ended SIGNOFF PASS (run record "Release 1.4: sign-off of the functional ECO on release 1.3's
+database", figures in `runs/signoff.csv`), unless the row names another run. Paths through the SRAMs,
+the power and the IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +13.9 ps, TNS 0 (from `recon_ready`) | sign-off slack | f893c5a |
-| hold at FF (and SS, TT) | met, 8 ps uncertainty | +10.4 ps (+29.4, +18.2), into a line SRAM, an estimate | sign-off slack | f893c5a |
-| scan shift at 200 MHz | met | setup +1,207.5 ps, hold +10.4 ps | sign-off slack, mode shift | f893c5a |
-| at-speed capture, 952 ps | met at SS, TT and FF | setup +13.9 ps, hold +10.4 ps (the functional paths' worst) | sign-off slack, mode capture | f893c5a |
-| `scan_en` to 19,814 SE pins | 1,904 ps outside, multicycle 3 (setup) and 2 (hold) | setup +262.6, +463.7, +570.9 ps; hold +200.0, +135.2, +94.8 ps at SS, TT, FF | sign-off timing, mode capture | f893c5a |
-| `scan_en` delay, pin to SE pins | (none) | latest 434.1 ps rising, 416.2 ps falling at SS | `make clock_report`, extracted wires | f893c5a |
-| ECO kept the base | no base cell moved, ports, pins, outline, clock tree and M8 to M9 kept | 318 cells added, 18 removed, 0 resized, 0 moved, 3,493 nets rerouted; every kept item 0 changes | sign-off frozen, goals | f893c5a |
-| final netlist equal to the release 1.3 RTL's synthesis | proved | 126 outputs, 844 macro inputs and 19,238 of 19,245 registers proved by sign-off; the other 7 (a CfL product) undecided there and proved by `make prove_registers` over every assignment of their leaves | sign-off equiv; `make prove_registers` | f893c5a |
-| valid output beats in four states, RTL | no unknown bit | 12 of 12 bench runs pass | `make check_four_state` | f893c5a |
-| control outputs and beats in four states, final netlist | no unknown control output after reset, every transferred bit known and equal to the model | all 12 bench runs and the 200-cycle control bench pass from an unknown start and a 4-cycle reset; 7 of 12 on release 1.2's netlist, a sign-off fault | `make reset_x` | f893c5a |
-| at-speed capture on the final netlist | every flop equal to the RTL, schedule kept | 16 random states, 0 mismatches | `make scan_capture` | f893c5a |
-| skew at port registers | at most 47.6 ps | 14.3 ps | sign-off clocks | f893c5a |
-| static IR drop | at most 2% a rail | 1.23% VDD | sign-off ir | f893c5a |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 4.3%, RVT 76.1%, LVT 19.6% | `make vt_mix` | f893c5a |
-| TT leakage, closure and after recovery | report both | 221.9 uW at closure, 101.29 uW after the ECOs, cell sum | `make vt_mix` | f893c5a |
-| DRC | no class beyond a stock block's | the deck's rules on 77 of the die's 384 windows: 0 markers in the judged rules; 54,889 markers in rules that stock blocks also break, not judged | sign-off drc | f893c5a |
-| LVS | clean | 7 of 7 items (no device extraction in the kit: metal and vias traced to the cells' pins) | sign-off lvs | f893c5a |
-| 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` | f893c5a |
-| stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` | f893c5a |
-| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` | f893c5a |
-| CfL gap | at most 11 cycles | 9 | bench `+test=latency` | f893c5a |
-| 4-sample-wide blocks | none (known limit) | 1.949 samples a cycle | bench `+test=narrow` | f893c5a |
-| RTL coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off coverage | f893c5a |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90%, three survivors | sign-off mutants | f893c5a |
-| outline | 1.5:1 at 52% starting utilization, die at most 37,448 um2 | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um (37,447 um2) | sign-off goals; `make check_floorplan` | f893c5a |
-| power, workload at TT | (none) | 46.05 mW, 29.3 mW of it in the macros | sign-off power | f893c5a |
-| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` | f893c5a |
-| cell count | about 50,000 | 77,759 synthesized from the release 1.3 RTL (78,265 from the frozen RTL, which the layout carries), 87,992 placed | sign-off size, placement | f893c5a |
+| setup at SS, func | 952 ps, 30 ps uncertainty, 5% OCV | +13.9 ps, TNS 0 (from `recon_ready`) | sign-off slack | bfbb6db |
+| hold at FF (and SS, TT) | met, 8 ps uncertainty | +10.4 ps (+29.4, +18.2), into a line SRAM, an estimate | sign-off slack | bfbb6db |
+| scan shift at 200 MHz | met | setup +1,207.4 ps, hold +10.4 ps | sign-off slack, mode shift | bfbb6db |
+| at-speed capture, 952 ps | met at SS, TT and FF | setup +13.9 ps, hold +10.4 ps (the functional paths' worst) | sign-off slack, mode capture | bfbb6db |
+| `scan_en` to 19,814 SE pins | 1,904 ps outside, multicycle 3 (setup) and 2 (hold) | setup +262.6, +464.8, +572.2 ps; hold +200.0, +136.4, +96.1 ps at SS, TT, FF | sign-off timing, mode capture | bfbb6db |
+| `scan_en` delay, pin to SE pins | (none) | latest 434.1 ps rising, 416.2 ps falling at SS | `make clock_report`, extracted wires | bfbb6db |
+| ECO kept the base | no base cell moved or resized, ports, pins, outline, clock tree and M8 to M9 kept; goals from the ECO's plan | 252 cells added, 187 removed, 0 resized, 0 moved, 627 nets rerouted (goals 272, 187, 0, 0, 700); every kept item 0 changes | sign-off frozen, goals | bfbb6db |
+| final netlist equal to the release 1.3 RTL's synthesis | proved | 126 of 126 outputs, 19,245 of 19,245 registers, 844 of 844 macro inputs | sign-off equiv | bfbb6db |
+| valid output beats in four states, RTL | no unknown bit | 12 of 12 bench runs pass | `make check_four_state` | 5df9b4a (CI) |
+| control outputs and beats in four states, gate level | no unknown control output after reset, every transferred bit known and equal to the model | all 12 bench runs and the 200-cycle control bench pass from an unknown start and a 4-cycle reset on the final netlist, and all 12 on the plain synthesis; two sign-off faults fail it (release 1.2's netlist: 7 of 12; six undriven corner product registers: 1 of 12) | `make reset_x`; sign-off faults | bfbb6db |
+| at-speed capture on the final netlist | every flop equal to the RTL, schedule kept | 16 random states, 0 mismatches | `make scan_capture` | bfbb6db |
+| skew at port registers | at most 47.6 ps | 14.3 ps | sign-off clocks | bfbb6db |
+| static IR drop | at most 2% a rail | 1.23% VDD | sign-off ir | bfbb6db |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 4.3%, RVT 76.0%, LVT 19.6% | `make vt_mix` | bfbb6db |
+| TT leakage, closure and after recovery | report both | 221.9 uW at closure, 101.87 uW after the ECOs, cell sum | `make vt_mix` | bfbb6db |
+| DRC | no class beyond a stock block's | the deck's rules on 77 of the die's 384 windows: 0 markers in the judged rules; 54,927 markers in rules that stock blocks also break, not judged | sign-off drc | bfbb6db |
+| LVS | clean | 7 of 7 items (no device extraction in the kit: metal and vias traced to the cells' pins) | sign-off lvs | bfbb6db |
+| 8K60 workload rate | at least 2.9 samples a cycle | 3.538 | bench `+test=workload` | bfbb6db |
+| stress stream rate | at least 2.9 samples a cycle | 2.964 | bench `+test=stress` | bfbb6db |
+| neighbour loop gap | 10 cycles to the next prediction plus the reconstruction stage, at most 11 | 11 (9 for square 8x8 blocks) | bench `+test=latency` | bfbb6db |
+| CfL gap | at most 11 cycles | 9 | bench `+test=latency` | bfbb6db |
+| 4-sample-wide blocks | none (known limit) | 1.949 samples a cycle | bench `+test=narrow` | bfbb6db |
+| RTL coverage | 90% of lines and branches | 100% lines, 99.2% branches | sign-off coverage | bfbb6db |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90%, three survivors | sign-off mutants | bfbb6db |
+| outline | 1.5:1 at 52% starting utilization, die at most 37,448 um2 | core 231.552 x 154.440 um (1.499:1, 52.0%), die 235.872 x 158.760 um (37,447 um2) | sign-off goals; `make check_floorplan` | bfbb6db |
+| power, workload at TT | (none) | 46.06 mW, 29.3 mW of it in the macros | sign-off power | bfbb6db |
+| scan chains | 16, balanced within one flop | 1,202 to 1,203 flops, all shift | `make scan_shift` | bfbb6db |
+| cell count | about 50,000 | 77,759 synthesized from the release 1.3 RTL (78,265 from the frozen RTL, whose layout the ECOs changed), 88,057 placed | sign-off size, placement | bfbb6db |
 
 ## Building and testing
 
@@ -74,21 +72,20 @@ The main targets:
                     # with its gates, equivalence, early sign-off, placed floorplan check, scan chains
                     # re-stitched on the tree and proved equal to the RTL
     make place      # synthesis and layout through detailed placement
-    make gds        # layout through routing, ECO, fill, the functional ECO and the GDS
+    make gds        # layout through routing, ECO, fill, the functional ECOs and the GDS
     make signoff    # layout to GDS, the full sign-off run and the project's own scripts
     make views      # hand-off views in build/views
     make picture routed_picture
     make hold_classes cell_classes   # hold buffers by class, placed cells by class
 
-`make signoff` takes about 65 minutes: nine minutes of synthesis, layout, the two functional ECOs
+`make signoff` takes about 65 minutes: nine minutes of synthesis, layout, the three functional ECOs
 and the GDS at 8 threads from a clean checkout, then sign-off at 4 cores in three modes and the
-project's own scripts (run record "Release 1.3: sign-off of the functional ECO on release 1.2's
+project's own scripts (run record "Release 1.4: sign-off of the functional ECO on release 1.3's
 database"). The scripts are the placed floorplan check on the final layout, the scan shift
 simulation of all 16 chains, the protocol's at-speed capture from 16 random states, the four-state
-reset bench with every run of the testbench on the final netlist, the Vt-mix report, the clock
-report with the `scan_en` tree's delays, and the exhaustive proof of the registers that sign-off's
-equivalence check leaves undecided. The SDC sets no slew limit on clock paths, so there is no clock slew script
-of our own. The layout runs at `THREADS=8` (the default) and repeats exactly only at a fixed thread
+reset bench with every run of the testbench on the final netlist and on the plain synthesis, the
+Vt-mix report, and the clock report with the `scan_en` tree's delays. The SDC sets no slew limit on
+clock paths, so there is no clock slew script of our own. The layout runs at `THREADS=8` (the default) and repeats exactly only at a fixed thread
 count. Every stage's result lands in `build/`, which may be a link to a folder elsewhere. The
 hand-off views, and the derate that a top must give the block's Liberty cell, are described in the
 integration notes ("Views").
@@ -111,15 +108,13 @@ The repository holds these folders:
 
 ## Status
 
-Release 1.3 is the current release. Its sign-off on a fresh clone of f893c5a passed every check in
-the `func`, `shift` and `capture` modes, the lock, `frozen` and the reset bench's fault among them,
-but two. `equiv` left seven registers of a CfL product, which neither patch touches, undecided. That
-is the one row of `signoff/pending`, a row of the tool, and `make prove_registers` proves them. The
-project's own goal on rerouted nets, kept from release 1.2, failed at 3,493 nets and was raised to
-4,000. All seven project scripts passed. The release run of 51809fa, with that goal, ended SIGNOFF
-OPEN with 29 checks passed and `equiv` open, and gave the same figures and layout (run record
-"Release 1.3: sign-off and views on a clean checkout"). Releases 1.2 (f187156), 1.1 (c09ee53) and 1.0 (34cbc46) stay
-buildable from their commits. The release history gives each release's changes, runs and results.
+Release 1.4 is the current release. Its sign-off on a fresh clone of bfbb6db ended SIGNOFF PASS in
+the `func`, `shift` and `capture` modes, with the lock, `frozen`, `equiv` deciding every output,
+register and macro input, the goals set from the ECO's plan and the reset bench's fault, and all six
+project scripts passed (run record "Release 1.4: sign-off of the functional ECO on release 1.3's
+database"). `signoff/pending` is empty. Releases 1.3 (51809fa), 1.2 (f187156), 1.1 (c09ee53) and 1.0
+(34cbc46) stay buildable from their commits. The release history gives each release's changes, runs
+and results.
 
 Closed:
 
@@ -135,16 +130,18 @@ Closed:
 - Hand-off views with the Vt-mix report, their timing checks and the STIL protocol, and the integration notes (integration, "Views")
 - Sign-off of release 1.2 (release history, "Release 1.2")
 - Functional ECO of release 1.3 on release 1.2's routed database (release history, "Release 1.3")
+- Unknown CfL samples on a layout that carries the synthesized corner product, B13: a fault of the ECO script, not of the RTL, and the reset bench on the plain synthesis too (run record "The unknown CfL samples of the reformed corner product, traced")
+- Equivalence of every register of the final netlist with the synthesis, by the functional ECO of release 1.4 (release history, "Release 1.4")
+- Cause of release 1.3's 3,493 rerouted nets: the router's repair command, which release 1.4's ECO no longer uses (run record "Release 1.4: the CfL corner product in its synthesized form, by a functional ECO on release 1.3's database")
 
 Open and known weaknesses:
 
-- Cell count of 78,265 synthesized and 87,992 placed, over the 50,000 estimate and within the 100,000 ceiling (specification, "Sizes and margins")
+- Cell count of 78,265 synthesized and 88,057 placed, over the 50,000 estimate and within the 100,000 ceiling (specification, "Sizes and margins")
 - `LANES` = 4 only (an elaboration check), because a beat is one aligned quad of a row and a line word is two beats (specification, "Units")
 - Three mutants survive the sign-off draw, none caught by a directed case or proved unobservable (release history, "Release 1.0")
 - 35 gcells over the capacity that global routing may fill, none past the reserve, filled without a violation (release history, "Release 1.1")
 - Hold at FF +10.4 ps inside the block, which a top's flat timing may read a few ps worse (integration, "Known limitations and open items")
 - 210 hold buffers on the line SRAM inputs, whose growth at the global route's repair was not traced (release history, "Release 1.1")
-- Seven registers that sign-off's equivalence check leaves undecided, proved by the project's own exhaustive check instead (run record "Release 1.3: the line spare read early, and the functional ECO on release 1.2's database", "Equivalence")
 - The release 1.3 logic that drops a line spare is seen only by the unit benches: with a term of it removed every top-level run still passes, and a last-beat event without its `rc_last` term is caught by no bench (release history, "Release 1.3")
 - Gate-level four-state bench that cannot fail on release 1.1's netlist for B11 (release history, "Release 1.2")
 - 4-sample-wide blocks at 1.949 samples a cycle, holding the line reads for up to about 400 cycles, with no target (integration, "Throughput")
@@ -157,3 +154,5 @@ Open and known weaknesses:
 - Scan capture bench without delays, with 121 RTL register bits set to 0 and its 3,286 flops that capture unknown SRAM data counted from 16 random states, not bounded (run record "Release 1.1: capture mode, timed scan enable and test protocol", "What was not run or checked")
 - `scan_en` multicycle path that holds only under the protocol's schedule, asserted by the scan capture bench and not proved by sign-off (integration, "Test protocol")
 - How sign-off's parasitics check reads a net named like an instance, not taken further (release history, "Release 1.1")
+- The release 1.4 ECO's goal on rerouted nets, first set at 500 from a plan that left out the 225 nets removed with the old gates, now 700 (release history, "Release 1.4")
+- Sign-off's equivalence check left 83 registers undecided in one run on release 1.3's layout, made while simulations and a layout build loaded the machine, against 7 in release 1.3's own runs; the cause was not pinned down, and the release 1.4 runs' equivalence checks ran with no other job on the machine (release history, "Release 1.4")
