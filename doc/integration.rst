@@ -13,7 +13,9 @@ repeated here.
 Figures from the final layout or from sign-off are those of the release 1.4 sign-off run:
 ``make signoff`` and ``make views`` on a fresh clone of commit ``bfbb6db`` with an empty build folder
 (record "Release 1.4: sign-off of the functional ECO on release 1.3's database"), unless the text
-names another run. Release 1.4's layout is release 1.1's with the functional ECOs of releases 1.2,
+names another run. The release run on a fresh clone of the release commit ``8a7d274`` gave the same
+figures and the same final DEF and netlist (record "Release 1.4: sign-off and views on a clean
+checkout"). Release 1.4's layout is release 1.1's with the functional ECOs of releases 1.2,
 1.3 and 1.4 (sections "The functional ECO of release 1.2" to "The functional ECO of release 1.4"),
 so figures that the ECOs did not move are those of the release 1.1 runs as well. Every figure on a path
 through an SRAM, the power and the IR drop rests on the SRAMs' typical-only views and is an estimate.

@@ -14,7 +14,7 @@ integration notes.
 Release 1.4
 -----------
 
-Release 1.4 is the commit whose message begins "Release 1.4". It makes sign-off's equivalence check
+Release 1.4 is commit ``8a7d274``, whose message begins "Release 1.4". It makes sign-off's equivalence check
 decide every register: release 1.3's layout carried the frozen RTL's form of the CfL corner product
 (``u_cfl.u_capture.weighted_corner_q``), and the check left seven of its bits undecided against the
 synthesis of the release 1.3 RTL, which builds another form. A trial in release 1.3 that gave those
@@ -66,6 +66,12 @@ database"). ``equiv`` proved all 126 outputs, all 19,245 registers and all 844 m
 Against the rebuilt release 1.3 database, ``frozen`` counted 252 cells added, 187 removed, 0 resized,
 0 moved and 627 nets rerouted, with every kept item unchanged. The abstract LEF is release 1.3's
 byte for byte.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` on a fresh clone of
+``8a7d274`` beside the project, with an empty build folder. It ended SIGNOFF PASS with 30 checks
+passed, both faults caught, all six project scripts passed, and every view written with its checks
+passing (run record "Release 1.4: sign-off and views on a clean checkout"). Its figures and its base
+and final DEF and netlist equal those of the ``bfbb6db`` run.
 
 =========================================== =============================== ===============================
 figure                                      release 1.3 (``f893c5a`` run)   release 1.4 (``bfbb6db`` run)

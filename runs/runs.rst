@@ -40,6 +40,7 @@ f893c5a, functional ECO      SIGNOFF FAIL     +13.9    0            +10.4    35 
 51809fa, release 1.3         SIGNOFF OPEN     +13.9    0            +10.4    35 gcells  0, 0  --
                              (equiv)
 bfbb6db, functional ECO      SIGNOFF PASS     +13.9    0            +10.4    35 gcells  0, 0  --
+8a7d274, release 1.4         SIGNOFF PASS     +13.9    0            +10.4    35 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -78,5 +79,7 @@ rows above; sign-off gives 14,965 um2 of cell area against 14,931 um2 on release
 The trace of the unknown CfL samples on a layout that carries the synthesized corner product is in
 ``cfl_corner_trace.rst``, the functional ECO of release 1.4 on release 1.3's database, with the
 cause of release 1.3's rerouted nets, in ``functional_eco_1_4.rst``, and its sign-off on a fresh
-clone of ``bfbb6db`` in ``release_1_4.rst`` (cell area 14,973 um2). ``routed.png`` now shows release
+clone of ``bfbb6db`` in ``release_1_4.rst`` (cell area 14,973 um2), and the release run of
+``8a7d274``, with the same figures and layout, in ``release_1_4_signoff.rst``, beside the STIL view
+and Vt-mix report that its ``make views`` wrote. ``routed.png`` now shows release
 1.4's final layout.

@@ -6,7 +6,7 @@ transform, predicts every AV1 intra mode (DC, V, H, the directional modes with a
 filtering, the smooth modes, Paeth and CfL), takes palette and filter-intra predictions from their
 own unit, adds the residuals and sends the reconstructed samples to the loop filter, four a cycle.
 It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line SRAMs and two
-64x64 CfL buffers. The current release is 1.4.
+64x64 CfL buffers. The current release is 1.4 (commit 8a7d274).
 
 ![final layout](runs/routed.png)
 
@@ -112,7 +112,9 @@ Release 1.4 is the current release. Its sign-off on a fresh clone of bfbb6db end
 the `func`, `shift` and `capture` modes, with the lock, `frozen`, `equiv` deciding every output,
 register and macro input, the goals set from the ECO's plan and the reset bench's fault, and all six
 project scripts passed (run record "Release 1.4: sign-off of the functional ECO on release 1.3's
-database"). `signoff/pending` is empty. Releases 1.3 (51809fa), 1.2 (f187156), 1.1 (c09ee53) and 1.0
+database"). `signoff/pending` is empty. The release run of 8a7d274 ended SIGNOFF PASS with both
+faults caught, and gave the same figures and layout files (run record "Release 1.4: sign-off and
+views on a clean checkout"). Releases 1.3 (51809fa), 1.2 (f187156), 1.1 (c09ee53) and 1.0
 (34cbc46) stay buildable from their commits. The release history gives each release's changes, runs
 and results.
 
