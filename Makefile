@@ -15,10 +15,10 @@ SDC_CAPTURE = constraints/$(DESIGN)_capture.sdc
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all synth eco_rtl eco_synth rtl_1_3 synth_1_3 cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts scan_order hold global_route route eco fill final functional_eco functional_eco_1_3 functional_eco_1_4 gds routed_picture congestion_picture clock_report
+.PHONY: all synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
+.PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
-.PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix prove_registers
+.PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
 all: place
 
@@ -42,73 +42,6 @@ $(NETLIST): $(BUILD)/synth/inputs.sha256
 	@tail -12 $(BUILD)/synth/synth.log
 
 synth: $(NETLIST)
-
-# RTL of release 1.2
-# The frozen RTL stays as it is, so that make rebuilds the layout of release 1.1, which the ECO
-# starts from. The RTL change is a patch in eco/, applied to a copy with its own file list and
-# design description.
-ECO_RTL = $(BUILD)/eco_rtl
-ECO_FILE_LIST = $(ECO_RTL)/files.f
-ECO_DESIGN = $(ECO_RTL)/design.json
-
-$(ECO_RTL)/inputs.sha256: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) eco/rtl.patch design.json)
-
-$(ECO_FILE_LIST) $(ECO_DESIGN) &: $(ECO_RTL)/inputs.sha256
-	rm -rf $(ECO_RTL)/rtl
-	mkdir -p $(ECO_RTL)/rtl
-	cp $(RTL_FILES) $(ECO_RTL)/rtl/
-	patch -s -p1 --no-backup-if-mismatch -d $(ECO_RTL)/rtl < eco/rtl.patch
-	sed -e 's,^rtl/,$(ECO_RTL)/rtl/,' $(FILE_LIST) > $(ECO_FILE_LIST)
-	sed -e 's,"rtl/,"$(ECO_RTL)/rtl/,' design.json > $(ECO_DESIGN)
-
-eco_rtl: $(ECO_FILE_LIST) $(ECO_DESIGN)
-
-# Synthesis of the release 1.2 RTL, the netlist that the ECO copies its changed logic from
-ECO_NETLIST = $(BUILD)/eco_synth/$(DESIGN).v
-
-$(BUILD)/eco_synth/inputs.sha256: FORCE | $(ECO_FILE_LIST)
-	$(call stamp,$(ECO_RTL)/inputs.sha256 tools/synth.tcl $(SDC_FUNC))
-
-$(ECO_NETLIST): $(BUILD)/eco_synth/inputs.sha256
-	$(SYNTH) $(ECO_FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/eco_synth/synth.log 2>&1 || (tail -20 $(BUILD)/eco_synth/synth.log; false)
-	@tail -12 $(BUILD)/eco_synth/synth.log
-
-eco_synth: $(ECO_NETLIST)
-
-# RTL of release 1.3: the release 1.2 RTL with a second patch, and its synthesis, which the second
-# functional ECO copies from
-RTL_1_3 = $(BUILD)/rtl_1_3
-RTL_1_3_FILE_LIST = $(RTL_1_3)/files.f
-RTL_1_3_DESIGN = $(RTL_1_3)/design.json
-
-$(RTL_1_3)/inputs.sha256: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) eco/rtl.patch eco/rtl_1_3.patch design.json)
-
-$(RTL_1_3_FILE_LIST) $(RTL_1_3_DESIGN) &: $(RTL_1_3)/inputs.sha256
-	rm -rf $(RTL_1_3)/rtl
-	mkdir -p $(RTL_1_3)/rtl
-	cp $(RTL_FILES) $(RTL_1_3)/rtl/
-	patch -s -p1 --no-backup-if-mismatch -d $(RTL_1_3)/rtl < eco/rtl.patch
-	patch -s -p1 --no-backup-if-mismatch -d $(RTL_1_3)/rtl < eco/rtl_1_3.patch
-	sed -e 's,^rtl/,$(RTL_1_3)/rtl/,' $(FILE_LIST) > $(RTL_1_3_FILE_LIST)
-	sed -e 's,"rtl/,"$(RTL_1_3)/rtl/,' design.json > $(RTL_1_3_DESIGN)
-
-rtl_1_3: $(RTL_1_3_FILE_LIST) $(RTL_1_3_DESIGN)
-
-NETLIST_1_3 = $(BUILD)/synth_1_3/$(DESIGN).v
-
-# Its operators are built as in the synthesis of the frozen RTL, whose netlist the layout carries, so
-# that the ECO and sign-off's equivalence check compare like with like.
-$(BUILD)/synth_1_3/inputs.sha256: FORCE | $(RTL_1_3_FILE_LIST) $(NETLIST)
-	$(call stamp,$(RTL_1_3)/inputs.sha256 tools/synth.tcl $(SDC_FUNC) $(BUILD)/synth/choices.txt)
-
-$(NETLIST_1_3): $(BUILD)/synth_1_3/inputs.sha256
-	SYNTH_LIKE=$(BUILD)/synth/choices.txt $(SYNTH) $(RTL_1_3_FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/synth_1_3/synth.log 2>&1 \
-		|| (tail -20 $(BUILD)/synth_1_3/synth.log; false)
-	@tail -12 $(BUILD)/synth_1_3/synth.log
-
-synth_1_3: $(NETLIST_1_3)
 
 # Cells per unit, from a second synthesis with the top's units kept apart
 $(BUILD)/synth/cell_counts.txt: $(BUILD)/synth/inputs.sha256
@@ -156,35 +89,7 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# Release 1.2: the functional ECO on the routed database of release 1.1, whose last stage is final.
-# Release 1.3 builds on its database.
-functional_eco_INPUT = $(BUILD)/final/$(DESIGN).odb
-functional_eco_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(ECO_NETLIST)
-$(eval $(call layout_stage,functional_eco))
-
-# Release 1.3: the same script on the database of release 1.2, with the synthesis of the release 1.3
-# RTL and names of its own for the new cells and fillers
-functional_eco_1_3_INPUT = $(BUILD)/functional_eco/$(DESIGN).odb
-functional_eco_1_3_SCRIPT = flow/functional_eco.tcl
-functional_eco_1_3_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(NETLIST_1_3)
-functional_eco_1_3_SETTINGS = ECO_BASE=functional_eco ECO_STAGE=functional_eco_1_3 ECO_SYNTH=$(NETLIST_1_3) \
-	ECO_PREFIX=eco13_ ECO_OPTIONS='--buffer-loads 0 --drive --support u_edge.bypass_event*'
-$(eval $(call layout_stage,functional_eco_1_3))
-
-# Release 1.4: the same script on the database of release 1.3. The RTL is release 1.3's. The 20
-# registers of the CfL corner product take the form that the synthesis of that RTL builds, since the
-# equivalence check can't match the frozen RTL's form of some of them with it. A base net that the
-# patch reads gets a buffer only where its setup slack is under 50 ps, and the repair keeps the
-# base's own worst slack where that is under the margins, so that it mends only the patch's paths,
-# and does so by threshold voltage alone, so that no wire outside the patch changes.
-functional_eco_1_4_INPUT = $(BUILD)/functional_eco_1_3/$(DESIGN).odb
-functional_eco_1_4_SCRIPT = flow/functional_eco.tcl
-functional_eco_1_4_HOOKS = flow/functional_eco.py tools/functional_eco_repair.tcl $(NETLIST_1_3)
-functional_eco_1_4_SETTINGS = ECO_BASE=functional_eco_1_3 ECO_STAGE=functional_eco_1_4 ECO_SYNTH=$(NETLIST_1_3) \
-	ECO_PREFIX=eco14_ ECO_BUFFER_SLACK=50 ECO_MARGIN_FROM_BASE=1 ECO_REPAIR=vt ECO_OPTIONS='--reform u_cfl.u_capture.weighted_corner_q*'
-$(eval $(call layout_stage,functional_eco_1_4))
-
-RELEASE_STAGE = functional_eco_1_4
+RELEASE_STAGE = final
 RELEASE = $(BUILD)/$(RELEASE_STAGE)
 RELEASE_DB = $(RELEASE)/$(DESIGN).odb
 RELEASE_DEF = $(RELEASE)/$(DESIGN).def
@@ -280,13 +185,13 @@ $(VIEWS)/$(DESIGN).gds: $(GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Cells by threshold voltage and TT leakage at closure and after the functional ECO, led by setup and
-# hold at each corner on the base layout and after the ECO, from its report. runs/vt_mix.rpt is a
+# Cells by threshold voltage and TT leakage at closure and after leakage recovery, led by setup and
+# hold at each corner before and after recovery, from the ECO stage's report. runs/vt_mix.rpt is a
 # copy of it.
 $(VIEWS)/$(DESIGN)_vt_mix.rpt: $(RELEASE_DB) flow/vt_mix.py
 	@mkdir -p $(@D)
-	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --timing $(RELEASE)/eco.rpt \
-		--label "after the ECO" --report $@ \
+	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --timing $(BUILD)/eco/eco.rpt \
+		--label "after recovery" --report $@ \
 		--title "Generated by make views (flow/vt_mix.py) from the layout of commit $$(git describe --always --dirty)" \
 		> /dev/null || { rm -f $@; false; }
 
@@ -365,7 +270,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory signoff_scripts || status=1; \
 	exit $$status
 
-signoff_run: $(GDS) $(RTL_1_3_DESIGN)
+signoff_run: $(GDS)
 	@mkdir -p $(REPORTS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		> $(REPORTS)/signoff.log 2>&1; status=$$?; cat $(REPORTS)/signoff.log; exit $$status
@@ -393,11 +298,11 @@ scan_shift: $(RELEASE_DB)
 
 # The at-speed capture procedure of the test protocol on the final netlist from 16 random states,
 # each flop after capture against the RTL clocked twice from the same state, with the protocol's
-# scan_en schedule asserted at the pins. The RTL is that of release 1.3.
-scan_capture: $(RELEASE_DB) $(RTL_1_3_FILE_LIST)
+# scan_en schedule asserted at the pins.
+scan_capture: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
 	python3 tests/gates/scan_capture.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
-		--rtl $(RTL_1_3_FILE_LIST) \
+		--rtl $(FILE_LIST) \
 		--work $(BUILD)/gates/scan_capture --report $(REPORTS)/scan_capture.rpt > /dev/null; status=$$?; \
 		tail -1 $(REPORTS)/scan_capture.rpt; exit $$status
 
@@ -406,30 +311,18 @@ scan_capture: $(RELEASE_DB) $(RTL_1_3_FILE_LIST)
 # synthesis of the RTL (sign-off's files.synth), whose gates may hold another form of the same logic.
 # The commands are not echoed, so that the failure message that sign-off's fault looks for appears
 # only when it fails.
-reset_x: $(RELEASE_DB) $(NETLIST_1_3)
+reset_x: $(RELEASE_DB) $(NETLIST)
 	@mkdir -p $(REPORTS)
 	@status=0; \
 	python3 tests/gates/reset_x.py --netlist $(FINAL_NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
 		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x --report $(REPORTS)/reset_x.rpt > /dev/null \
 		|| status=1; \
 	grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x.rpt; tail -2 $(REPORTS)/reset_x.rpt; \
-	python3 tests/gates/reset_x.py --netlist $(NETLIST_1_3) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
+	python3 tests/gates/reset_x.py --netlist $(NETLIST) --models $(GATE_MODELS) --simulator "$(SIM_GATES)" \
 		--design design.json --jobs 2 --trace --work $(BUILD)/gates/reset_x_synth --report $(REPORTS)/reset_x_synth.rpt \
 		> /dev/null || status=1; \
 	grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x_synth.rpt; tail -2 $(REPORTS)/reset_x_synth.rpt; \
 	exit $$status
-
-# Registers proved equal to the synthesis over every assignment of their leaves. It stood in for
-# sign-off's equivalence check on the CfL corner product in release 1.3, whose layout carried
-# another form of it; since release 1.4 the check decides those registers, and this is no sign-off
-# script.
-PROVE_REGISTERS = u_cfl.u_capture.weighted_corner_q*
-
-prove_registers: $(RELEASE_DB) $(NETLIST_1_3)
-	@mkdir -p $(REPORTS)
-	python3 flow/prove_registers.py --netlist $(FINAL_NETLIST) --synth $(NETLIST_1_3) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-		--registers '$(PROVE_REGISTERS)' --report $(REPORTS)/prove_registers.rpt > /dev/null; status=$$?; \
-		tail -1 $(REPORTS)/prove_registers.rpt; exit $$status
 
 vt_mix: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
@@ -455,11 +348,11 @@ check:
 check_model:
 	python3 -m model.test_model
 
-# Unit benches and the four-state bench runs, on the release 1.3 RTL unless told otherwise
-check_units: $(RTL_1_3_FILE_LIST)
-	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit RTL_DIR=$(RTL_1_3)/rtl tests/unit/run.sh
+# Unit benches and the four-state bench runs
+check_units:
+	UNIT_BUILD=$(CURDIR)/$(BUILD)/unit RTL_DIR=rtl tests/unit/run.sh
 
-FOUR_STATE_DESIGN ?= $(RTL_1_3_DESIGN)
+FOUR_STATE_DESIGN ?= design.json
 FOUR_STATE_MODELS = $(GATE_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v
 
 check_four_state: $(FOUR_STATE_DESIGN)
@@ -468,13 +361,13 @@ check_four_state: $(FOUR_STATE_DESIGN)
 
 # Every run of the bench from SRAM contents drawn from a seed, as at power-up, with every register
 # starting at 0
-check_power_up: $(RTL_1_3_DESIGN)
-	python3 tests/power_up.py --design $(RTL_1_3_DESIGN) --simulator "$(SIM_RTL_ZERO)" --models $(FOUR_STATE_MODELS) \
+check_power_up:
+	python3 tests/power_up.py --design design.json --simulator "$(SIM_RTL_ZERO)" --models $(FOUR_STATE_MODELS) \
 		--work $(BUILD)/power_up --report $(BUILD)/power_up/power_up.rpt --seeds 1 2 3
 
 # A run of some checks ends PARTIAL at best. It passes only with no check failed, so that every
 # failure is an open row of signoff/pending.
-check_signoff: $(RTL_1_3_DESIGN)
+check_signoff:
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS) \
 		> $(BUILD)/signoff_ci.log 2>&1; status=$$?; cat $(BUILD)/signoff_ci.log; \
 		test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci.log | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL) ' | grep -qvE 'failed:|error'
@@ -505,7 +398,7 @@ check_scan_order: $(BUILD)/scan_order/$(DESIGN).odb
 		|| (grep -E '^(FAIL|Error)' $(BUILD)/check_layout/scan_order_func.log; false)
 	$(EQUIV) $(FILE_LIST) $(BUILD)/scan_order/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equivalence_scan_order $(THREADS)
 
-check_early: $(BUILD)/scan_chains/$(DESIGN).odb $(RTL_1_3_DESIGN)
+check_early: $(BUILD)/scan_chains/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \
 		> $(BUILD)/signoff_early.log 2>&1; status=$$?; cat $(BUILD)/signoff_early.log; test $$status -eq 0
 

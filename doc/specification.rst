@@ -15,12 +15,14 @@ is predicted, the edge unit prepares the next one into the other of two edge ban
 blocks follow each other without a bubble. A block that reads a sample of the block just before it
 waits for that sample to come round the neighbour loop, which takes 9 to 11 cycles as built.
 
-The RTL is frozen at commit ``826498e``, and the outline with it (see "Sizes and margins"). Any later
-RTL change needs a reason from a report, a review finding or a failing test, and is recorded in
-``runs/`` with that reason. Release 1.2 changes one line of the lane as a patch, ``eco/rtl.patch``,
-which make applies to a copy of the frozen RTL, so that the layout of release 1.1 can still be rebuilt
-and the change reaches it by an ECO (``runs/four_state.rst``). This document describes the RTL with
-the patch.
+The RTL of releases 1.0 to 1.4 was frozen at commit ``826498e``, and the outline with it (see "Sizes
+and margins"). Releases 1.2 and 1.3 changed it by patches that make applied to a copy, so that their
+layouts could be reached by ECOs. Release 2.0 folds both changes into the RTL (the lane drops a
+product whose weight is 0, and the edge unit drops a line spare read before the block above has
+written it) and freezes it again, with the same outline, for a layout built afresh. The README names
+the freeze commit. Any later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with that reason in a run record. This document describes the RTL as frozen
+for release 2.0.
 
 Ports
 -----

@@ -20,6 +20,8 @@ module ipr_ctrl
   output blk_t pr_blk,
   output logic [1:0] pr_seq,
   output logic pr_dep_wait,
+  output logic pr_line_wait,
+  input  logic [COORD_W-1:2] pr_quad_x,
 
   input  logic bk_valid,
   output logic bk_take,
@@ -302,6 +304,17 @@ module ipr_ctrl
   assign pr_blk = configured(tb_fields[prep_ptr], luma_config, chroma_config);
   assign pr_seq = prep_ptr;
   assign pr_dep_wait = dep[prep_cur] != '0;
+
+  // The only block that the block in preparation waits for and that starts in its column is the
+  // block above it. While that block is in the table, the line word of the column may not hold its
+  // bottom row yet.
+  logic [SLOTS-1:0] same_column;
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      same_column[j] = tb_blk[j].x[COORD_W-1:2] == pr_quad_x;
+    end
+  end
+  assign pr_line_wait = (dep[prep_cur] & same_column) != '0;
 
   // issue to a producer
   // The lanes may start behind CfL beats still in flight, because their pipeline is one cycle longer.

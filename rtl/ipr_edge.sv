@@ -19,6 +19,8 @@ module ipr_edge
   input  blk_t pr_blk,
   input  logic [1:0] pr_seq,
   input  logic pr_dep_wait,
+  input  logic pr_line_wait,
+  output logic [COORD_W-1:2] pr_quad_x,
 
   output logic bk_valid,
   input  logic bk_take,
@@ -44,6 +46,7 @@ module ipr_edge
   output logic [7:0] gl_pair,
   input  logic gl_rvalid,
   input  logic [255:0] gl_rdata,
+  output logic gl_drop_spare,
   output logic [1:0] gt_plane,
   output logic [2:0] gt_group,
   input  logic [159:0] gt_data,
@@ -211,6 +214,7 @@ module ipr_edge
   assign have_both = have_a && have_l;
   assign have_none = !have_a && !have_l;
   assign base_value = blk.bd10 ? 10'd512 : 10'd128;
+  assign pr_quad_x = blk.x[COORD_W-1:2];
 
   // Gather requests
   logic [3:0] pairs_last;
@@ -292,6 +296,8 @@ module ipr_edge
   logic hit_left;
   logic event_row;
   logic event_line;
+  logic bypass_event;
+  logic flag_corner;
 
   assign beat_col = 13'(rc_blk.x) + 13'(rc_col);
   assign beat_row = 13'(rc_blk.y) + 13'(rc_row);
@@ -311,6 +317,13 @@ module ipr_edge
   assign event_line = beat_plane && have_both && 8'(rc_row) == beat_h - 8'd1 && rc_col == '0
                       && rc_blk.x == blk.x && 13'(rc_blk.y) + 13'(beat_h) == 13'(blk.y);
 
+  // The last beat of an earlier block in our column repeats its spare event while no event has
+  // written the corner. This gives the corner where the bottom row of the block above started
+  // before this block was decoded, and its line spare was dropped because it was still in flight.
+  logic event_last;
+  assign event_last = beat_plane && have_both && rc_last && rc_blk.x == blk.x
+                      && !flag_corner && !bypass_event;
+
   logic [LANES*SAMPLE_W-1:0] bypass_data;
   logic bypass_above;
   logic [4:0] bypass_quad;
@@ -318,7 +331,6 @@ module ipr_edge
   logic bypass_left;
   logic [6:0] bypass_row;
   logic bypass_left_tail;
-  logic bypass_event;
   logic [SAMPLE_W-1:0] bypass_spare;
 
   always_ff @(posedge clk) begin
@@ -338,7 +350,7 @@ module ipr_edge
     end else begin
       bypass_above <= hit_above;
       bypass_left <= hit_left;
-      bypass_event <= event_row || event_line;
+      bypass_event <= event_row || event_line || event_last;
     end
   end
 
@@ -353,7 +365,6 @@ module ipr_edge
   logic [SAMPLE_W-1:0] raw_corner;
   logic [QUADS-1:0] flag_above;
   logic [EDGE_LEN-1:0] flag_left;
-  logic flag_corner;
   logic line_spare_hit;
 
   logic [QUADS-1:0] we_above;
@@ -494,6 +505,12 @@ module ipr_edge
 
   assign line_spare_we = gather_pair && have_l && pair_response == '0 && !flag_corner
                          && line_spare[22] && line_spare[21:10] == blk.y;
+
+  // A line pair read before the block above has written its bottom row there comes with its spare
+  // valid bits cleared, so that a stale or unknown spare decides nothing. The block above is then
+  // still in the table, or its beat of column x has reached quad 0 through the bypass, and in both
+  // cases it starts in column x and its spare event gives the corner.
+  assign gl_drop_spare = pr_line_wait || flag_above[0] || bypass_we_above[0];
   assign row_spare_we = spare_pending && active && !flag_corner && !line_spare_hit && !line_spare_we
                         && gs_data[22] && gs_data[21:10] == blk.x;
 

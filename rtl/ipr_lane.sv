@@ -358,7 +358,9 @@ module ipr_lane
   assign pick_left = ({1'b0, dist_left} <= dist_corner) & (dist_left <= dist_top);
   assign pick_top = ~pick_left & ({1'b0, dist_top} <= dist_corner);
 
-  // product stage registers; Paeth keeps at most one product
+  // Product stage registers. Paeth keeps at most one product, and a product whose weight is 0 is
+  // dropped, so that a tap past maxBaseX, which may never have been written, can't make the sum
+  // unknown in four-state simulation.
   logic signed [19:0] product_a;
   logic signed [19:0] product_l;
   logic [SAMPLE_W:0] product_base;
@@ -369,7 +371,7 @@ module ipr_lane
     product_a <= mult_a;
     product_l <= mult_l;
     product_base <= operand_base;
-    keep_a <= ~paeth | pick_top;
+    keep_a <= (~paeth | pick_top) & (weight_a != 8'd0);
     keep_l <= ~paeth | pick_left;
   end
 

@@ -31,6 +31,7 @@ module ipr_nbr_store
   input  logic [7:0] gl_pair,
   output logic gl_rvalid,
   output logic [255:0] gl_rdata,
+  input  logic gl_drop_spare,
   input  logic [1:0] gt_plane,
   input  logic [2:0] gt_group,
   output logic [159:0] gt_data,
@@ -174,6 +175,7 @@ module ipr_nbr_store
   logic gather_accept;
   logic [7:0] gather_addr;
   logic [2:0] gather_stage;
+  logic [WORD_W-1:0] spare_drop;
 
   // A word write in stage 1 always has its first half pending, so half_valid covers it.
   assign gl_ready = ~rst & ~s1_merge & ~half_valid;
@@ -188,6 +190,10 @@ module ipr_nbr_store
       gather_stage <= {gather_stage[1:0], gather_accept};
     end
   end
+
+  // valid bits of corner spares A and B, cleared in a gather read's capture when the edge unit asks
+  localparam logic [WORD_W-1:0] SPARE_VALID = (WORD_W'(1) << 62) | (WORD_W'(1) << 126);
+  assign spare_drop = (gather_stage[1] && gl_drop_spare) ? SPARE_VALID : '0;
 
   // SRAM channels: y0, y1, c0, c1
   // Each pair keeps its own address and write register, and each macro its own read capture, so
@@ -230,7 +236,7 @@ module ipr_nbr_store
     );
 
     always_ff @(posedge capture_clk) begin
-      read_data <= ram_rdata[m];
+      read_data <= ram_rdata[m] & ~spare_drop;
     end
 
     assign capture[m] = read_data;

@@ -65,6 +65,8 @@ module kolda_ipr
   blk_t pr_blk;
   logic [1:0] pr_seq;
   logic pr_dep_wait;
+  logic pr_line_wait;
+  logic [COORD_W-1:2] pr_quad_x;
   logic bk_valid;
   logic bk_take;
   logic [1:0] bk_seq;
@@ -138,6 +140,7 @@ module kolda_ipr
   logic [7:0] gl_pair;
   logic gl_rvalid;
   logic [255:0] gl_rdata;
+  logic gl_drop_spare;
   logic [1:0] gt_plane;
   logic [2:0] gt_group;
   logic [159:0] gt_data;
@@ -199,6 +202,8 @@ module kolda_ipr
     .pr_blk(pr_blk),
     .pr_seq(pr_seq),
     .pr_dep_wait(pr_dep_wait),
+    .pr_line_wait(pr_line_wait),
+    .pr_quad_x(pr_quad_x),
     .bk_valid(bk_valid),
     .bk_take(bk_take),
     .bk_seq(bk_seq),
@@ -243,6 +248,8 @@ module kolda_ipr
     .pr_blk(pr_blk),
     .pr_seq(pr_seq),
     .pr_dep_wait(pr_dep_wait),
+    .pr_line_wait(pr_line_wait),
+    .pr_quad_x(pr_quad_x),
     .bk_valid(bk_valid),
     .bk_take(bk_take),
     .bk_seq(bk_seq),
@@ -265,6 +272,7 @@ module kolda_ipr
     .gl_pair(gl_pair),
     .gl_rvalid(gl_rvalid),
     .gl_rdata(gl_rdata),
+    .gl_drop_spare(gl_drop_spare),
     .gt_plane(gt_plane),
     .gt_group(gt_group),
     .gt_data(gt_data),
@@ -362,6 +370,7 @@ module kolda_ipr
     .gl_pair(gl_pair),
     .gl_rvalid(gl_rvalid),
     .gl_rdata(gl_rdata),
+    .gl_drop_spare(gl_drop_spare),
     .gt_plane(gt_plane),
     .gt_group(gt_group),
     .gt_data(gt_data),

@@ -1,97 +1,25 @@
 include = "signoff/kolda_ipr.limits.toml"
-# releases 1.3 and 1.4: the RTL with the patches of releases 1.2 and 1.3, as make rtl_1_3 writes it
-design = "$build/rtl_1_3/design.json"
+design = "design.json"
 
-# build root of the layout, as the Makefile's BUILD (signoff run -D build=FOLDER)
+# build root of the layout, as the Makefile's BUILD (signoff run -D build=FOLDER), and the layout
+# stage that sign-off judges
 [vars]
 build = "build"
+stage = "final"
 
 # The sign-off tools read the layout as DEF, since the router's database format is its own.
 [files]
-synth = "$build/synth_1_3/kolda_ipr.v"
-def = "$build/functional_eco_1_4/kolda_ipr.def"
+synth = "$build/synth/kolda_ipr.v"
+def = "$build/$stage/kolda_ipr.def"
 gds = "$build/gds/kolda_ipr.gds"
 
-# The functional ECO of release 1.4 starts from the routed layout of release 1.3, which make rebuilds
-# from the frozen RTL, release 1.1's layout and the ECOs of releases 1.2 and 1.3.
-[frozen]
-start = "$build/functional_eco_1_3/kolda_ipr.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the patch and its repair route on M1 to M7, and the supply straps on M8 and M9 stay
-layers = ["M8", "V8", "M9"]
-# The list is the patch's plan, written by
-#   grep '^  remove ' build/functional_eco_1_4/patch.rpt | awk '{print $2}'
-except = [
-    "_120283_", "_120282_", "rebuffer9040", "_113960_", "_113959_", "_113945_", "_131591_", "_114045_",
-    "_131590_", "_131589_", "_114044_", "_114043_", "_114042_", "_114040_", "_114041_", "_114038_",
-    "_120334_", "_120333_", "_120332_", "_114039_", "_114037_", "_114035_", "_114034_", "_114036_",
-    "_114033_", "_120331_", "_120330_", "_120329_", "_120328_", "_120327_", "_120326_", "_120325_",
-    "_120324_", "_120323_", "_114032_", "_114031_", "_114029_", "_114028_", "_120322_", "_120320_",
-    "_120319_", "_120318_", "_120317_", "_114027_", "_114023_", "_114026_", "_114025_", "_114024_",
-    "_120310_", "_120321_", "_120316_", "_120314_", "_120311_", "_120313_", "_120312_", "_120309_",
-    "_114021_", "_114020_", "_114019_", "_114010_", "_114018_", "_114017_", "_114016_", "_114015_",
-    "_120315_", "_120308_", "_120303_", "_120302_", "_120301_", "_120300_", "_120299_", "_114014_",
-    "_114011_", "_114013_", "_114012_", "_114009_", "_114008_", "_114007_", "_120307_", "_120306_",
-    "_120295_", "_120290_", "_120305_", "_120304_", "_120298_", "_120297_", "_120296_", "_120294_",
-    "_114005_", "_113992_", "_114003_", "_114004_", "_114002_", "_114001_", "_114000_", "_113999_",
-    "_113998_", "_113997_", "_113996_", "_120293_", "_120289_", "_120288_", "_113995_", "_113980_",
-    "_113994_", "_113993_", "_113991_", "_113990_", "_113989_", "_113988_", "_113987_", "_113986_",
-    "_113985_", "_120292_", "_120291_", "_120280_", "_120287_", "_120286_", "_120284_", "_113984_",
-    "_113983_", "_113981_", "_113982_", "_113967_", "_113979_", "_113978_", "_113977_", "_113976_",
-    "_113975_", "_113974_", "_120285_", "_120281_", "_120279_", "_113957_", "_113972_", "_113971_",
-    "_113970_", "_113952_", "_113969_", "_113968_", "_113966_", "_113965_", "_113964_", "_113963_",
-    "_113962_", "_113961_", "_113973_", "_113958_", "_113956_", "_113955_", "_113937_", "_113954_",
-    "_113953_", "_113951_", "_113950_", "_113949_", "_113948_", "_113947_", "_113946_", "_113943_",
-    "_113944_", "_113928_", "_113927_", "_113926_", "_113921_", "_113913_", "_113942_", "_113941_",
-    "_113920_", "_113917_", "_113919_", "_113940_", "_113939_", "_113916_", "_091011_", "_113938_",
-    "_113936_", "_113930_", "_113929_", "_113918_", "_113935_", "_113934_", "_113925_", "_113907_",
-    "_113922_", "_113924_", "_113923_"]
-reason = "the 187 gates of the old form of the CfL corner product that feed nothing once the patch gives its 20 registers the synthesized form; the cells that the patch, its buffers and its repair add are no change of the start"
-
-# Targets of the ECO, from its plan before the run: the patch adds 237 gates and 15 buffers (the base
-# nets that it reads with under 50 ps of setup slack) and removes 187 gates; the repair may add some
-# cells on the patch's own paths. No base cell moves or changes size. The patch routes 397 nets anew
-# and removes 225 with the gates that they joined, which sign-off also counts as rerouted, and the
-# detailed router may change some neighbours to clear violations beside them. The first goal of 500
-# left out the 225 removed nets; a partial sign-off run counted 627 against it.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 272
-
-[[goal]]
-figure = "cells_removed"
-max = 187
-
-[[goal]]
-figure = "nets_rerouted"
-max = 700
-
-# Release 1.2's layout netlist in place of the release's, so that the gate-level reset bench meets the
-# unknown line spare of release 1.2 again. The fault's copy holds no database, so make is told to
-# leave the release stage and the synthesis, which the bench also runs, as they are.
-[[fault]]
-name = "line_spare_unknown"
-build = "cp build/functional_eco/kolda_ipr.v build/functional_eco_1_4/kolda_ipr.v"
-needs = ["build/functional_eco/kolda_ipr.v", "build/functional_eco_1_4/kolda_ipr.v", "build/synth_1_3/kolda_ipr.v"]
-command = "make -o build/functional_eco_1_4/kolda_ipr.odb -o build/synth_1_3/kolda_ipr.v reset_x"
-says = "RESET X MONITOR FAIL"
-
-# The final netlist with the D pins of weighted_corner_q[0] to [5] on nets that nothing drives, as the
-# patch script left them before its sweep kept the drivers of the nets that reconnected registers
-# read: the gate-level reset bench then meets unknown CfL samples.
+# The final netlist with the D pins of weighted_corner_q[0] to [5] on nets that nothing drives: the
+# gate-level reset bench then meets unknown CfL samples.
 [[fault]]
 name = "cfl_corner_undriven"
-build = "python3 tests/gates/undrive_pins.py --netlist build/functional_eco_1_4/kolda_ipr.v --instances 'u_cfl\\.u_capture\\.weighted_corner_q\\[[0-5]\\].*' --pin D"
-needs = ["build/functional_eco_1_4/kolda_ipr.v", "build/synth_1_3/kolda_ipr.v"]
-command = "make -o build/functional_eco_1_4/kolda_ipr.odb -o build/synth_1_3/kolda_ipr.v reset_x"
+build = "python3 tests/gates/undrive_pins.py --netlist build/final/kolda_ipr.v --instances 'u_cfl\\.u_capture\\.weighted_corner_q\\[[0-5]\\].*' --pin D"
+needs = ["build/final/kolda_ipr.v", "build/synth/kolda_ipr.v"]
+command = "make -o build/final/kolda_ipr.odb -o build/synth/kolda_ipr.v reset_x"
 says = "reset x FAIL"
 
 [[mode]]
