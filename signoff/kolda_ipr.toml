@@ -13,6 +13,16 @@ synth = "$build/synth/kolda_ipr.v"
 def = "$build/$stage/kolda_ipr.def"
 gds = "$build/gds/kolda_ipr.gds"
 
+# The RTL without the line spare drop, as before release 1.3: the plain synthesis, which the reset
+# bench also runs, then reads unknown spare valid bits of line words never written since reset, and
+# control outputs go unknown. The release database stays as built.
+[[fault]]
+name = "line_spare_kept"
+patch = "tests/faults/line_spare_kept.patch"
+needs = ["build/final/kolda_ipr.v", "build/synth/kolda_ipr.v"]
+command = "make -o build/final/kolda_ipr.odb reset_x"
+says = "RESET X MONITOR FAIL"
+
 # The final netlist with the D pins of weighted_corner_q[0] to [5] on nets that nothing drives: the
 # gate-level reset bench then meets unknown CfL samples.
 [[fault]]
