@@ -15,7 +15,7 @@ SDC_CAPTURE = constraints/$(DESIGN)_capture.sdc
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all synth cell_counts floorplan taps grid scan_swap global_place scan_chains repair place picture check_floorplan FORCE
+.PHONY: all synth cell_counts floorplan taps grid scan_swap spares global_place scan_chains repair place picture check_floorplan FORCE
 .PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
@@ -51,12 +51,13 @@ cell_counts: $(BUILD)/synth/cell_counts.txt
 
 # Layout stages
 # Each stage reads the checkpoint of the one before and writes its own odb and DEF.
-STAGES = floorplan taps grid scan_swap global_place scan_chains scan_enable repair place cts scan_order hold global_route route eco fill final
+STAGES = floorplan taps grid scan_swap spares global_place scan_chains scan_enable repair place cts scan_order hold global_route route eco fill final
 floorplan_INPUT = $(NETLIST)
 taps_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 grid_INPUT = $(BUILD)/taps/$(DESIGN).odb
 scan_swap_INPUT = $(BUILD)/grid/$(DESIGN).odb
-global_place_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
+spares_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
+global_place_INPUT = $(BUILD)/spares/$(DESIGN).odb
 scan_chains_INPUT = $(BUILD)/global_place/$(DESIGN).odb
 scan_enable_INPUT = $(BUILD)/scan_chains/$(DESIGN).odb
 repair_INPUT = $(BUILD)/scan_enable/$(DESIGN).odb

@@ -1074,6 +1074,148 @@ pins                             layer   place
 ``rst_n``, ``scan_``             M5      north edge, east of the clock pin, from 2 um beside it
 ================================ ======= ==========================================================
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare gates, so that a later logic fix can be made in the metal layers alone, with
+no cell added or moved. The spares stage places them after the scan swap and before global
+placement, so they take their sites before the design's own cells fill the core. They stand in
+clusters, and every cluster holds the same 28 gates and three tie cells. The functions are those that
+the functional ECOs of releases 1.2 to 1.4 added, as their patch reports count them:
+
+========== ============= =========== ======= ======= =======
+function   cell          per         added   added   added
+                         cluster     in 1.2  in 1.3  in 1.4
+========== ============= =========== ======= ======= =======
+INV        INVx2         3           11      19      32
+NAND2      NAND2x1       2                           3
+NOR2       NOR2x1        2                   1       15
+AND2       AND2x2        2           5       8       12
+AND3       AND3x1        1           8       3
+AND5       AND5x1        1           5       3
+OR2        OR2x2         2           1       4       70
+OR5        OR5x1         1           1       5
+XOR2       XOR2x2        1           5       1       12
+XNOR2      XNOR2x2       1           4       5       4
+FA         FAx1          2           3       1       71
+MAJ        MAJx2         1           4               6
+AO21       AO21x1        1           4       1       2
+AOI21      AOI21x1       1           2               1
+OAI21      OAI21x1       1           2               2
+AO32       AO32x1        2           12      27      3
+AO221      AO221x1       1           1       14
+OA22       OA22x2        1           5       4       1
+others                               16      15      3
+gates                    28          89      111     237
+BUF        BUFx4f        2                   167     15
+TIELO      TIELOx1       2
+TIEHI      TIEHIx1       1
+========== ============= =========== ======= ======= =======
+
+The other functions (AND4, OR3, OR4, OA21, OA331, OA332, AO22, AO33, AO222, AO332, AOI221) came up
+seven times at most in one release. A fix builds them from the cells above. An AND-type cell serves a
+narrower function with its unused inputs on the cluster's TIEHI, and an OR- or AO-type cell with them
+on TIELO (an AND4 is an AND5 with one input high, an OR3 an OR5 with two inputs low). The buffers
+drive the nets of the design that a patch loads.
+
+No release added a flop, and the clusters hold none. A spare flop would take its clock from a leaf of
+the built tree through the metal change, which loads that leaf and moves the skew that the tree was
+balanced for. It would also stand outside the scan chains, so its state could be neither tested nor
+observed. A fix that needs a register remains an all-layer ECO.
+
+The stage places 69 clusters, 1,932 gates and 207 tie cells. They are 2.4% of the 90,364 placed
+cells of the first layout with spares, and take 225 um2, 0.6% of the core. Each dense region below
+holds at least nine clusters, 252 gates, so a fix as large as release 1.4's (237 gates, all in the CfL
+capture) finds enough gates in one region. Note that this holds for the count, not for every type.
+That fix re-formed an adder tree with 71 full adders and 70 OR2, while the regions west of the
+centre (``ctrl``, ``cfl`` and ``lanes``, 32 clusters) hold 64 of each, so a fix of that kind also draws
+on the line region or remains an all-layer ECO.
+
+Placement. The clusters stand denser where past fixes landed, with a floor everywhere else. The stage
+runs before global placement, so each dense region is a box built from objects that the stage can
+query and to which the data flow ties its unit:
+
+========= ======================= ================================================= =========== ========
+region    unit                    box                                               lattice     clusters
+========= ======================= ================================================= =========== ========
+``line``  line spare: neighbour   from 6 um east of the luma pair to three quarters 18.0 um     25
+          store capture and       of the way to the chroma pair, and from the south
+          drop, edge unit         edge to 12 um above the SRAM tops (61.6 to 149.1
+          selection               by 2.2 to 98.2 um)
+``ctrl``  controller              from the core's west edge to 68 um east, and from 11.8 um     9
+                                  35 um below the ``desc_valid`` and ``desc_ready``
+                                  pins to 12 um above them (2.2 to 70.2 by 58.1 to
+                                  105.2 um)
+``cfl``   CfL capture             from 36 um west of the CfL buffers to 5 um east,  13.1 um     11
+                                  and from 15 um below them to 3 um above (14.8 to
+                                  84.5 by 79.2 to 125.2 um)
+``lanes`` lanes (release 1.2)     from 5 um west of the CfL buffers to 15 um east,  11.8 um     12
+                                  and from 3 um above them to the north edge (45.8
+                                  to 94.5 by 125.2 to 156.6 um)
+floor     the rest                the whole core                                    36 um       12
+========= ======================= ================================================= =========== ========
+
+Every line word carries the corner spare, so its capture, drop and selection lie between the SRAM
+pairs, where the edge unit takes the gathered word. The controller takes the descriptor stream and
+tracks the line waits of the luma pair below it. The CfL capture writes the CfL buffers, between them
+and towards reconstruction on the west side. The lanes' predictions go to reconstruction, and the CfL
+unit adds its AC to their DC, so they lie over the CfL buffers. The lanes are not a unit of releases
+1.3 and 1.4, but release 1.2's fix changed them (``keep_a`` of each lane).
+
+Each region gets a lattice of its own at 18 um, made finer until it holds nine clusters. The floor is
+a lattice at 36 um over the rest of the core. A region point inside a keep-out is dropped, and a floor
+point there moves to the nearest free point within half its pitch. The cells of a cluster take the
+free sites nearest to its point, on the site grid and in the orientation of their row, clear of taps,
+macros, the macro halos and every blockage, and 6 um from a line SRAM and 3 um from a CfL buffer,
+whose pin lanes the interface flops and hold buffers need. A cluster spans about 4 um by five rows.
+In the first layout with spares, 90% of the design's cells have a cluster within 19 um, and every
+cell within 46 um.
+
+We checked the regions against the placement of the same RTL without spares, and against that of
+the release 1.4 layout, whose cells were placed from the release 1.1 RTL (instance names as in the
+table):
+
+============================================= =========== ================== ===========================
+unit, instances                               cells       in its region      nearest cluster, median
+                                                          (without spares,   (90% of the cells), without
+                                                          release 1.4)       spares
+============================================= =========== ================== ===========================
+line spare, ``u_edge.*`` but the banks, raw   625         66%, 71%           7.8 um (15.1 um)
+buffer, windows and DC
+line capture, ``u_nbr_store.g_channel``,      1,107       83%, 86%           7.4 um (12.0 um)
+``g_pair``, ``gt_data``, ``half_word``,
+``s1_*``
+controller, ``u_ctrl.*``                      662         77%, 80%           5.2 um (28.6 um)
+CfL capture, ``u_cfl.u_capture.*``            346         99%, 92%           3.8 um (6.1 um)
+lanes, ``u_lanes.*``                          902         78%, 73%           4.9 um (7.8 um)
+============================================= =========== ================== ===========================
+
+Most of the rest of each unit lies in a neighbouring region. The controller's far tenth lies in the
+luma pair's channel, which spares keep out of, and its nearest cluster stands above the SRAMs.
+
+Threshold voltage. Every spare is LVT, and stays so, since a metal-only change can't swap a cell's
+flavour. Synthesis and repair gave 279 of the 619 cells that the patches of releases 1.2 to
+1.4 added an LVT or SLVT flavour for timing, and a spare usually stands some microns from the logic
+that it joins, so RVT spares would often be too slow. LVT gates are about 23% faster than RVT at SS
+(AO32x1 42 ps against 55 ps at the same slew and load), for ten times the leakage. The spares leak
+2.7 uW at TT in LVT, against 0.3 uW in RVT and 28 uW in SLVT. They count in the Vt mix and its
+leakage like any other cell.
+
+Tie-offs and names. Every spare input is tied low by one of the cluster's two TIELO cells, one for the
+south half of the cluster and one for the north half, and every output is left open. A fix cuts an
+input from its tie net and joins it to the patch's net. Spare instances are named
+``spare_REGION_NN_FUNCTION_K``, with REGION one of ``line``, ``ctrl``, ``cfl``, ``lanes`` and
+``floor``, NN the cluster's number in its region, FUNCTION as in the first table (or ``TIELO``,
+``TIEHI``) and K the cell's index in its cluster. The tie nets are ``spare_REGION_NN_tie_0`` and ``_1``. For example,
+``get_cells spare_cfl_04_*`` gives a cluster, and ``get_cells spare_*_FA_*`` every spare full adder.
+
+Every spare is placed FIRM, so that placement and legalization leave it where it is, and every spare
+and tie net is dont_touch, so that timing, electrical and hold repair and the router's repair leave it
+as it is. Leakage recovery skips held cells, and scan stitching keeps held tie cells. The floorplan
+check (``make check_floorplan``, ``make final_floorplan``) holds every spare and tie net of the
+layout to the spares stage's own: the same master, place, orientation and pins, and no net of the
+design on a spare pin.
+
 Power grid
 ----------
 

@@ -10,6 +10,7 @@ CLASSES = [
     ("macros", None, r"^fake(ram|regfile)_"),
     ("fill and decap", None, r"^(FILLER|DECAP)"),
     ("taps and end caps", None, r"^TAPCELL"),
+    ("spare cells", r"^spare_", None),
     ("flops", None, r"^(SDF|DFF|DHL|DLL)"),
     ("clock gates", None, r"^ICG"),
     ("clock tree", r"^(clkbuf|clkinv|clkload|.*_clock_buffer$)", None),

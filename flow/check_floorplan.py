@@ -15,6 +15,7 @@ CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
 ROW_HEIGHT = 270
+SPARE_PREFIX = "spare_"
 # Repair may put buffers and inverter pairs into a chain.
 REPEATERS = ("BUF", "INV", "HB", "CKINV")
 
@@ -106,7 +107,8 @@ def read_def(path):
                 design["blockages"].append(("SOFT" in body, numbers[:4]))
         elif section == "NETS":
             name = unescape(body.split()[1])
-            connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split(";")[0])]
+            pins = body.split(";")[0].split(" + ")[0]
+            connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins)]
             design["nets"][name] = connections
             layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", body))
             design.setdefault("net_layers", set()).update(layers)
@@ -326,18 +328,44 @@ def check_placed(design, sizes):
     check(spread <= 1, f"chains balanced within one flop ({min(lengths.values())} to {max(lengths.values())})")
 
 
+def check_spares(spares, placed):
+    """Spare cells as the spares stage placed and tied them, with no design net on their pins."""
+    before = {name: entry for name, entry in spares["components"].items() if name.startswith(SPARE_PREFIX)}
+    after = {name: entry for name, entry in placed["components"].items() if name.startswith(SPARE_PREFIX)}
+    check(len(before) > 0, f"spare cells in the spares stage ({len(before)})")
+    changed = sorted(name for name, entry in before.items() if after.get(name) != entry)
+    added = sorted(set(after) - set(before))
+    check(not changed, f"every spare cell as placed, fixed and of its own master ({len(changed)} changed or gone"
+          f"{': ' + ', '.join(changed[:4]) if changed else ''})")
+    check(not added, f"no spare cell added after the spares stage ({len(added)} found)")
+    fixed = [name for name, entry in after.items() if entry[4] != "FIXED"]
+    check(not fixed, f"spare cells fixed ({len(fixed)} movable)")
+
+    tie_nets = {name: sorted(pins) for name, pins in spares["nets"].items() if name.startswith(SPARE_PREFIX)}
+    rewired = sorted(name for name, pins in tie_nets.items() if sorted(placed["nets"].get(name, [])) != pins)
+    check(tie_nets and not rewired, f"{len(tie_nets)} spare tie nets as tied ({len(rewired)} changed"
+          f"{': ' + ', '.join(rewired[:4]) if rewired else ''})")
+    foreign = sorted(name for name, pins in placed["nets"].items()
+                     if not name.startswith(SPARE_PREFIX) and any(inst.startswith(SPARE_PREFIX) for inst, _ in pins))
+    check(not foreign, f"no design net on a spare pin ({len(foreign)} found{': ' + ', '.join(foreign[:4]) if foreign else ''})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", default="build/floorplan/kolda_ipr.def")
     parser.add_argument("--placed", default="build/place/kolda_ipr.def")
     parser.add_argument("--setup", default="flow/setup.tcl")
+    parser.add_argument("--spares", help="DEF of the spares stage; by default the one beside the floorplan's folder")
     arguments = parser.parse_args()
+    if arguments.spares is None:
+        arguments.spares = os.path.join(os.path.dirname(os.path.dirname(arguments.floorplan)), "spares",
+                                        os.path.basename(arguments.floorplan))
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x128.lef", "fakeregfile_64x64.lef")]
-    for path in lefs + [arguments.floorplan, arguments.placed, arguments.setup]:
+    for path in lefs + [arguments.floorplan, arguments.spares, arguments.placed, arguments.setup]:
         if not os.path.isfile(path):
             print(f"FAIL missing {path}")
             return 1
@@ -350,7 +378,9 @@ def main():
           "flow routes signals and clocks on M1 to M7 at most")
 
     check_floorplan(read_def(arguments.floorplan), sizes)
-    check_placed(read_def(arguments.placed), sizes)
+    placed = read_def(arguments.placed)
+    check_placed(placed, sizes)
+    check_spares(read_def(arguments.spares), placed)
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 

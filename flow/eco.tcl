@@ -50,12 +50,16 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/eco/closure.v
 # A cell moves to its twin of the next higher threshold voltage: SLVT to LVT in a first pass over
 # the whole design, LVT to RVT in a second. Each step cuts a cell's typical leakage about ten
 # times, so the slack goes furthest on the SLVT cells. Twins have the same footprint and pins, so
-# the wires stay as they are. The clock tree keeps its cells.
+# the wires stay as they are. The clock tree keeps its cells, and held cells such as the spares
+# keep their flavour.
 proc twins {from to} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![regexp "^(.*_ASAP7_75t_)${from}\$" [$master getName] -> stem]} {
+            continue
+        }
+        if {[$inst isDoNotTouch]} {
             continue
         }
         if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} [$master getName]]} {

@@ -1,7 +1,7 @@
 # Global placement, timing driven
 
 source flow/setup.tcl
-read_stage scan_swap
+read_stage spares
 read_constraints
 set_dont_use $dont_use_cells
 

@@ -93,9 +93,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     }
 }
 
-# Tie cells that drove only the scan outputs
+# Tie cells that drove only the scan outputs. Held tie cells are the spares' own and stay.
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
