@@ -54,13 +54,13 @@
       "+test=workload",
       "+test=stress",
       "+test=latency",
-      "+test=modes8",
+      "+test=modes8 +then=far_above",
       "+test=modes10",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=ext",
+      "+test=ext +then=line_spare",
       "+test=corner +then=stale",
       "+test=narrow"
     ]

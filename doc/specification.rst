@@ -194,6 +194,9 @@ reconstructed in the current tile, in AV1's decode order. The neighbour stores r
 every row that the left column reads, column ``x - 1`` holds the last sample reconstructed in that row,
 and for every column that the above row reads, row ``y - 1`` holds the last sample reconstructed in
 that column. Superblocks of 64 x 64 and 128 x 128 are both supported.
+The descriptors themselves may come in any order that keeps these two rules. The scoreboard compares
+positions (see "Scoreboard") and relies on no decode order, so a block that reads no sample of a block
+in flight is never held back by one.
 
 CfL (mode 13) predicts a chroma block as DC_PRED of that block plus
 ``Round2Signed(alpha * (L - avg), 6)``, clipped, where ``L`` are the Q3 values of the co-located luma
@@ -1390,3 +1393,16 @@ change the prediction if it were taken. The testbench runs it after the ``corner
 between them, as the run ``+test=corner +then=stale``, because sign-off takes twelve runs at most.
 ``+sram_seed=N`` starts the six SRAM models from contents drawn from the seed, and ``make
 check_power_up`` runs every bench run with seeds 1 to 3.
+
+The ``far_above`` case sends four tiles out of AV1's decode order, each with a block that reads no
+sample of a block in flight but lies below an earlier block that the scoreboard tracks. After the last
+beat of a block, the first beat of such a block must follow in the next cycle, except after a
+configuration packet, because independent blocks follow each other without a bubble. The testbench
+applies this check to the cases that its ``no_waits`` list names. The run is ``+test=modes8
++then=far_above``.
+
+The ``line_spare`` case drives the line spare's drop and the spare event of a last beat, in three 10-bit
+tiles in AV1's order: a Paeth block whose corner can only come from the row spare of a palette block
+whose last beat reaches the bypass while the Paeth block is prepared, a Paeth block that reads the line
+spare while it waits for its above-right block, and a block below a block of the same coding block,
+whose last beat must not write the corner a second time. The run is ``+test=ext +then=line_spare``.

@@ -950,6 +950,95 @@ def stale_left_above(walker, planes, height, mode, angle):
                                for tile in (first, second)], 1000 - height)
 
 
+def far_above_tile(walker, mode):
+    """A 32x32 block at (0, 64) whose above neighbour, the 32x32 block at (0, 32), came before a
+    32x32 block at (32, 0) that is still in flight.
+
+    The block at (32, 0) lies in the columns of the last block's above row and ends 32 rows
+    above that row, so the last block must follow it without a bubble. The stream is out of
+    AV1's order, since (0, 32) comes before (32, 0). Two chroma blocks in between move the table
+    slot that the block at (32, 0) takes by one from tile to tile, and the last block enters the
+    table only once its above neighbour has left.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 64, 4095, 4095)
+    walker.transform_block(0, 0, 32, 32, 32, ipr.MODE_DC, 0, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 0, 0, 16, 16, ipr.MODE_DC, 0, 0)
+    walker.transform_block(0, 32, 0, 32, 32, ipr.MODE_DC, 0, 0)
+    walker.transform_block(0, 0, 64, 32, 32, mode, 0, 0)
+
+
+def row_spare_before_last(walker):
+    """A 32x32 Paeth block at (32, 32), the bottom-right block of a HORZ_B partition of a
+    64x64 block.
+
+    The block above starts at column 0, so the corner comes from the row spare of the 16x16
+    block at (16, 32). The bottom-left coding block is a palette block of four 16x16 transform
+    blocks, and its palette chroma blocks need no producer, so the Paeth block is prepared while
+    the last of them, at (16, 48), is still reconstructed. The last beat of that block starts in
+    column 16 and gives no spare event for column 32.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 128, 4095, 4095)
+    walker.targets = {(0, 31, 31): 900}
+    walker.transform_block(0, 0, 0, 64, 32, ipr.MODE_DC, 0, 0)
+    walker.targets = {}
+    for plane in (1, 2):
+        walker.transform_block(plane, 0, 0, 32, 16, ipr.MODE_DC, 0, 0)
+    for row, col in ((32, 0), (32, 16), (48, 0), (48, 16)):
+        walker.transform_block(0, col, row, 16, 16, ipr.MODE_PALETTE, 0, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 0, 16, 16, 16, ipr.MODE_PALETTE, 0, 0)
+    walker.transform_block(0, 32, 32, 32, 32, ipr.MODE_PAETH, 0, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 16, 16, 16, 16, ipr.MODE_DC, 0, 0)
+
+
+def line_spare_above_right(walker):
+    """A 16x16 Paeth block at (32, 16) that waits only for its above-right block at (48, 0).
+
+    Its left neighbour, the 16x32 block at (16, 0), starts above its row, so its corner comes
+    from the line spare that the block above, at (32, 0), wrote a coding block earlier. The
+    block at (48, 0) and its chroma blocks are palette blocks, which need no producer, so the
+    Paeth block reads that spare while (48, 0) is still reconstructed.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 64, 4095, 4095)
+    walker.targets = {(0, 15, 31): 900}
+    for col in (0, 16):
+        walker.transform_block(0, col, 0, 16, 32, ipr.MODE_DC, 0, 0)
+        for plane in (1, 2):
+            walker.transform_block(plane, col // 2, 0, 8, 16, ipr.MODE_DC, 0, 0)
+    walker.targets = {}
+    for col, mode in ((32, ipr.MODE_DC), (48, ipr.MODE_PALETTE)):
+        for plane in (0, 1, 2):
+            scale = 1 if plane == 0 else 2
+            walker.transform_block(plane, col // scale, 0, 16 // scale, 16 // scale, mode, 0, 0)
+    walker.transform_block(0, 32, 16, 16, 16, ipr.MODE_PAETH, 0, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 16, 8, 8, 8, ipr.MODE_DC, 0, 0)
+
+
+def line_event_twice(walker):
+    """A 16x32 block at (16, 32) in H with angle delta -2, below the 16x32 block at (16, 0) of the
+    same 16x64 coding block, at the bottom edge of a frame 40 columns wide.
+
+    The first beat of the bottom row of the block above writes the corner through its line event,
+    and its last beat must not write it again. A second write runs the corner filter once more and
+    takes the loop gap of this block from 11 to 12 cycles.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 40, 39, 63)
+    walker.transform_block(0, 0, 0, 16, 64, ipr.MODE_D67, -2, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 0, 0, 8, 32, ipr.MODE_H, -2, 0)
+    for row in (0, 32):
+        walker.transform_block(0, 16, row, 16, 32, ipr.MODE_H, -2, 0)
+    for plane in (1, 2):
+        walker.transform_block(plane, 8, 0, 8, 32, ipr.MODE_D203, 3, 0)
+
+
 def narrow_pair(walker, row, col, blocks):
     """Luma blocks of one area 8 samples wide, then its Cb and Cr blocks.
 
@@ -1165,6 +1254,21 @@ def case_stale(root):
     return finish(walker, "stale", root)
 
 
+def case_far_above(root):
+    walker = Walker(8201)
+    for mode in (ipr.MODE_DC, ipr.MODE_V, ipr.MODE_SMOOTH, ipr.MODE_PAETH):
+        far_above_tile(walker, mode)
+    return finish(walker, "far_above", root)
+
+
+def case_line_spare(root):
+    walker = Walker(8301)
+    row_spare_before_last(walker)
+    line_spare_above_right(walker)
+    line_event_twice(walker)
+    return finish(walker, "line_spare", root)
+
+
 def case_narrow(root):
     walker = Walker(9001)
 
@@ -1277,6 +1381,8 @@ CASES = {
     "corner": case_corner,
     "stale": case_stale,
     "narrow": case_narrow,
+    "far_above": case_far_above,
+    "line_spare": case_line_spare,
 }
 
 

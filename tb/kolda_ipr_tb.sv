@@ -648,7 +648,16 @@ module kolda_ipr_tb;
                        out_got, describe(index), gap));
     if (out_mem[out_got-1][SAMPLE_W] && !drained[index] && desc_mem[index][30:27] != 15 && gap > limit)
       report($sformatf("%s of %0d cycles before %s, over the limit of %0d", what, gap, describe(index), limit));
+    if (out_mem[out_got-1][SAMPLE_W] && !drained[index] && no_waits(case_name) && gap != 1)
+      report($sformatf("gap of %0d cycles before %s, which reads no sample of a block in flight", gap,
+                       describe(index)));
   endtask
+
+  // In these cases no block reads a sample of a block still in flight, and every block is long
+  // enough to hide the preparation of the next, so the output never pauses between blocks.
+  function automatic bit no_waits(string name);
+    return name == "far_above";
+  endfunction
 
   // edge port
   always @(posedge clk) begin
@@ -821,7 +830,7 @@ module kolda_ipr_tb;
 
   // A second directed case in the same run, from its own reset, keeps the run count down.
   function automatic bit directed(string name);
-    return name inside {"modes8", "modes10", "ext", "corner", "stale"};
+    return name inside {"modes8", "modes10", "ext", "corner", "stale", "far_above", "line_spare"};
   endfunction
 
   task automatic run_next_case();
@@ -846,7 +855,8 @@ module kolda_ipr_tb;
       seed = 1;
 
     case (test_name)
-      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner", "stale", "narrow":
+      "workload", "stress", "latency", "modes8", "modes10", "ext", "corner", "stale", "narrow", "far_above",
+      "line_spare":
         case_name = test_name;
       "backpressure":
         begin
