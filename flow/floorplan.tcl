@@ -105,19 +105,10 @@ foreach west [list [expr {$margin + $line_width}] [expr {$core_east - $line_widt
 }
 
 # Pins
-# M4 carries the pins of the west and east edges, M5 those of the north edge.
-set north_middle [expr {round(($margin + $core_width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
-set pin_band_bottom [expr {$margin + $line_height + $halo}]
-set_io_pin_constraint -pin_names [get_ports {desc_* res_*}] \
-    -region left:$pin_band_bottom-$core_north
-set_io_pin_constraint -pin_names [get_ports recon_*] \
-    -region right:$pin_band_bottom-$core_north
-set_io_pin_constraint -pin_names [get_ports {ext_* edge_*}] \
-    -region top:$margin-[expr {$north_middle - 2}]
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] \
-    -region top:[expr {$north_middle + 2}]-$core_east
-place_pin -pin_name clk -layer M5 -location [list $north_middle [expr {$core_height + 2 * $margin - 0.2}]] \
-    -pin_size {0.024 0.4}
-place_pins -hor_layers M4 -ver_layers M5
+# Every signal pin keeps its place from release 1.4, so that a top built around that abstract takes
+# this layout unchanged. M4 carries the pins of the west and east edges and M5 those of the north
+# edge, each within the bands of the specification's pin table. The table was written from release
+# 1.4's final DEF by flow/pin_places.py.
+source flow/pin_places.tcl
 
 write_stage floorplan
