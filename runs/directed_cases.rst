@@ -223,8 +223,8 @@ Without ``pr_line_wait`` the gate-level runs meet unknown ``desc_ready``, ``res_
     RESET X MONITOR FAIL: 8 of 1269 cycles after 1 resets with an unknown control output, first
         desc_ready at cycle 1268, res_ready at cycle 1266, recon_valid at cycle 1266
 
-So the new case, with the sign-off runs and the reset bench, catches eight of the thirteen removed
-terms, and two more fall to the back-pressure and narrow runs. Three terms of the drop, ``rc_last``,
+So the new case catches five removed terms in two states and a sixth (``pr_line_wait``) in the
+gate-level reset bench, and the back-pressure and narrow runs catch two more, eight of the thirteen. Three terms of the drop, ``rc_last``,
 ``flag_above[0]`` and ``bypass_we_above[0]``, and the timing term ``!bypass_event`` are caught by no
 run in two states, four states or at gate level, and ``have_both`` is equivalent. For ``rc_last`` in
 particular we have no top-level case: its removal moves the corner write earlier with the same value

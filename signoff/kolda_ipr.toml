@@ -1,6 +1,13 @@
 include = "signoff/kolda_ipr.limits.toml"
 design = "design.json"
 
+# Twice the tools' time budgets. The equivalence check's solver works in rounds within a wall-clock
+# budget of about ten minutes, and a point still open when it ends is undecided: on release 1.3's
+# layout a run beside other jobs left 83 registers open where quiet runs left 7. The layout built from
+# its own synthesis is decided in under a minute, so twice the budget leaves room for any load that
+# CI and a layout run beside it put on the machine.
+patience = 2
+
 # build root of the layout, as the Makefile's BUILD (signoff run -D build=FOLDER), and the layout
 # stage that sign-off judges
 [vars]
