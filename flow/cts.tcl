@@ -38,18 +38,15 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 
 # Line SRAMs onto the register tree
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the net of the ungated tree
-# that brings the pin closest to the mean arrival at the registers. A bare pin on a leaf net
-# arrived 55 ps late with a slew of 110 ps.
+# that brings the pin closest to its target. A bare pin on a leaf net arrived 55 ps late with a
+# slew of 110 ps.
+# The target is 100 ps at SS, about 50 ps at FF, before the mean arrival at the registers that
+# launch into the SRAM. Hung at the mean arrival of all registers, a pin was clocked up to 32 ps
+# after its write register at FF, and the SRAM's 50 ps of hold cost over 250 hold buffers. The
+# early clock comes out of the SRAM paths' slack at SS, at least 372 ps of setup into the SRAM and
+# 124 ps of hold out of it.
+set sram_advance 100.0
 estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > -1e9 && $arrival < 1e9} {
-        lappend arrivals $arrival
-    }
-}
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "cts: mean arrival at %d registers %.1f ps" [llength $arrivals] $target]
 
 # Nets of the ungated tree, with the places of their drivers
 set tree_nets {}
@@ -62,7 +59,8 @@ while {[llength $pending] > 0} {
         if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
-                lappend tree_nets [list $output {*}[$inst getLocation]]
+                set driver_arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+                lappend tree_nets [list $output {*}[$inst getLocation] $driver_arrival]
                 lappend pending $output
             }
         }
@@ -78,6 +76,26 @@ foreach sram $line_srams {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set name [string map {. _} [$sram getName]]
 
+    # Target from the registers that launch into the SRAM
+    set inputs {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend inputs [$sram getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set arrivals {}
+    foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+        set arrival [get_property $start arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e9 && $arrival < 1e9} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no register launches into [$sram getName]"
+    }
+    set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$launch - $sram_advance}]
+
     set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
     $buffer setLocation [expr {[$sram getOrient] eq "MY" ? [$box xMax] + round(1.2 * $dbu) : [$box xMin] - round(1.2 * $dbu) - [$sram_buffer getWidth]}] $y
     $buffer setPlacementStatus PLACED
@@ -86,11 +104,13 @@ foreach sram $line_srams {
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
 
-    # Candidates: the nearest tree nets, tried one by one
+    # Candidates: the nearest tree nets early enough for the buffer's own delay, tried one by one
     set candidates {}
     foreach entry $tree_nets {
-        lassign $entry net net_x net_y
-        lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        lassign $entry net net_x net_y driver_arrival
+        if {[string is double -strict $driver_arrival] && $driver_arrival < $target - 30.0} {
+            lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        }
     }
     set candidates [lrange [lsort -integer -index 1 $candidates] 0 11]
     set best_net NULL
@@ -111,7 +131,8 @@ foreach sram $line_srams {
         error "no tree net times [$sram getName]/clk"
     }
     [$buffer findITerm A] connect $best_net
-    puts [format "cts: %s/clk on %s by its own buffer, arrival %.1f ps" [$sram getName] [$best_net getName] $best_arrival]
+    puts [format "cts: %s/clk on %s by its own buffer, arrival %.1f ps, launch %.1f ps, target %.1f ps" \
+        [$sram getName] [$best_net getName] $best_arrival $launch $target]
 }
 global_connect
 detailed_placement

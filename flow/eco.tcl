@@ -9,7 +9,8 @@ set_dont_use $dont_use_cells
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 file mkdir $build/eco
-extract_wires $build/eco/routed.spef
+set spef $build/eco/routed.spef
+extract_wires $spef
 
 # Margins kept at every corner
 # The sign-off extraction read setup up to 10 ps better than this one on the earlier layouts, and
@@ -41,7 +42,8 @@ puts $report [timing_line "routed"]
 # tool settings.
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
     source tools/eco_repair.tcl
-    extract_wires $build/eco/repaired.spef
+    set spef $build/eco/repaired.spef
+    extract_wires $spef
 }
 puts $report [corner_lines "at closure"]
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/eco/closure.v
@@ -119,6 +121,13 @@ proc cell_slack {name {stages 0}} {
     return $slack
 }
 
+# The timer's incremental update after many swaps was seen to read a port path 6.6 ps better than a
+# fresh session on the same wires, so every margin check below follows a full timing from the
+# extraction, which reading it again forces.
+proc retime {} {
+    read_spef $::spef
+}
+
 # Cells are taken in rounds from the most slack down. A round that leaves setup under the margin
 # gives back its cells whose reach fails, first one stage beyond the cell, then up to four, and
 # the whole round only where that is not enough or hold falls under its margin.
@@ -136,6 +145,7 @@ proc recover {label candidates} {
                 lappend remaining $candidate
             }
         }
+        retime
         set returned 0
         set stages 1
         while {$stages <= 4 && [sta::worst_slack -max] < $::setup_margin} {
@@ -156,6 +166,7 @@ proc recover {label candidates} {
             if {$back == 0} {
                 incr stages
             }
+            retime
         }
         set reach [expr {$returned == 0 ? "" : $stages == 1 ? " within 1 stage" : " within $stages stages"}]
         if {[sta::worst_slack -max] < $::setup_margin || [sta::worst_slack -min] < $::hold_margin} {
@@ -167,6 +178,7 @@ proc recover {label candidates} {
             }
             set round {}
             set reach ", the whole round"
+            retime
         }
         if {[sta::worst_slack -max] < $::setup_margin || [sta::worst_slack -min] < $::hold_margin} {
             error "leakage recovery: the margins of $::setup_margin ps setup and $::hold_margin ps hold are not restored after the round at $threshold ps"
