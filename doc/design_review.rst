@@ -159,4 +159,22 @@ B13   A functional ECO that gives the 20 registers of  medium   The sweep of the
       undriven nets, and the gate-level reset bench             value of every capture group, before any         12, and so does the plain synthesis)
       failed 11 of 12 streams at the first CfL                  average reads it (specification, "CfL as
       block (``narrow``: out beat 128, cycle 197).              built").
+B14   The pin placer, run on the netlist of the 2.0    high     The floorplan places every signal pin from a     the abstract LEF of the 2.0 layout equals
+      RTL, moved 276 of the 336 pins of release 1.4,            table written from release 1.4's final DEF       release 1.4's byte for byte (``make
+      so a top built around release 1.4's abstract              (``flow/pin_places.py``).                        views``); run record "Release 2.0"
+      would no longer meet the new layout.
+B15   A line SRAM clock pin hung at the mean register  medium   Each SRAM clock pin is hung 100 ps at SS before  ``make hold_classes`` (0 line SRAM hold
+      arrival was clocked up to 32 ps after the                 the registers that launch into it, paid from     buffers); sign-off hold at FF; run record
+      registers that write it at FF. With the SRAM's            over 370 ps of setup into the SRAMs and over     "Line SRAM clock, hold buffers and
+      50 ps hold that cost 259 hold buffers on the              120 ps of hold out of them at SS (estimates on   crowding at the SRAM edges"
+      first 2.0 layout, and hold into ``u_line_c1``             the typical-only SRAM views).
+      stood at +7.8 ps.
+B16   With spare cells, leakage recovery read          high     The recovery reads the extraction again before   ``eco.rpt`` against the final stage's
+      +10.01 ps of setup after its swaps, where a               each margin check, which times the design        timing; sign-off slack; same run record
+      fresh session on the same wires read +3.44 ps,            afresh.
+      so the final layout ended at +1.62 ps.
+B17   A fix as large as release 1.4's, 71 full adders  low      None in the layout: the spare mix follows the    specification, "Spare cells"
+      and 70 OR2 in the CfL capture, needs more of              functions that past fixes used, at 2.4% of the
+      those two cells than the west regions' clusters           placed cells. Such a fix draws on the line
+      hold (64 each).                                           region or stays an all-layer ECO.
 ===== ================================================ ======== ================================================ ==========================================
