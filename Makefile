@@ -1,6 +1,7 @@
 # Kolda-IPR build
 
 include tools/tools.mk
+include tests/formal/formal.mk
 
 DESIGN = kolda_ipr
 KLAYOUT = klayout

@@ -130,7 +130,9 @@ bits    field        meaning
 2:0     reserved
 ======= ============ ===========================================================================
 
-Transform blocks are 4 to 64 samples on each side, in every AV1 shape. A block with mode 14 or 15
+Transform blocks are 4 to 64 samples on each side, in every AV1 shape, and each is aligned to its
+size (``x`` a multiple of its width and ``y`` of its height), as AV1's partitions place them. The edge
+unit counts a block's above pairs and left groups from that alignment. A block with mode 14 or 15
 is predicted outside. A CfL chroma block is at most 16 x 16.
 
 Configuration packet:
