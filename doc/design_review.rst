@@ -176,5 +176,5 @@ B16   With spare cells, leakage recovery read          high     The recovery rea
 B17   A fix as large as release 1.4's, 71 full adders  low      None in the layout: the spare mix follows the    specification, "Spare cells"
       and 70 OR2 in the CfL capture, needs more of              functions that past fixes used, at 2.4% of the
       those two cells than the west regions' clusters           placed cells. Such a fix draws on the line
-      hold (64 each).                                           region or stays an all-layer ECO.
+      hold (66 each).                                           region or stays an all-layer ECO.
 ===== ================================================ ======== ================================================ ==========================================

@@ -1128,12 +1128,12 @@ the built tree through the metal change, which loads that leaf and moves the ske
 balanced for. It would also stand outside the scan chains, so its state could be neither tested nor
 observed. A fix that needs a register remains an all-layer ECO.
 
-The stage places 69 clusters, 1,932 gates and 207 tie cells. They are 2.4% of the 90,364 placed
-cells of the first layout with spares, and take 225 um2, 0.6% of the core. Each dense region below
+The stage places 70 clusters, 1,960 gates and 210 tie cells. They are 2.4% of the 90,117 placed
+cells of the release 2.0 layout, and take 229 um2, 0.6% of the core. Each dense region below
 holds at least nine clusters, 252 gates, so a fix as large as release 1.4's (237 gates, all in the CfL
 capture) finds enough gates in one region. Note that this holds for the count, not for every type.
 That fix re-formed an adder tree with 71 full adders and 70 OR2, while the regions west of the
-centre (``ctrl``, ``cfl`` and ``lanes``, 32 clusters) hold 64 of each, so a fix of that kind also draws
+centre (``ctrl``, ``cfl`` and ``lanes``, 33 clusters) hold 66 of each, so a fix of that kind also draws
 on the line region or remains an all-layer ECO.
 
 Placement. The clusters stand denser where past fixes landed, with a floor everywhere else. The stage
@@ -1147,10 +1147,10 @@ region    unit                    box                                           
           store capture and       of the way to the chroma pair, and from the south
           drop, edge unit         edge to 12 um above the SRAM tops (61.6 to 149.1
           selection               by 2.2 to 98.2 um)
-``ctrl``  controller              from the core's west edge to 68 um east, and from 11.8 um     9
+``ctrl``  controller              from the core's west edge to 68 um east, and from 10.6 um     10
                                   35 um below the ``desc_valid`` and ``desc_ready``
-                                  pins to 12 um above them (2.2 to 70.2 by 58.1 to
-                                  105.2 um)
+                                  pins to 12 um above them (2.2 to 70.2 by 52.8 to
+                                  101.6 um)
 ``cfl``   CfL capture             from 36 um west of the CfL buffers to 5 um east,  13.1 um     11
                                   and from 15 um below them to 3 um above (14.8 to
                                   84.5 by 79.2 to 125.2 um)
@@ -1265,11 +1265,11 @@ core                231.552 x 154.440      1.499:1, 35,761 um2, 52.0% at the flo
 die                 235.872 x 158.760      2.16 um margin on every side
 =================== ====================== ==========================================
 
-Placement counts 20,752 um2 of cells and macros, 58% of the core, once the scan flops have replaced
-the plain ones and taps and timing repair are in. The clock tree and hold buffers bring the final
-layout to 21,140 um2, 59%. The final figure comes from the layout of the release 1.1 sign-off run
-(run record "Release 1.1: capture mode, timed scan enable and test protocol"); the placement figure
-is that of release 1.0.
+Release 2.0 keeps this outline. Its synthesis takes 12,425 um2 of cells, 51.8% with the macros.
+Placement counts 21,140 um2, 59.1% of the core (14,663 um2 of cells that placement moves and 6,477 um2
+of macros, taps and spare cells), once the scan flops have replaced the plain ones and taps and timing
+repair are in. The clock tree and hold buffers bring the final layout to 21,462 um2, 60%. These
+figures come from the layout of the release 2.0 sign-off run (run record "Release 2.0").
 
 Stage budget. A register-to-register stage at SS has 952 ps, less 30 ps of setup uncertainty, 50 ps
 of skew allowance, about 100 ps of clock to output, 37 ps of setup and 15 ps of clock OCV, which
@@ -1281,23 +1281,24 @@ with the 10% derate that the typical-only view carries. It is captured by the re
 of its word, which leaves 952 - 30 - 50 - 240 - 37 = 595 ps, before OCV, for the route from the macro
 pins to that register. Each macro has its own capture register in its pair's channel, so that route
 stays within the channel. The SRAM asks 50 ps of setup and hold on its inputs at
-every corner, which costs hold buffers on the 552 inputs of the line SRAMs at FF. These figures rest
-on the typical-only SRAM views and are estimates.
+every corner. Each line SRAM is therefore clocked about 100 ps at SS (about 47 ps at FF) before the
+registers that write it, so that its inputs meet hold without buffers, and the read paths gain the
+same time. These figures rest on the typical-only SRAM views and are estimates.
 
-Cells and flops. Synthesis of the frozen RTL with the units kept apart (``make cell_counts``) counts
-each unit's cells, macros included. The flat synthesis of the layout counts 1,151 fewer (78,265 by the
-sign-off count), because it merges logic across the units' boundaries.
+Cells and flops. Synthesis of the RTL with the units kept apart (``make cell_counts``) counts each
+unit's cells, macros included. The flat synthesis of the layout counts 1,691 fewer (77,664), because
+it merges logic across the units' boundaries.
 
 =========================================== ============ ============ =====================================
 unit                                        planned      as built     reason for the difference
 =========================================== ============ ============ =====================================
-edge unit with the first selection stage    26,000       50,188       raw edge buffer, and the selection
+edge unit with the first selection stage    26,000       49,887       raw edge buffer, and the selection
                                                                       windows' reads of both banks
-neighbour stores                            4,500        9,370        left column of 128 rows, row
+neighbour stores                            4,500        9,538        left column of 128 rows, row
                                                                       corner store
-lanes, CfL, control and ports               19,500       19,858       as planned
-synthesized cells, flat                     50,000       78,265
-placed cells                                58,000       87,594       hold, repair and trees as below
+lanes, CfL, control and ports               19,500       19,930       as planned
+synthesized cells, flat                     50,000       77,664
+placed cells                                58,000       90,117       hold, repair, trees and spare cells
 flops                                       11,500       19,244       see the flop groups
 =========================================== ============ ============ =====================================
 
@@ -1307,29 +1308,31 @@ write and read muxes. Each of the eight selection windows reads 17 samples from 
 260-sample banks, which takes most of the unit's logic. The neighbour store's left column doubled to
 128 luma rows for 128 x 128 superblocks (design review, S1), and the row corner store keeps the
 top-left samples that neither store holds (R6, S3). The lanes, CfL unit, control and ports came out
-as planned: lanes 8,816, CfL 4,152, control 2,395, residual port 1,610, reconstruction 1,372,
-descriptor port 604, the two output ports 836 and the top 73.
+as planned: lanes 8,595, CfL 4,125, control 2,484, residual port 1,612, reconstruction 1,356,
+descriptor port 604, the two output ports 843 and the top 311.
 
 The placed cells of that layout, by class (``make cell_classes``):
 
 =========================================== ============ ==========================================
 class                                       cells        note
 =========================================== ============ ==========================================
-logic                                       55,962
+logic                                       54,643
 flops                                       19,244       every one a scan flop
-repair                                      7,830        buffers and resized logic of timing and
+repair                                      9,740        buffers and resized logic of timing and
                                                          electrical repair
-clock tree                                  1,673        with the four SRAM clock buffers
+clock tree                                  1,536        with the four SRAM clock buffers
 ``scan_en`` tree                            911          section "Test"
-hold buffers                                1,076        run record "Hold buffers by class"
+hold buffers                                975          none on the line SRAM inputs
 clock gates                                 570
 port buffers                                328
-placed cells                                87,594       the ceiling is 100,000
+spare cells                                 2,170        section "Spare cells"
+placed cells                                90,117       the ceiling is 100,000
 taps and end caps                           4,573        not counted above
 =========================================== ============ ==========================================
 
 The planned 58,000 placed cells held 8,000 for hold buffers, repair and the clock tree. The layout
-spends 11,490 on them and the ``scan_en`` tree, mostly timing repair on the edge unit's paths. The flop groups follow from
+spends 13,162 on them and the ``scan_en`` tree, mostly timing repair on the edge unit's paths, and
+2,170 on spare cells. The flop groups follow from
 the RTL:
 
 =========================================== ============ ==========================================
@@ -1351,8 +1354,8 @@ rest of the neighbour store                              209
 reset register                                           1
 =========================================== ============ ==========================================
 
-Every figure of these tables comes from the frozen RTL and its layout at the release 1.1 sign-off
-run. ``LANES`` stays 4.
+Every figure of these tables comes from the RTL frozen for release 2.0 and its layout at the release
+2.0 sign-off run. ``LANES`` stays 4.
 
 Test cases
 ----------
