@@ -17,7 +17,7 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth cell_counts floorplan taps grid scan_swap spares global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts scan_order hold global_route route eco fill final gds routed_picture congestion_picture clock_report
+.PHONY: cts scan_order hold global_route route eco fill final metal_eco gds routed_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
@@ -90,6 +90,14 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# Metal-only ECO: a gate-level patch mapped onto the spare cells of the final layout and routed on M1
+# to M7, with no cell placed, moved or resized. The trial patch is not released.
+METAL_ECO_PATCH ?= tests/eco/metal_trial.v
+metal_eco_INPUT = $(BUILD)/final/$(DESIGN).odb
+metal_eco_HOOKS = flow/metal_eco.py $(METAL_ECO_PATCH)
+metal_eco_SETTINGS = ECO_PATCH=$(METAL_ECO_PATCH)
+$(eval $(call layout_stage,metal_eco))
 
 RELEASE_STAGE = final
 RELEASE = $(BUILD)/$(RELEASE_STAGE)
