@@ -9,7 +9,7 @@ read_stage $stage
 # Functional mode, with scan enable held low as in operation
 read_strict_sdc constraints/${design}_func.sdc
 source $platform/setRC.tcl
-if {$stage in {route eco fill final} || [string match functional_eco* $stage]} {
+if {$stage in {route eco fill final metal_eco}} {
     extract_wires $build/clock_report/$::env(CORNER).spef
     set wires extracted
 } else {

@@ -12,7 +12,7 @@ read_stage $stage
 
 read_strict_sdc constraints/${design}_capture.sdc
 source $platform/setRC.tcl
-if {$stage in {route eco fill final} || [string match functional_eco* $stage]} {
+if {$stage in {route eco fill final metal_eco}} {
     set spef $build/clock_report/$::env(CORNER).spef
     if {![file exists $spef]} {
         error "no extracted wires at $spef: run the clock report first"
