@@ -17,7 +17,7 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 
 .PHONY: all synth cell_counts floorplan taps grid scan_swap spares global_place scan_chains repair place picture check_floorplan FORCE
-.PHONY: cts scan_order hold global_route route eco fill final metal_eco gds routed_picture congestion_picture clock_report
+.PHONY: cts scan_order hold global_route route eco fill final metal_eco gds routed_picture spares_picture congestion_picture clock_report
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_flow check_layout check_equivalence check_early check_placed check_scan_order
@@ -221,6 +221,15 @@ runs/routed.png: $(RELEASE_DB) flow/picture.tcl
 	convert $(RELEASE)/picture_full.png -resize 800x -colors 32 $@
 
 routed_picture: runs/routed.png
+
+# The final placement with the spare cells in red, drawn from the DEF and the kit's LEF sizes
+runs/spares.png: $(RELEASE_DB) flow/spares_picture.py
+	python3 flow/spares_picture.py --def $(RELEASE_DEF) --out $(RELEASE)/spares.svg \
+		--lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	convert $(RELEASE)/spares.svg -resize 800x -colors 32 $@
+
+spares_picture: runs/spares.png
 
 # Congestion map of the global route, or of a congested one that the stage kept apart
 congestion_picture: $(BUILD)/global_route/$(DESIGN).odb

@@ -10,32 +10,27 @@ SoC's power grid on M9. The streams and their rules are given in the specificati
 "Ports" to "Residual, external and output streams") and in the interface document, and are not
 repeated here.
 
-Figures from the final layout or from sign-off are those of the release 1.4 sign-off run:
-``make signoff`` and ``make views`` on a fresh clone of commit ``bfbb6db`` with an empty build folder
-(record "Release 1.4: sign-off of the functional ECO on release 1.3's database"), unless the text
-names another run. The release run on a fresh clone of the release commit ``8a7d274`` gave the same
-figures and the same final DEF and netlist (record "Release 1.4: sign-off and views on a clean
-checkout"). Release 1.4's layout is release 1.1's with the functional ECOs of releases 1.2,
-1.3 and 1.4 (sections "The functional ECO of release 1.2" to "The functional ECO of release 1.4"),
-so figures that the ECOs did not move are those of the release 1.1 runs as well. Every figure on a path
-through an SRAM, the power and the IR drop rests on the SRAMs' typical-only views and is an estimate.
+Figures from the final layout or from sign-off are those of the release 2.0 candidate's sign-off
+run: ``make signoff`` on a fresh clone of commit ``90528da`` with an empty build folder (run record
+"Release 2.0"), unless the text names another run. Its views come from ``make views`` on the same
+layout. Release 2.0's layout is built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
+the SRAMs' typical-only views and is an estimate.
 
 =========================== ================================= ====================================
 item                        value                             source
 =========================== ================================= ====================================
 die                         235.872 x 158.760 um              outline fixed at RTL freeze
 core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
-synthesized cells           78,265                            synthesis of the frozen RTL, which
-                                                              the layout carries; 77,759 from the
-                                                              release 1.3 RTL, for ``equiv``
-placed cells                88,057                            final DEF, without fill and taps
+synthesized cells           77,658                            sign-off size, synthesis of ``rtl/``
+placed cells                90,117                            final DEF, without fill and taps
+spare cells                 2,170 in 70 clusters              ``make cell_classes``, section
+                                                              "Spare cells and metal-only changes"
 scan flops                  19,244                            final netlist
-hold buffers                1,076                             ``make hold_classes`` on release
-                                                              1.2's layout; the ECOs of releases
-                                                              1.3 and 1.4 add none
+hold buffers                975, none on the SRAM inputs      ``make hold_classes``
 ``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        3,830 (4.3%), 17,294 (19.6%),     ``make vt_mix``
-                            66,933 (76.0%)
+SLVT, LVT, RVT cells        3,319 (3.7%), 19,615 (21.8%),     ``make vt_mix``
+                            67,183 (74.6%)
 =========================== ================================= ====================================
 
 Views
@@ -87,8 +82,8 @@ The top must therefore give the block's Liberty cell a cell-delay derate of exac
 and 1.05 on cell delays gives the block that already; a top with other figures must set the block's
 cell apart at 0.95 and 1.05. With that derate, ``make views`` found every port's worst setup and
 hold slack from each Liberty view within 1 ps of flat timing of the views' netlist and SPEF under
-the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports, largest difference
-0.92 ps at SS, 0.70 ps at TT and 0.58 ps at FF; the stage fails beyond 1 ps). Without it, the clock-to-output arcs read up to 23.6 ps
+the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports, largest difference 0.70 ps at SS, 0.42 ps at TT and 0.47 ps at FF on the release 2.0 layout; the stage
+fails beyond 1 ps). Without it, the clock-to-output arcs read up to 23.6 ps
 optimistic for setup and 22.4 ps for hold at TT on the release 1.0 layout, which was not measured
 again on this one. The written SDCs carry the block's derates in full, so a flat run that reads
 them next to the top's own constraints must keep only one set.
@@ -101,9 +96,9 @@ comes from whichever corner's Liberty the top has loaded. Every output has a loa
 ``make views`` also times the views flat at each corner, in a session with that corner alone: the
 netlist, the SPEF and the capture-mode SDC, as a top would read them (release 1.0 used the
 functional SDC). The capture mode holds every functional path and the ``scan_en`` paths too. On the
-release 1.4 layout this gave +7.97 ps of setup at SS and +11.57 ps of hold at FF, the final
+release 2.0 layout this gave +9.21 ps of setup at SS and +10.91 ps of hold at FF, the final
 database's own worst slack on the same extraction to the hundredth of a ps (``kolda_ipr_timing.rpt``;
-the stage fails beyond 0.5 ps). Sign-off's own extraction reads +13.9 ps and +10.4 ps on the same
+the stage fails beyond 0.5 ps). Sign-off's own extraction reads +9.7 ps and +10.9 ps on the same
 layout.
 
 SRAM views
@@ -112,9 +107,9 @@ SRAM views
 The SRAM macros have a typical view only, which the flow uses at all three corners with 10% derates
 in place of the 5% of the other cells. A line SRAM read gives its data 218 ps after the clock in
 that view, and each line SRAM asks 50 ps of setup and hold on its inputs at every corner. Every
-path into and out of the six macros rests on these figures and is an estimate, and so are the hold
-buffers on the 552 line SRAM inputs (272 of the hold buffers), the clock
-arrival at the SRAM clock pins, the macro power and the IR drop. When real views arrive, these
+path into and out of the six macros rests on these figures and is an estimate, and so are the clock
+arrival at the SRAM clock pins, which are hung about 100 ps at SS before the registers that write
+them so that the SRAM inputs need no hold buffer, the macro power and the IR drop. When real views arrive, these
 must be redone:
 
 * the SRAM Liberty at each corner, with the SRAM derates of both SDCs brought down to 5%
@@ -123,7 +118,8 @@ must be redone:
   enable paths
 * hold at FF on every SRAM input, with the hold repair and ECO stages run again, because the
   SRAM's hold sets the buffers in the SRAM channels
-* the buffer of each line SRAM clock pin, which was picked to bring the pin to the mean arrival
+* the buffer of each line SRAM clock pin, which was picked to bring the pin 100 ps at SS before the
+  registers that write the SRAM
 * power and IR drop with the macros' real power in place of 3 mW for each line SRAM and 1.5 mW for
   each CfL buffer
 * the GDS merge with the real macro layouts, then DRC and LVS
@@ -132,72 +128,45 @@ must be redone:
 If the real macros differ in size or pin side, the floorplan stage must be rerun, because each
 pair's channel is built around pins on the west edge of the unrotated macro.
 
-The functional ECO of release 1.2
----------------------------------
+Release 2.0: a layout built afresh
+----------------------------------
 
-Release 1.2 is not a new layout. Its RTL change (a lane drops a product whose weight is 0, section
-"Four-state simulation") reached release 1.1's routed database by a scripted ECO, ``make
-functional_eco`` (record "Functional ECO of release 1.2 on the routed database of release 1.1").
-Make rebuilds that database from the frozen RTL and the unchanged flow, and its final DEF and
-netlist were the release 1.1 run's files, byte for byte. Sign-off's ``frozen`` check counted the
-change against that database: 118 cells added (89 from the synthesis of the new RTL around the four
-lanes' ``keep_a`` registers and 29 repair buffers on the lanes' nets), 20 removed (the gates of the
-old cones), none resized and none moved, and 371 nets rerouted: the 239 that the patch touched, whose
-wires the stage destroyed and routed again, and neighbours whose wires the detailed router changed,
-on M1 to M7.
+Releases 1.2 to 1.4 reached release 1.1's layout by functional ECOs. Release 2.0 is a new layout,
+built by make from the RTL frozen for it at ``6adf04e``, which holds the RTL changes of releases 1.2
+and 1.3. What a top reads from the block:
 
-What a top reads from the block:
+* the outline, the pins and their order, and the abstract are release 1.4's. The floorplan places
+  every signal pin where release 1.4's final DEF has it, and the LEF written by ``make views`` from
+  the 2.0 layout is release 1.4's file byte for byte;
+* the netlist, SPEF, GDS, Liberty views, SDCs, scan DEF and STIL file are new files and must be
+  taken from release 2.0. The clock tree, the ``scan_en`` tree and the scan chains were built anew,
+  so the insertion delays, the chain order and every slack below are 2.0's;
+* each line SRAM's clock pin is now hung about 100 ps at SS (about 47 ps at FF) before the registers
+  that write it, which meets the SRAMs' 50 ps hold with no buffer on their inputs (section "SRAM
+  views").
 
-* ports, pins and their order, the outline, the clock tree and the place of every cell that stayed
-  are release 1.1's, and M8, V8 and M9 are untouched, each with 0 changes in ``frozen``;
-* the abstract is the same file: the LEF written from the release 1.1 database and from the ECO's
-  database by the views script, in two sessions, was identical byte for byte (on the baee48f run's
-  layouts);
-* the netlist, SPEF, GDS, Liberty views, SDCs and STIL file are new files and must be taken from
-  release 1.2. The clock tree's insertion delays and the ``scan_en`` tree's delays are those of
-  release 1.1 to the tenth of a ps (``make clock_report``), and the worst slack of the flow's own
-  timing moved by 0.01 ps (section "Views").
+Sign-off's ``equiv`` check proves the final netlist equal to the plain synthesis of the RTL, and its
+``rtl`` check compares it with the RTL itself.
 
-Sign-off's ``equiv`` check proved the final netlist equal to the synthesis of the release 1.2 RTL:
-all 126 outputs, the next states of all 19,245 registers and all 844 macro inputs, with ``scan_en``
-at 0.
+Spare cells and metal-only changes
+----------------------------------
 
-The functional ECO of release 1.3
----------------------------------
+The layout holds 2,170 spare cells in 70 clusters, placed before the design's own cells: 1,960 LVT
+gates of the functions that the ECOs of releases 1.2 to 1.4 used and 210 tie cells, all inputs tied
+low and all outputs open (specification, "Spare cells"). They are ordinary cells of the netlist
+whose names begin with ``spare_``, they count in the Vt mix and the leakage, and sign-off's structure
+check raised no item for them.
 
-Release 1.3 is not a new layout either. Its RTL change (a line spare read before the block above has
-written its word decides nothing, section "Four-state simulation") reached release 1.2's routed
-database by the same ECO script, ``make functional_eco_1_3`` (record "Release 1.3: the line spare
-read early, and the functional ECO on release 1.2's database"). Make rebuilds release 1.2's database
-with the checksums of its release runs. Sign-off's ``frozen`` check counted 318 cells added (111 gates
-around the line SRAMs' spare valid capture registers, the controller and ``bypass_event``, 167
-buffers on the base nets that they read, and the repair's), 18 removed, none resized and none moved,
-and 3,493 nets rerouted on M1 to M7, with ports, pins and their order, the outline, the clock tree,
-every placed cell and M8, V8 and M9 unchanged. The abstract LEF is release 1.2's, and so release
-1.1's, byte for byte. The netlist, SPEF, GDS, Liberty views, SDCs and STIL file are new files and must
-be taken from release 1.3.
-
-Sign-off's ``equiv`` check proved the final netlist equal to the synthesis of the release 1.3 RTL at
-all 126 outputs, all 844 macro inputs and 19,238 of the 19,245 registers, with ``scan_en`` at 0. It
-left seven bits of ``u_cfl.u_capture.weighted_corner_q``, a product that neither release changes,
-undecided, and ``make prove_registers`` proved all 20 bits over every assignment of their leaves.
-
-The functional ECO of release 1.4
----------------------------------
-
-Release 1.4 changes no function. Its ECO, ``make functional_eco_1_4`` on release 1.3's database
-(rebuilt by make with the checksums of its runs), gives the 20 registers of the CfL corner product
-(``u_cfl.u_capture.weighted_corner_q``) the form that the synthesis of the release 1.3 RTL builds, so
-that sign-off's ``equiv`` check compares like with like (record "Release 1.4: the CfL corner product
-in its synthesized form, by a functional ECO on release 1.3's database"). Sign-off's ``frozen`` check
-counted 252 cells added (237 gates and 15 buffers on base nets that the patch reads with little
-slack), 187 gates of the old form removed, none resized and none moved, and 627 nets rerouted on M1
-to M7, 225 of them nets removed with the old gates; ports, pins and their order, the outline, the
-clock tree, every placed cell and M8, V8 and M9 are unchanged. ``equiv`` proved the final netlist
-equal to the synthesis at all 126 outputs, all 19,245 registers and all 844 macro inputs, with
-``scan_en`` at 0. The abstract LEF is release 1.3's, and so release 1.1's, byte for byte. The
-netlist, SPEF, GDS, Liberty views, SDCs and STIL file are new files and must be taken from release
-1.4.
+A later fix that needs only gates of that mix can be made in the metal layers. ``make metal_eco``
+takes a gate-level patch (``METAL_ECO_PATCH``), maps each gate onto a free spare within 20 um of the
+pins that it joins, and routes only the touched nets on the signal layers. Every cell, fill
+included, keeps its master, place and orientation, and M8, V8 and M9 are untouched, so a top that
+takes such a change takes a new GDS, netlist, SPEF and timing views, with the same abstract and the
+same base layers. A trial patch of five gates on the release layout was judged by sign-off's
+``frozen`` check with ``base_layers``, pins and outline kept: 0 cells added, removed, resized or
+moved and 19 nets rerouted (run record "Metal-only ECO trial on the spare cells"). The trial is not
+released. A fix that needs a register, or more gates of one kind than the spares in reach, remains
+an all-layer ECO.
 
 Pins and keep-outs
 ------------------
@@ -221,8 +190,8 @@ pins                                                edge    layer   span
 =================================================== ======= ======= ============================================
 
 The pin placer packs the pins anywhere inside these spans, and the LEF gives each pin's position.
-In the abstract of the release 1.1 layout (``make views``), which release 1.2 keeps byte for byte,
-they lie here:
+In the abstract of the release 1.1 layout (``make views``), which releases 1.2 to 2.0 keep byte for
+byte, they lie here (release 2.0 places every pin from a table written from release 1.4's final DEF):
 
 =================================== ======= ===========================================
 pins                                edge    placed at
@@ -276,21 +245,21 @@ at least that densely. If the pins are fed only near their ends, the drop inside
 exceed the figures below.
 
 The analysis runs at 0.70 V, where the 2% limit is 14.0 mV on each rail. The block used
-1.23% (8.6 mV) on VDD and 1.08% (7.5 mV) on VSS, so the
+1.22% (8.5 mV) on the worse rail, so the
 top's grid may drop only the rest of the 2% on the way to the feed points. The analysis takes the
 power of the sustained workload with 3 mW for each line SRAM and 1.5 mW for each CfL buffer.
 
 =================================== ========================== ==========================================
 figure at TT                        value                      source
 =================================== ========================== ==========================================
-power, 8K60 workload                46.0 mW                    sign-off power, activity of the workload
+power, 8K60 workload                46.5 mW                     sign-off power, activity of the workload
 power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
-power of the clock network          5.5 mW                     sign-off power
+power of the clock network          5.8 mW                       sign-off power
 leakage, cells and macros           0.85 mW                    sign-off power
-leakage, cells, after the ECOs      101.87 uW                  ``make vt_mix`` (101.29 uW on
-                                                               release 1.3, 100.35 uW on 1.2,
-                                                               99.8 uW on 1.1)
-leakage, cells, at timing closure   221.9 uW                   ``make vt_mix``
+leakage, cells, after recovery      99.13 uW                   ``make vt_mix``, spare cells
+                                                               included (101.87 uW on
+                                                               release 1.4)
+leakage, cells, at timing closure   201.87 uW                  ``make vt_mix``
 =================================== ========================== ==========================================
 
 Clock
@@ -301,28 +270,29 @@ Clock
 double width and spacing. Each line SRAM clock pin has a buffer of its own on the ungated tree, and
 the CfL buffers sit behind the CfL unit's clock gate. The tree was built and timed with the SDC's
 ``BUFx4_ASAP7_75t_R`` driving ``clk``, which gives a transition of 62.9 ps rising and
-52.2 ps falling at the pin at SS. The pin presents 13.0 to 13.6 fF to the SoC's tree, 11.3 fF of it
-the wire to the root buffer (a session of the final database on the clock report's SS extraction). The SoC's tree should deliver a
+52.2 ps falling at the pin at SS. On release 1.4's layout the pin presented 13.0 to 13.6 fF to the SoC's
+tree, 11.3 fF of it the wire to the root buffer; this was not measured again on release 2.0's. The SoC's tree should deliver a
 transition no slower than that, or the block must be timed again with the top's slew.
 
 Insertion delays come from ``make clock_report`` on the final layout, with extracted wires and
-without derates, over every register and macro clock pin. The last column is the largest distance
-of a register on a functional port's path from the mean of all.
+without derates, over every register and macro clock pin. The earliest pins are the four line SRAM
+clocks, hung ahead of the registers that write them. The last column is the largest distance of a
+register on a functional port's path from the mean of all.
 
 ======== ========================== ========================== ========================== ================ ========================
 corner   earliest                   mean                       latest                     spread           port registers
 ======== ========================== ========================== ========================== ================ ========================
-SS       283.4 ps                   299.7 ps                   313.0 ps                   29.6 ps          16.3 ps
-TT       207.1 ps                   216.8 ps                   228.9 ps                   21.8 ps          9.7 ps
-FF       163.3 ps                   171.7 ps                   182.9 ps                   19.6 ps          6.7 ps
+SS       227.8 ps                   337.4 ps                   357.1 ps                   129.3 ps         15.0 ps
+TT       168.9 ps                   247.5 ps                   262.2 ps                   93.2 ps          9.5 ps
+FF       135.6 ps                   197.7 ps                   208.9 ps                   73.3 ps          6.6 ps
 ======== ========================== ========================== ========================== ================ ========================
 
-Sign-off measures the skew at the port registers as 12.4 ps at SS in ``func`` and 14.7 ps in
+Sign-off measures the skew at the port registers as 12.9 ps at SS in ``func`` and 20.6 ps in
 ``capture``, where every scan flop counts as a port register through ``scan_en``, against its limit
-of 47.6 ps, and the worst clock slew at a register as 30.8 ps at TT, against 60 ps.
+of 47.6 ps, and the worst clock slew at a register as 33.9 ps at TT, against 60 ps.
 
 Port budgets are taken from the mean clock arrival at the block's registers, as sign-off computes
-it (292.1 ps at SS, midway between early and late). The top must therefore treat
+it (330.4 ps at SS, midway between early and late). The top must therefore treat
 ``clk`` as a sink with the mean insertion delay above and balance its tree so that its own
 boundary registers see the clock when the block's registers do. Only then do the budgets below
 hold as written.
@@ -352,24 +322,24 @@ so the block's hold checks assume that the outside launches and captures at the 
 budgets of ``desc_``, ``res_`` and ``recon_`` are the block's limits, and the specification gives
 the reason for each of the others (section "Ports").
 
-The block meets its budgets with this slack in the release 1.4 sign-off run, on its own
+The block meets its budgets with this slack in the release 2.0 sign-off run, on its own
 extraction and with 5% OCV:
 
 =========== =============================== ==============================
 mode        setup at SS, TT, FF             hold at SS, TT, FF
 =========== =============================== ==============================
-``func``    +13.9 ps,                       +29.4 ps,
-            +140.8 ps,                      +18.2 ps,
-            +186.2 ps                       +10.4 ps
-``shift``   +1,207.4 ps,                    +29.4 ps,
-            +1,301.5 ps,                    +18.2 ps,
-            +1,349.6 ps                     +10.4 ps
-``capture`` +13.9 ps,                       +29.4 ps,
-            +140.8 ps,                      +18.2 ps,
-            +186.2 ps                       +10.4 ps
-``scan_en`` +262.6 ps,                      +200.0 ps,
-in capture  +464.8 ps,                      +136.4 ps,
-            +572.2 ps                       +96.1 ps
+``func``    +9.7 ps,                        +29.1 ps,
+            +116.4 ps,                      +17.3 ps,
+            +169.4 ps                       +10.9 ps
+``shift``   +1,102.3 ps,                    +29.1 ps,
+            +1,226.8 ps,                    +17.3 ps,
+            +1,294.9 ps                     +10.9 ps
+``capture`` +9.7 ps,                        +29.1 ps,
+            +116.4 ps,                      +17.3 ps,
+            +169.4 ps                       +10.9 ps
+``scan_en`` +273.1 ps,                      +173.9 ps,
+in capture  +457.4 ps,                      +117.4 ps,
+            +555.6 ps                       +83.2 ps
 =========== =============================== ==============================
 
 The shift mode's worst setup path starts at ``scan_in``, whose 3,500 ps budget the protocol's
@@ -426,9 +396,10 @@ bench                           what must hold                               rel
                                 control outputs known for 200 idle cycles                fail)
 =============================== ============================================ =========== =========== ===========
 
-Release 1.4 passes both as release 1.3 does, and ``make reset_x`` now also runs every bench run on
-the plain synthesis of the RTL, whose corner product has another form than release 1.3's layout
-(12 of 12). The CfL corner register has no reset, but it is written at the first value of every
+Releases 1.4 and 2.0 pass both as release 1.3 does, and ``make reset_x`` also runs every bench run
+on the plain synthesis of the RTL (12 of 12 on the release 2.0 netlist and on its synthesis). Sign-off
+plants two faults that it must catch: the RTL without the line spare drop, whose synthesis fails 5 of
+12 runs, and six CfL corner registers with undriven D pins. The CfL corner register has no reset, but it is written at the first value of every
 capture group, before any CfL average reads it (specification, "CfL as built").
 
 A stale spare never gave a wrong sample in two-state simulation either, in release 1.2 or before:
@@ -525,16 +496,16 @@ constraints.
 The layout builds ``scan_en`` as a tree of five levels from its north pin: a root buffer beside the
 pin, 3 trunk, 12 stem, 69 branch and 826 leaf buffers, each leaf driving at most 24 SE pins. Its
 delay from the pin to the 19,814 SE pins, on extracted wires and without derates, comes from
-``make clock_report`` on the release 1.1 layout; it counts from the input delay's point, with the
+``make clock_report`` on the release 2.0 layout; it counts from the input delay's point, with the
 SDC's driving cell at the pin. The slack is sign-off's, in capture mode with the derates:
 
 ======== ========================== ========================== ============== ==============
 corner   rising ``scan_en``         falling ``scan_en``        setup slack    hold slack
          (earliest, mean, latest)   (earliest, mean, latest)
 ======== ========================== ========================== ============== ==============
-SS       318.4, 370.2, 432.9 ps     305.2, 356.2, 415.2 ps     +261.0 ps      +198.1 ps
-TT       212.1, 257.6, 312.7 ps     209.9, 258.2, 313.5 ps     +462.7 ps      +134.0 ps
-FF       154.7, 196.0, 246.6 ps     156.0, 200.9, 253.2 ps     +571.0 ps      +94.8 ps
+SS       309.8, 355.5, 414.0 ps     294.2, 342.9, 398.1 ps     +273.1 ps      +173.9 ps
+TT       207.5, 252.6, 302.3 ps     205.1, 254.7, 304.8 ps     +457.4 ps      +117.4 ps
+FF       151.8, 195.4, 239.0 ps     154.1, 202.1, 247.8 ps     +555.6 ps      +83.2 ps
 ======== ========================== ========================== ============== ==============
 
 Setup is checked against the clock edge three capture periods after the one that launches the
@@ -574,8 +545,7 @@ Throughput
 ----------
 
 The block's peak is one beat of four samples a cycle in every mode. A block waits only when a
-sample that it reads belongs to a block still in flight or, for CfL, for its luma group. The rates
-below come from the testbench on the frozen RTL, with every input offered in every cycle and
+sample that it reads belongs to a block still in flight or, for CfL, for its luma group. The rates below come from the testbench on the RTL, with every input offered in every cycle and
 ``recon_ready`` held high. At 1.05 GHz the 8K60 4:2:0 10-bit stream needs 2.84 samples a cycle.
 
 =================================== ================= =========== ==========================
@@ -607,37 +577,37 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 1.4 sign-off run
-                                    estimates, hold at FF +10.4 ps,
-                                    IR drop 1.23% and 1.08%
+SRAM views typical only             SRAM paths, power and IR drop are          the release 2.0 sign-off run
+                                    estimates, hold at FF into a line SRAM
+                                    +40.4 ps, IR drop 1.22%
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
                                     for up to about 400 cycles, no target
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
 four-state gate-level bench         cannot fail on release 1.1's netlist for   ``make reset_x``
                                     B11: its AND partial products give 0 for
                                     an unknown tap and a weight of 0
-cell count                          78,265 synthesized and                     the release 1.4 sign-off run
-                                    88,057 placed, against the
-                                    50,000 estimate and the 100,000 ceiling
-global route                        35 gcells over the adjusted capacity,      the release 1.1 sign-off run
+cell count                          77,658 synthesized and                     the release 2.0 sign-off run
+                                    90,117 placed with 2,170 spare cells,
+                                    against the 50,000 estimate and the
+                                    100,000 ceiling
+global route                        17 gcells over the adjusted capacity,      the release 2.0 layout
                                     none past the reserve, 0 router
                                     violations
-surviving mutants                   96.7% caught of all, 90% in control;       the release 1.1 and 1.2 sign-off runs
-                                    ``slot_y_end[7]`` of slot 3, ``g_left_we``
-                                    ``[26].in_edge`` and ``s1_left`` stuck at
-                                    1 survive (README, "Status")
-hold at FF                          +10.4 ps inside the block; a top's flat    the release 1.4 sign-off run
+surviving mutants                   100% caught of all, 90% in control;        the release 2.0 sign-off run
+                                    ``g_left_we[26].in_edge`` and ``s1_left``
+                                    stuck at 1 survive, not proved
+                                    unobservable (README, "Status")
+hold at FF                          +10.9 ps inside the block; a top's flat    the release 2.0 sign-off run
                                     timing may read it a few ps worse
-Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0,
-                                    derate: the top must derate the block's    1.1 and 1.2 layouts
+Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0
+                                    derate: the top must derate the block's    to 2.0 layouts
                                     cell by 0.95 and 1.05 (up to 23.6 ps
                                     optimistic at TT without it on the
-                                    release 1.0 layout, within 0.92 ps of
-                                    flat timing with it on release 1.1
-                                    and 1.2)
-DRC and antenna                     the deck's rules on 77 of the 384          the release 1.4 sign-off run
+                                    release 1.0 layout, within 0.70 ps of
+                                    flat timing with it on release 2.0)
+DRC and antenna                     the deck's rules on 77 of the 384          the release 2.0 sign-off run
                                     windows: 0 markers in the judged rules,
-                                    54,927 in rules that stock blocks
+                                    56,168 in rules that stock blocks
                                     also break, not judged; no antenna
                                     rules in the kit
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and
@@ -648,6 +618,10 @@ scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  t
 ``scan_en`` multicycle path         holds only under the protocol's schedule,  ``make scan_capture``
                                     asserted by the scan capture bench at
                                     the pins, not proved by sign-off
+metal-only ECO                      tried on one patch and judged by           run record "Metal-only ECO trial
+                                    ``frozen`` only; a fix that needs a        on the spare cells"
+                                    register or more gates of one kind than
+                                    the spares in reach is an all-layer ECO
 ``LANES``                           4 only, by an elaboration check            RTL
 =================================== ========================================== ===================================
 

@@ -11,6 +11,98 @@ same two commands. Each section below gives what a release changed from the one 
 that signed it off and its results. What a top takes from the block is described in the
 integration notes.
 
+Release 2.0
+-----------
+
+Release 2.0 is the commit whose message begins "Release 2.0". It is a respin: the RTL with the
+changes of releases 1.2 and 1.3 becomes the source, frozen again at ``6adf04e``, and the layout is
+built afresh from it by make, with spare cells designed in, so that the next logic fix can be a
+metal-only change. Release 1.4 stays buildable at ``8a7d274``.
+
+Changes
+~~~~~~~
+
+* The patches of releases 1.2 and 1.3 are folded into ``rtl/``, which is now byte for byte the RTL
+  that make used to build from them. ``eco/`` holds no patch, and the functional ECO stages, their
+  RTL copies and scripts left the build. The model, the unit benches, the four-state runs, the
+  power-up seeds, coverage and mutants pass on it, and so does the gate-level reset bench on its
+  synthesis. The specification says which RTL it describes, that descriptors may come in any order
+  that keeps its availability and store rules, and that blocks are aligned to their size.
+* Verification gaps. The directed case ``far_above`` catches ``slot_y_end[7]`` of any table slot
+  stuck at 1, so the sign-off draw no longer has that survivor. The case ``line_spare`` drives the
+  line spare drop and the last-beat spare event; with the reset bench it catches six of the thirteen
+  single terms removed, and the other runs two more. ``rc_last``, ``flag_above[0]``,
+  ``bypass_we_above[0]`` and ``!bypass_event`` removed are caught by no run, and ``have_both`` is
+  equivalent (run record "Directed cases for a scoreboard survivor and the line spare drop"). Miter
+  proofs on the edge unit and the neighbour store decide parts of the other two survivors, but
+  neither is proved unobservable at the block's outputs (run record "Proofs for two surviving
+  mutants").
+* Spare cells. A stage before global placement places 70 clusters of 28 LVT gates and three tie
+  cells, 2,170 cells in all, denser where the fixes of releases 1.2 to 1.4 landed (specification,
+  "Spare cells"). The metal-only ECO stage, ``make metal_eco``, maps a gate-level patch onto them and
+  routes it on the signal layers. Its trial was judged by sign-off's ``frozen`` check with
+  ``base_layers`` and is not released (run record "Metal-only ECO trial on the spare cells").
+* Layout. The outline, pins and port edges are release 1.4's; the floorplan places every pin from a
+  table written from release 1.4's final DEF, and the abstract LEF is release 1.4's byte for byte.
+  Each line SRAM is clocked about 100 ps at SS before the registers that write it, which removed
+  every hold buffer from the SRAM inputs. The leakage recovery times the design afresh before each
+  margin check, since its incremental timing had read a port path 6.6 ps better than a fresh session
+  (run record "Line SRAM clock, hold buffers and crowding at the SRAM edges"; design review, B14 to
+  B17).
+* Sign-off. The configuration has no ``[frozen]`` table, judges ``build/final`` against the plain
+  synthesis of ``rtl/``, and sets ``patience = 2`` with its reason: the loaded equivalence run of
+  release 1.3 had run out of its solver's wall-clock budget. One run beside CI and a layout build
+  decided every point in 51 s (run record "The equivalence check under load"). The fault
+  ``line_spare_unknown``, which needed release 1.2's netlist, is replaced by ``line_spare_kept``, the
+  RTL without the drop, planted as a patch.
+
+Results
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``90528da`` beside the project, with an
+empty build folder, passed 28 checks in the three modes and all six project scripts (run record
+"Release 2.0"). Its ``faults`` check failed to copy the project when the machine's disk filled, and
+``signoff run --only faults`` on the same build then caught both faults. ``equiv`` proved all 126
+outputs, 19,245 registers and 844 macro inputs in 189 s.
+
+=========================================== =============================== ===============================
+figure                                      release 1.4 (``bfbb6db`` run)   release 2.0 (``90528da`` run)
+=========================================== =============================== ===============================
+layout                                      release 1.1's with three        built from ``rtl/``
+                                            functional ECOs
+setup at SS, ``func``                       +13.9 ps                        +9.7 ps
+hold at SS, TT, FF                          +29.4, +18.2, +10.4 ps          +29.1, +17.3, +10.9 ps
+hold at FF into a line SRAM                 +10.4 ps                        +40.4 ps
+shift setup at SS                           +1,207.4 ps                     +1,102.3 ps
+``scan_en`` setup at SS, hold at FF         +262.6, +96.1 ps                +273.1, +83.2 ps
+hold buffers, on line SRAM inputs           1,076, 210                      975, 0
+gcells over the adjusted capacity           35                              17
+synthesized, placed cells                   77,759, 88,057                  77,658, 90,117
+spare cells                                 none                            2,170
+SLVT, RVT                                   4.3%, 76.0%                     3.7%, 74.6%
+TT leakage at closure, after recovery       221.9, 101.87 uW                201.87, 99.13 uW
+IR drop, power                              1.23%, 46.06 mW                 1.22%, 46.53 mW
+mutants caught, all and control             96.7%, 90%                      100%, 90%
+abstract LEF                                release 1.1's                   release 1.4's, byte for byte
+=========================================== =============================== ===============================
+
+What did not come out as asked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two survivors of the mutant draw, ``g_left_we[26].in_edge`` and ``s1_left`` stuck at 1, have no
+  better test and no proof that they are unobservable at the block's outputs. The unit-level proofs
+  that decided are partial, three ended undecided at their 20-minute limit, and the edge unit's
+  proofs rest on an alignment rule that the specification now states.
+* The top-level case for the line spare drop does not fail with ``rc_last`` removed, nor with
+  ``flag_above[0]``, ``bypass_we_above[0]`` or ``!bypass_event`` removed, in two states, in four
+  states or at gate level. Its removal moves the corner write earlier with the same value on every
+  stream that we built.
+* The 17 gcells over the adjusted capacity were traced, not removed: the luma read captures stand
+  outside their channel, and a placement region for them was not honoured by the placer.
+* Setup at SS is 4.2 ps lower than release 1.4's, on an ``edge_ready`` input path, and still met.
+* The metal-only ECO's trial was judged by ``frozen`` and its own checks only, not by DRC, LVS or
+  timing sign-off, and its stops on a router violation and on a timing miss were not seen to fail.
+
 Release 1.4
 -----------
 
