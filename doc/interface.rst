@@ -80,6 +80,11 @@ Reset in the cycle of a transfer                A beat that transfers at the fir
                                                 needs its first predicted beat and do not wait for any ``ext_``
                                                 beat, so the neighbouring unit may wait for them.
 Descriptor queue full                           ``desc_ready`` falls; a descriptor is never dropped.
+Descriptors out of AV1's decode order           The order is free within the rules for availability bits and the
+                                                neighbour stores (specification, "Function"). A block waits only
+                                                for an earlier block still in flight that covers a position of its
+                                                raw edge that its mode reads, and otherwise follows the block
+                                                before it without a bubble.
 =============================================== ==================================================================
 
 After reset
@@ -91,10 +96,10 @@ and its blocks must not claim neighbours from before the reset.
 
 In a four-state simulation that starts with every register and SRAM word unknown, the ready and valid
 outputs are known from the first clock edge with ``rst_n`` low, and every bit of a beat that
-transfers on ``recon_`` or ``edge_`` is known, from release 1.2 on. One exception is known: where a
-block reads a line word that no block has written since reset while the block above it is still in
-flight, a gate-level simulation can make ``res_ready``, ``recon_valid`` and ``desc_ready`` unknown,
-which RTL simulation does not show (specification, "Reset").
+transfers on ``recon_`` or ``edge_`` is known. Where a block reads a line word that no block has
+written since reset while the block above it is still in flight, the read's spare valid bits are
+cleared, so that a gate-level simulation too keeps every control output known (specification,
+"Neighbour stores and the corner").
 
 Test
 ----
