@@ -12,8 +12,9 @@ repeated here.
 
 Figures from the final layout or from sign-off are those of the release 2.0 candidate's sign-off
 run: ``make signoff`` on a fresh clone of commit ``90528da`` with an empty build folder (run record
-"Release 2.0"), unless the text names another run. Its views come from ``make views`` on the same
-layout. Release 2.0's layout is built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+"Release 2.0"), unless the text names another run. The release run on a fresh clone of the release commit ``31b7136``
+gave the same figures and the same final DEF and netlist, and its views are the hand-off views
+(record "Release 2.0: sign-off and views on a clean checkout"). Release 2.0's layout is built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 
@@ -472,7 +473,7 @@ rule                                value
 functional outputs                  masked in shift and at-speed capture, strobed only in stuck-at
                                     capture before its pulse
 SRAM macros                         outside the chains, never initialised: unknown read data in every
-                                    capture, and the 512 read capture flops must be masked at unload
+                                    capture, and 504 of the 512 read capture flops must be masked at unload
 =================================== ===================================================================
 
 ``make views`` writes the protocol as ``kolda_ipr.stil``, a STIL (IEEE 1450-1999) file for the top's
@@ -613,8 +614,8 @@ DRC and antenna                     the deck's rules on 77 of the 384          t
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and
                                     and STIL view in; no pattern generation    ``make views``
                                     or fault coverage run; SRAMs unknown in
-                                    capture, 512 read capture flops masked,
-                                    640 cells observable only at the macros
+                                    capture, 504 read capture flops masked,
+                                    369 cells observable only at the macros
 ``scan_en`` multicycle path         holds only under the protocol's schedule,  ``make scan_capture``
                                     asserted by the scan capture bench at
                                     the pins, not proved by sign-off

@@ -14,7 +14,7 @@ integration notes.
 Release 2.0
 -----------
 
-Release 2.0 is the commit whose message begins "Release 2.0". It is a respin: the RTL with the
+Release 2.0 is commit ``31b7136``, whose message begins "Release 2.0". It is a respin: the RTL with the
 changes of releases 1.2 and 1.3 becomes the source, frozen again at ``6adf04e``, and the layout is
 built afresh from it by make, with spare cells designed in, so that the next logic fix can be a
 metal-only change. Release 1.4 stays buildable at ``8a7d274``.
@@ -64,6 +64,12 @@ empty build folder, passed 28 checks in the three modes and all six project scri
 "Release 2.0"). Its ``faults`` check failed to copy the project when the machine's disk filled, and
 ``signoff run --only faults`` on the same build then caught both faults. ``equiv`` proved all 126
 outputs, 19,245 registers and 844 macro inputs in 189 s.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` on a fresh clone of
+``31b7136`` beside the project, with an empty build folder. It ended SIGNOFF PASS with 29 checks,
+both faults caught and all six project scripts passed, and every view was written with its checks
+passing (run record "Release 2.0: sign-off and views on a clean checkout"). Its figures and its final
+DEF and netlist equal those of the ``90528da`` run.
 
 =========================================== =============================== ===============================
 figure                                      release 1.4 (``bfbb6db`` run)   release 2.0 (``90528da`` run)

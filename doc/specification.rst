@@ -993,12 +993,11 @@ reset, because every register is loaded through the chains.
 The six SRAM macros are outside the chains and the protocol never initialises them. Because
 ``scan_en`` does not gate their enables, the macros read and write at random addresses during the
 shift. Their read data is therefore unknown in every capture, and pattern generation must treat each
-macro as a black box with unknown outputs. The 512 read capture flops take their D input from the
-macros alone and capture an unknown value, so they must be masked at unload. Some cells are
-observable only at the macro inputs and so are not tested by these procedures. In the release 1.1
-netlist (``make views`` of its sign-off run) they are 640 of 67,780 combinational cells: 275 hold
-buffers and 283 inverters on the write data, address and enable pins, and 32 tie cells on the write
-masks. No cell is controllable only from the macro outputs. ``make views`` counts both kinds for the final
+macro as a black box with unknown outputs. Of the 512 read capture flops, the 504 that take their D input from the macros alone capture an
+unknown value, so they must be masked at unload; the eight spare valid bits also take the line spare
+drop. Some cells are observable only at the macro inputs and so are not tested by these procedures.
+In the release 2.0 netlist (``make views`` of its release run) they are 369 cells, among them 287 inverters, 32 tie cells and 11 hold buffers (the
+report's six most common cells). No cell is controllable only from the macro outputs. ``make views`` counts both kinds for the final
 netlist in ``kolda_ipr_stil.rpt``.
 
 Scan enable in capture

@@ -44,6 +44,7 @@ bfbb6db, functional ECO      SIGNOFF PASS     +13.9    0            +10.4    35 
 6adf04e, RTL of 2.0 folded   final stage      +8.8     0            +7.8     19 gcells  0     21,256, 59%
 a40c8e6, spares, SRAM clock  final stage      +1.6     0            +11.1    21 gcells  0     21,452, 60%
 90528da, recovery retimed    sign-off         +9.7     0            +10.9    17 gcells  0, 0  21,462, 60%
+31b7136, release 2.0         SIGNOFF PASS     +9.7     0            +10.9    17 gcells  0, 0  21,462, 60%
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -92,7 +93,9 @@ Its first layout without spare cells, the first with spare cells, and the line S
 of its write registers with the leakage recovery timed afresh are in ``layout_weaknesses.rst``; the
 spare cell plan is in the specification ("Spare cells"). The sign-off of ``90528da``, which passed
 every check but ``faults`` (the disk filled while it copied the project, and a run of that check
-alone passed), is in ``release_2_0.rst``. The metal-only ECO trial on that layout is in
+alone passed), is in ``release_2_0.rst``, and the release run of ``31b7136``, with the same figures and
+layout, in ``release_2_0_signoff.rst``, beside the STIL view and Vt-mix report that its ``make views``
+wrote. The metal-only ECO trial on that layout is in
 ``metal_eco_trial.rst``, the directed cases in ``directed_cases.rst``, the miter proofs of the two
 remaining mutant survivors in ``survivor_proofs.rst`` and the equivalence check under load in
 ``equiv_load.rst``. ``routed.png`` now shows release 2.0's final layout, and ``spares.png`` its

@@ -6,7 +6,7 @@ transform, predicts every AV1 intra mode (DC, V, H, the directional modes with a
 filtering, the smooth modes, Paeth and CfL), takes palette and filter-intra predictions from their
 own unit, adds the residuals and sends the reconstructed samples to the loop filter, four a cycle.
 It is one flat level in ASAP7 at 1.05 GHz (952 ps at SS), with four 256x128 line SRAMs and two
-64x64 CfL buffers. The current release is 2.0, a layout built afresh from the RTL in
+64x64 CfL buffers. The current release is 2.0 (commit 31b7136), a layout built afresh from the RTL in
 `rtl/`, with spare cells for metal-only fixes.
 
 ![final layout](runs/routed.png)
@@ -117,8 +117,10 @@ the RTL changes of releases 1.2 and 1.3 folded in, and `eco/` holds no patch. It
 afresh on release 1.4's outline and pins, with spare cells for metal-only fixes. The sign-off of the
 release candidate on a fresh clone of 90528da passed 28 checks in the `func`, `shift` and `capture`
 modes and all six project scripts; its `faults` check could not copy the project when the disk
-filled, and a `--only faults` run of the same build then caught both faults (run record "Release
-2.0"). `signoff/pending` is empty. Releases 1.4 (8a7d274), 1.3 (51809fa), 1.2 (f187156), 1.1
+filled, and a `--only faults` run of the same build then caught both faults (run record "Release 2.0"). The
+release run of 31b7136 ended SIGNOFF PASS with 29 checks, both faults caught and all six project
+scripts passed, with the same figures and layout files, and `make views` passed (run record "Release
+2.0: sign-off and views on a clean checkout"). `signoff/pending` is empty. Releases 1.4 (8a7d274), 1.3 (51809fa), 1.2 (f187156), 1.1
 (c09ee53) and 1.0 (34cbc46) stay buildable from their commits. The release history gives each
 release's changes, runs and results.
 
