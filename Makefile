@@ -5,8 +5,26 @@ include tests/formal/formal.mk
 
 DESIGN = kolda_ipr
 KLAYOUT = klayout
-# The flow's scripts read the build folder from the environment.
+
+# Speed grade
+# GRADE selects the block's clock: 1050 (the default) builds the 1.05 GHz block in build/ and signs
+# it off as level kolda_ipr, 1200 builds the 1.2 GHz grade in build/1200 and signs it off as level
+# kolda_ipr_1200. Both come from the same RTL, scripts and constraints, whose one parameter is the
+# period in ps (PERIOD_PS, which every tool reads from the environment).
+GRADE ?= 1050
+ifeq ($(GRADE),1050)
+LEVEL = $(DESIGN)
+PERIOD_PS = 952
 BUILD ?= build
+else ifeq ($(GRADE),1200)
+LEVEL = $(DESIGN)_1200
+PERIOD_PS = 833
+BUILD ?= build/1200
+else
+$(error GRADE is 1050 or 1200, not $(GRADE))
+endif
+export PERIOD_PS
+# The flow's scripts read the build folder from the environment.
 export BUILD
 FILE_LIST ?= rtl/files.f
 SDC_FUNC = constraints/$(DESIGN)_func.sdc
@@ -36,7 +54,9 @@ endef
 RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_LIST) 2>/dev/null)
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC))
+	@mkdir -p $(@D)
+	@echo "PERIOD_PS=$(PERIOD_PS)" > $(@D)/grade.txt
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(@D)/grade.txt)
 
 $(NETLIST): $(BUILD)/synth/inputs.sha256
 	$(SYNTH) $(FILE_LIST) $(SDC_FUNC) $@ $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
@@ -291,7 +311,7 @@ signoff: $(GDS)
 
 signoff_run: $(GDS)
 	@mkdir -p $(REPORTS)
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		> $(REPORTS)/signoff.log 2>&1; status=$$?; cat $(REPORTS)/signoff.log; exit $$status
 
 signoff_scripts:
@@ -385,9 +405,9 @@ check_power_up:
 		--work $(BUILD)/power_up --report $(BUILD)/power_up/power_up.rpt --seeds 1 2 3
 
 # A run of some checks ends PARTIAL at best. It passes only with no check failed, so that every
-# failure is an open row of signoff/pending.
+# failure is an open row of tb/pending.
 check_signoff:
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS) \
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS) \
 		> $(BUILD)/signoff_ci.log 2>&1; status=$$?; cat $(BUILD)/signoff_ci.log; \
 		test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci.log | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL) ' | grep -qvE 'failed:|error'
 
@@ -418,7 +438,7 @@ check_scan_order: $(BUILD)/scan_order/$(DESIGN).odb
 	$(EQUIV) $(FILE_LIST) $(BUILD)/scan_order/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equivalence_scan_order $(THREADS)
 
 check_early: $(BUILD)/scan_chains/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def --out $(BUILD)/signoff_early -j $(THREADS) \
 		> $(BUILD)/signoff_early.log 2>&1; status=$$?; cat $(BUILD)/signoff_early.log; test $$status -eq 0
 
 # The placed design's supply grid, with the cells on their rows, and the floorplan targets

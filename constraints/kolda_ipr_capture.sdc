@@ -4,8 +4,22 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# Speed grade
+# PERIOD_PS, the functional clock period in ps, selects the grade: 952 for the 1.05 GHz block, the
+# default, and 833 for the 1.2 GHz grade. Sign-off sets it among each mode's variables and the
+# Makefile in the environment of every tool. Each port budget keeps its share of the period: the
+# 1.05 GHz block's budget scaled by the period, to the nearest ps (specification, "Port budgets").
+if {[info exists ::env(PERIOD_PS)]} {
+    set ::period_ps $::env(PERIOD_PS)
+} else {
+    set ::period_ps 952
+}
+proc kolda_share {budget} {
+    return [expr {round($budget * $::period_ps / 952.0)}]
+}
+
 # Core clock
-create_clock -name clk -period 952 [get_ports clk]
+create_clock -name clk -period $::period_ps [get_ports clk]
 
 # The 50 ps skew allowance stands in for the tree until it is built, on setup only.
 if {$::clock_tree_built} {
@@ -38,31 +52,31 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max [kolda_share 300] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Descriptor port, west
-set_input_delay {*}$outside -max 430 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$outside -max [kolda_share 430] [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -max 430 [get_ports desc_ready]
+set_output_delay {*}$outside -max [kolda_share 430] [get_ports desc_ready]
 set_output_delay {*}$outside -min 0 [get_ports desc_ready]
 
 # Residual port, west
-set_input_delay {*}$outside -max 619 [get_ports {res_valid res_data[*]}]
+set_input_delay {*}$outside -max [kolda_share 619] [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$outside -max 619 [get_ports res_ready]
+set_output_delay {*}$outside -max [kolda_share 619] [get_ports res_ready]
 set_output_delay {*}$outside -min 0 [get_ports res_ready]
 
 # Sample output to the loop filter, east
-set_input_delay {*}$outside -max 475 [get_ports recon_ready]
+set_input_delay {*}$outside -max [kolda_share 475] [get_ports recon_ready]
 set_input_delay {*}$outside -min 0 [get_ports recon_ready]
-set_output_delay {*}$outside -max 475 [get_ports {recon_valid recon_data[*] recon_last}]
+set_output_delay {*}$outside -max [kolda_share 475] [get_ports {recon_valid recon_data[*] recon_last}]
 set_output_delay {*}$outside -min 0 [get_ports {recon_valid recon_data[*] recon_last}]
 
 # Palette and filter-intra unit, north
-set_input_delay {*}$outside -max 475 [get_ports {ext_valid ext_data[*] edge_ready}]
+set_input_delay {*}$outside -max [kolda_share 475] [get_ports {ext_valid ext_data[*] edge_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {ext_valid ext_data[*] edge_ready}]
-set_output_delay {*}$outside -max 475 [get_ports {ext_ready edge_valid edge_data[*]}]
+set_output_delay {*}$outside -max [kolda_share 475] [get_ports {ext_ready edge_valid edge_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ext_ready edge_valid edge_data[*]}]
 
 # The functional ports keep their functional budgets, although the protocol holds the inputs from
@@ -70,9 +84,9 @@ set_output_delay {*}$outside -min 0 [get_ports {ext_ready edge_valid edge_data[*
 
 # Scan data, north. The protocol gives scan_in no change between launch and capture, but the timer
 # sees the scan inputs selected whenever scan_en moves, so they keep the north edge's budget.
-set_input_delay {*}$outside -max 475 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [kolda_share 475] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 475 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [kolda_share 475] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Scan enable, north
@@ -80,7 +94,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # period before the launch edge, which comes three periods or more after that shift edge, and
 # likewise between the capture edge and the first unload edge. The top therefore has two periods
 # from the clock edge, and the block the third, to bring a transition to every SE pin.
-set_input_delay {*}$outside -max 1904 [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {2 * $::period_ps}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Multicycle path on scan_en: true by the test protocol's schedule, which the scan capture bench

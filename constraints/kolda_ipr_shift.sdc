@@ -4,6 +4,20 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# Speed grade
+# PERIOD_PS, the functional clock period in ps, selects the grade: 952 for the 1.05 GHz block, the
+# default, and 833 for the 1.2 GHz grade. Sign-off sets it among each mode's variables and the
+# Makefile in the environment of every tool. Each port budget keeps its share of the period: the
+# 1.05 GHz block's budget scaled by the period, to the nearest ps (specification, "Port budgets").
+if {[info exists ::env(PERIOD_PS)]} {
+    set ::period_ps $::env(PERIOD_PS)
+} else {
+    set ::period_ps 952
+}
+proc kolda_share {budget} {
+    return [expr {round($budget * $::period_ps / 952.0)}]
+}
+
 # Shift clock
 create_clock -name clk -period 5000 [get_ports clk]
 
@@ -49,17 +63,17 @@ set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports keep their functional budgets.
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max [kolda_share 300] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$outside -max 430 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$outside -max [kolda_share 430] [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -max 430 [get_ports desc_ready]
+set_output_delay {*}$outside -max [kolda_share 430] [get_ports desc_ready]
 set_output_delay {*}$outside -min 0 [get_ports desc_ready]
-set_input_delay {*}$outside -max 619 [get_ports {res_valid res_data[*]}]
+set_input_delay {*}$outside -max [kolda_share 619] [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$outside -max 619 [get_ports res_ready]
+set_output_delay {*}$outside -max [kolda_share 619] [get_ports res_ready]
 set_output_delay {*}$outside -min 0 [get_ports res_ready]
-set_input_delay {*}$outside -max 475 [get_ports {recon_ready ext_valid ext_data[*] edge_ready}]
+set_input_delay {*}$outside -max [kolda_share 475] [get_ports {recon_ready ext_valid ext_data[*] edge_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {recon_ready ext_valid ext_data[*] edge_ready}]
-set_output_delay {*}$outside -max 475 [get_ports {recon_valid recon_data[*] recon_last ext_ready edge_valid edge_data[*]}]
+set_output_delay {*}$outside -max [kolda_share 475] [get_ports {recon_valid recon_data[*] recon_last ext_ready edge_valid edge_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {recon_valid recon_data[*] recon_last ext_ready edge_valid edge_data[*]}]

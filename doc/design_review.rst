@@ -6,7 +6,7 @@ concrete cases through it. Each finding below gives the case that fails, its sev
 (or why nothing), and the test or run that covers it. Test names are the testbench's runs
 (``+test=NAME``), the unit benches under ``tests/unit/`` and the model's self-test
 (``model/test_model.py``). A finding marked open has no covering run yet and is listed in
-``signoff/pending``.
+``tb/pending``.
 
 First review
 ------------

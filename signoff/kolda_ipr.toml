@@ -42,15 +42,18 @@ says = "reset x FAIL"
 [[mode]]
 name = "func"
 sdc = ["constraints/kolda_ipr_func.sdc"]
+vars = { PERIOD_PS = "952" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kolda_ipr_shift.sdc"]
+vars = { PERIOD_PS = "952" }
 
 # scan capture, stuck-at and at-speed launch off capture, with scan_en timed
 [[mode]]
 name = "capture"
 sdc = ["constraints/kolda_ipr_capture.sdc"]
+vars = { PERIOD_PS = "952" }
 
 [[macro]]
 name = "fakeram_256x128"
