@@ -1,6 +1,6 @@
 # Setup at SS in functional mode on a stage's database, by class of path
-# STAGE names the stage. Wires are estimated from placement, or from the global route where the
-# stage has one. The report gives the worst and total negative slack, the failing endpoints by unit,
+# STAGE names the stage. Wires come from the stage's extraction, or are estimated from the global
+# route or from placement. The report gives the worst and total negative slack, the failing endpoints by unit,
 # and the worst paths (one an endpoint) by class, each with its delay split into cells and wires and
 # its cell delay by threshold voltage. It goes to $build/$STAGE/path_classes.rpt.
 #
@@ -19,12 +19,20 @@ set stage $::env(STAGE)
 read_stage $stage
 read_constraints
 set_case_analysis 0 [get_ports scan_en]
-if {$stage in {global_route route eco fill final} && ![catch {estimate_parasitics -global_routing}]} {
+if {[file exists $build/$stage/wires.spef]} {
+    read_spef $build/$stage/wires.spef
+    set wires "extraction"
+} elseif {$stage in {global_route route eco fill final} && ![catch {estimate_parasitics -global_routing}]} {
     set wires "global route"
 } else {
     estimate_parasitics -placement
     set wires "placement"
 }
+
+# The port budgets count from the mean clock arrival, which the constraints take as they are read,
+# so they are read again on the wires above.
+read_constraints
+set_case_analysis 0 [get_ports scan_en]
 set worst_count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 20}]
 
 proc unit_of {name} {
@@ -115,9 +123,26 @@ foreach path_end $paths {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         if {$first_arrival eq ""} {
+            # A register's or macro's clock to output counts as a cell stage.
             set first_arrival $arrival
             set previous $pin
             set previous_arrival $arrival
+            if {![is_port $pin]} {
+                set launch [get_cells -of_objects $pin]
+                set clock_arrival 0.0
+                if {$::clock_tree_built} {
+                    set clock_pin [lindex [get_pins -of_objects $launch -filter "is_clock"] 0]
+                    set clock_arrival [get_property $clock_pin arrival_max_rise]
+                    if {![string is double -strict $clock_arrival] || $clock_arrival < 0 || $clock_arrival > $::period_ps} {
+                        error "path classes: no clock arrival at [get_full_name $clock_pin] ($clock_arrival)"
+                    }
+                }
+                set delay [expr {$arrival - $clock_arrival}]
+                set cell [expr {$cell + $delay}]
+                set vt [vt_of [get_full_name $launch]]
+                dict set vt_delay $vt [expr {[dict get $vt_delay $vt] + $delay}]
+                incr stages
+            }
             continue
         }
         set delay [expr {$arrival - $previous_arrival}]
@@ -149,9 +174,26 @@ foreach line $lines {
     puts $report $line
 }
 puts $report ""
-puts $report "Paths by class"
+puts $report "Worst $worst_count paths by class"
 foreach {class count} $classes {
     puts $report [format "  %-12s %3d" $class $count]
+}
+
+# Worst path of each class among the worst endpoints
+set sample [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1]
+set first {}
+foreach path_end $sample {
+    set class [path_class [get_property $path_end startpoint] [get_property $path_end endpoint]]
+    if {![dict exists $first $class]} {
+        dict set first $class [format "%8.1f  %s -> %s" [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+puts $report ""
+puts $report "Worst path of each class among the [llength $sample] worst endpoints: slack (ps), start -> end"
+foreach class {ports "clock gates" "line SRAM" CfL loop other} {
+    set line [expr {[dict exists $first $class] ? [dict get $first $class] : "       -  none among them"}]
+    puts $report [format "  %-12s %s" $class $line]
 }
 close $report
 puts "path classes: $build/$stage/path_classes.rpt"
