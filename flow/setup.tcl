@@ -105,6 +105,15 @@ proc read_constraints {} {
     hold_nets
 }
 
+# Port budgets on the wires at hand
+# The budgets count from the register whose clock arrives nearest the mean, which the constraints
+# pick as they are read. Picked before the wires were estimated, that register made a port path read
+# up to 7 ps better than sign-off, which reads the constraints on its own extraction. A stage
+# therefore reads them again once its wires are estimated or extracted.
+proc budgets_on_wires {} {
+    read_strict_sdc constraints/kolda_ipr_capture.sdc
+}
+
 # Nets marked dont_touch in the database, such as the scan enable tree, are held in the timer too,
 # since repair reads only the timer's marks.
 proc hold_nets {} {
@@ -121,7 +130,9 @@ proc hold_nets {} {
 }
 
 # Cells that layout must not add
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# The scan flops stay free, so that repair can size a flop or give it a faster threshold voltage. It
+# adds no flop, and the scan swap gives every register its scan flop before any repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Extracted wires for timing
 # The parasitics go through a SPEF file, which the timer then reads for every corner loaded.
