@@ -173,6 +173,7 @@ read_constraints
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
+budgets_on_wires
 repair_timing -setup
 detailed_placement
 check_placement

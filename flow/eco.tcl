@@ -11,6 +11,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 file mkdir $build/eco
 set spef $build/eco/routed.spef
 extract_wires $spef
+budgets_on_wires
 
 # Margins kept at every corner
 # The sign-off extraction read setup up to 10 ps better than this one on the earlier layouts, and
@@ -44,6 +45,7 @@ if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_m
     source tools/eco_repair.tcl
     set spef $build/eco/repaired.spef
     extract_wires $spef
+    budgets_on_wires
 }
 puts $report [corner_lines "at closure"]
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/eco/closure.v

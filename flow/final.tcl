@@ -11,6 +11,7 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final/$design.v
 
 # Routed timing from extracted wires
 extract_wires $build/final/wires.spef
+budgets_on_wires
 set report $build/final/timing.rpt
 report_worst_slack -max > $report
 report_tns -max >> $report

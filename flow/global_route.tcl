@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment M2-M7 0.20
 # Repair on the wires of a first route, then the route again over the repaired cells
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
+budgets_on_wires
 repair_design
 repair_timing -hold_margin 10
 merge_hold_chains 10
@@ -71,6 +72,7 @@ write_stage global_route
 
 set report $build/global_route/timing.rpt
 estimate_parasitics -global_routing
+budgets_on_wires
 report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report

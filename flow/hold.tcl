@@ -15,6 +15,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # A margin of 20 ps doubled the hold buffers to 9,300 and overflowed the global route at the SRAM
 # pin edges.
 estimate_parasitics -placement
+budgets_on_wires
 repair_timing -hold -hold_margin 10
 merge_hold_chains 10
 estimate_parasitics -placement

@@ -312,6 +312,7 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+budgets_on_wires
 repair_design
 repair_timing -setup -few_cells
 detailed_placement
