@@ -36,7 +36,9 @@ global_route -congestion_report_file $congestion_report -guide_file $build/globa
 # The report lists each gcell over the adjusted capacity, with capacity and usage summed over the
 # layers of its direction, so a gcell two tracks over can be two layers one track over each. A
 # gcell fails the stage where its usage passes its whole capacity, the reserve included, and a
-# congested route is kept apart for its pictures.
+# congested route is kept apart for its pictures. Each layer's capacity is cut by the reserve and
+# rounded down, so the whole capacity is at least the reported one over 0.8, rounded up: a gcell under
+# an M6 strap over a macro reports 1 for a whole capacity of 2.
 set reserve 0.20
 set over_adjusted 0
 set over_one 0
@@ -49,7 +51,7 @@ if {[file exists $congestion_report]} {
             if {$usage - $capacity > 1} {
                 incr over_one
             }
-            if {$usage > floor($capacity / (1.0 - $reserve))} {
+            if {$usage > ceil($capacity / (1.0 - $reserve) - 1e-9)} {
                 incr over_reserve
             }
         } elseif {[regexp {^\s*comment:} $line]} {
