@@ -263,11 +263,11 @@ def check_schedule(at_speed):
         raise SystemExit(f"stil: capture_at_speed has {len(pulses)} clock pulses")
     launch, capture = pulses
     rules = [
-        (launch >= 2856, "L >= S + 2,856 ps"),
-        (0 <= changes["0"] <= launch - period, "scan_en falls inside [S, L - 952 ps]"),
-        (capture - launch == period, "C = L + 952 ps"),
-        (capture <= changes["1"] <= unload - period, "scan_en rises inside [C, U1 - 952 ps]"),
-        (unload - capture >= 2856, "U1 >= C + 2,856 ps"),
+        (launch >= 3 * period, f"L >= S + {3 * period:,} ps"),
+        (0 <= changes["0"] <= launch - period, f"scan_en falls inside [S, L - {period} ps]"),
+        (capture - launch == period, f"C = L + {period} ps"),
+        (capture <= changes["1"] <= unload - period, f"scan_en rises inside [C, U1 - {period} ps]"),
+        (unload - capture >= 3 * period, f"U1 >= C + {3 * period:,} ps"),
     ]
     broken = [rule for held, rule in rules if not held]
     if broken:
@@ -283,7 +283,10 @@ def main():
     parser.add_argument("--title", required=True, help="comment at the head of the file")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--period", type=int, default=952, help="capture clock period in ps, the grade's functional period")
     args = parser.parse_args()
+    CAPTURE["period"] = args.period
+    CAPTURE["pulse"] = ((0, "U"), (args.period // 2, "D"))
     for path in (args.out, args.report):
         if path and os.path.exists(path):
             os.remove(path)
@@ -385,7 +388,7 @@ def main():
     lines += ["// Shift clocks are 200 MHz, rising 1.5 ns into the period and falling at 4 ns. Inputs change",
               "// at the start of the period and outputs are strobed 0.5 ns before the edge, so the first",
               "// strobe of an unload sees the captured value of each chain's last cell. Capture clocks are",
-              "// 952 ps pulses that rise at the start of the period. The capture table has no strobe, so",
+              f"// {CAPTURE['period']} ps pulses that rise at the start of the period. The capture table has no strobe, so",
               "// outputs stay masked there.",
               "Timing {"]
     for table, timing in TABLES.items():
@@ -447,10 +450,10 @@ def main():
     lines += ["  }", "",
               "  // Launch off capture. S is the last shift edge, L the launch edge, C the capture edge and U1",
               "  // the first shift edge after C. The scan enable constraints time these rules:",
-              f"  //   scan_en falls inside [S, L - 952 ps] and L >= S + 2,856 ps (here at S + {schedule['fall']:,} ps,",
+              f"  //   scan_en falls inside [S, L - {CAPTURE['period']} ps] and L >= S + {3 * CAPTURE['period']:,} ps (here at S + {schedule['fall']:,} ps,",
               f"  //   with L = S + {schedule['launch']:,} ps)",
               "  //   scan_en stays 0 from its fall until after C, and no clock edge comes while it changes",
-              f"  //   scan_en rises inside [C, U1 - 952 ps] and U1 >= C + 2,856 ps (here at C + {schedule['rise']:,} ps,",
+              f"  //   scan_en rises inside [C, U1 - {CAPTURE['period']} ps] and U1 >= C + {3 * CAPTURE['period']:,} ps (here at C + {schedule['rise']:,} ps,",
               f"  //   with U1 = C + {schedule['unload']:,} ps)",
               "  //   rst_n and the functional inputs change only in V1, and hold from L to C",
               "  //   no clock edge between S and L, or between C and U1",

@@ -58,7 +58,7 @@ if {$side eq "model"} {
     error "SIDE must be model or flat"
 }
 
-create_clock -name clk -period 952 [get_ports clk]
+create_clock -name clk -period $::env(PERIOD_PS) [get_ports clk]
 set_propagated_clock [get_clocks clk]
 if {$side eq "model"} {
     set cell [get_lib_cells */$design]

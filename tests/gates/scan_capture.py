@@ -338,7 +338,9 @@ def write_bench(path, ports, registers, parities, totals, macros, shifts, states
     routine("task", "random_pattern_inputs", randomize)
     routine("task", "shift_pattern_inputs", [f"{name} = {value};" for name, value in resting.items()])
 
-    lines.append(BENCH_BODY.replace("SEED", str(seed)))
+    body = BENCH_BODY.replace("SEED", str(seed)).replace("ONE_PERIOD", f"{PERIOD / 1000:.3f}")
+    body = body.replace("FIRST_HALF", f"{(PERIOD - PERIOD // 2) / 1000:.3f}").replace("SECOND_HALF", f"{PERIOD // 2 / 1000:.3f}")
+    lines.append(body)
     lines.append("endmodule")
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
@@ -383,7 +385,7 @@ BENCH_BODY = """  function automatic logic [127:0] random_word();
     #1.0;
   endtask
 
-  // Vectors V1 to V6 of the at-speed capture, 952 ps each. The RTL gets the loaded state and the
+  // Vectors V1 to V6 of the at-speed capture, one capture period each. The RTL gets the loaded state and the
   // macros' contents in V1, and its clock pulses with the netlist's at L and C.
   task automatic capture(int state);
     int sram_count = 0;
@@ -398,27 +400,27 @@ BENCH_BODY = """  function automatic logic [127:0] random_word();
     force_macros_reference();
     hide_macros();
     deposit_state();
-    #0.476;
+    #FIRST_HALF;
     release_state();
     release_macros_gates();
     release_macros_reference();
-    #0.476;
+    #SECOND_HALF;
 
-    #0.476;
+    #FIRST_HALF;
     if (SCAN_EN_LATE)
       scan_en = 1'b0;
-    #0.476;
+    #SECOND_HALF;
 
     clk = 1'b1;
     reference_clk = 1'b1;
-    #0.476;
+    #FIRST_HALF;
     clk = 1'b0;
     reference_clk = 1'b0;
-    #0.476;
+    #SECOND_HALF;
 
     clk = 1'b1;
     reference_clk = 1'b1;
-    #0.476;
+    #FIRST_HALF;
     clk = 1'b0;
     reference_clk = 1'b0;
     sample_state();
@@ -430,12 +432,12 @@ BENCH_BODY = """  function automatic logic [127:0] random_word();
       end
     end
     $display("state %0d: rst_n %0d, %0d flops capture unknown macro data", state, rst_value, sram_count);
-    #0.476;
+    #SECOND_HALF;
 
     scan_en = 1'b1;
-    #0.952;
+    #ONE_PERIOD;
 
-    #0.952;
+    #ONE_PERIOD;
   endtask
 
   initial begin
@@ -512,7 +514,7 @@ def run(arguments, report):
     if arguments.fault == "scan_en_high":
         report.append("fault scan_en_high: scan_en stays high through the capture pulses")
     if arguments.fault == "scan_en_late":
-        report.append("fault scan_en_late: scan_en falls 476 ps before the launch edge, inside the block's period")
+        report.append(f"fault scan_en_late: scan_en falls {PERIOD // 2} ps before the launch edge, inside the block's period")
     names = [instances[index][1] for chain in order for index in chain]
     registers = [register_name(name) for name in names]
     for name, register in zip(names, registers):
@@ -604,10 +606,13 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "files.f"), help="RTL file list")
     parser.add_argument("--rtl-cells", nargs="*", default=sorted(glob.glob(os.path.join(ROOT, "tb", "cells", "*.v"))),
                         help="cell models that the RTL instantiates")
+    parser.add_argument("--period", type=int, default=952, help="capture clock period in ps, the grade's functional period")
     parser.add_argument("--states", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fault", choices=FAULTS, help="a deliberate fault, to see the bench fail")
     arguments = parser.parse_args()
+    global PERIOD
+    PERIOD = arguments.period
 
     # A report left from an earlier run must not stand if this one crashes.
     with open(arguments.report, "w") as output:
