@@ -94,6 +94,34 @@ port                        ``func``      ``shift``     reason
                                                         one budget in both modes.
 =========================== ============= ============= ==================================================
 
+The 1.2 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The same RTL and hard block also run at 1.2 GHz: 833 ps at SS, 0.63 V and 100 C, with the same 30 ps
+setup and 8 ps hold uncertainty, outline, pins, macros and abstract, signed off as level
+``kolda_ipr_1200``. Every cycle count stays as it is, and scan shift stays at 200 MHz. Each port keeps
+its share of the period: its 1.05 GHz budget times 833 / 952, to the nearest ps. The constraints take
+the period as their one parameter and compute every budget this way, so the two grades cannot drift
+apart.
+
+=========================== ============= ============= ==================================================
+port                        1.05 GHz      1.2 GHz       reason
+=========================== ============= ============= ==================================================
+``desc_``                   430 ps        376 ps        the grade's limits
+``res_``                    619 ps        542 ps        the grade's limits (65% of the period)
+``recon_``                  475 ps        416 ps        the grade's limits
+``rst_n``                   300 ps in     263 ps in     the same share of the cycle outside, so the
+                                                        reset keeps the same share inside to cross half
+                                                        the core
+``ext_``, ``edge_``         475 ps        416 ps        the same half-cycle split as ``recon_``
+``scan_in``, ``scan_out``   475 ps        416 ps        the north edge's budget, as in ``func``
+in ``func``, ``capture``
+``scan_in``, ``scan_out``   3,500 ps in,  3,500 ps in,  shift stays at 200 MHz, so its protocol and
+in ``shift``                1,000 ps out  1,000 ps out  budgets do not change
+``scan_en`` in ``capture``  1,904 ps      1,666 ps      two of the protocol's three functional periods,
+                                                        with the same multicycle paths
+=========================== ============= ============= ==================================================
+
 Descriptor port
 ---------------
 
@@ -1274,6 +1302,10 @@ Stage budget. A register-to-register stage at SS has 952 ps, less 30 ps of setup
 of skew allowance, about 100 ps of clock to output, 37 ps of setup and 15 ps of clock OCV, which
 leaves 720 ps. The 5% late derate on the data path brings that to 720 / 1.05 = 686 ps, so logic and
 wire of a stage are designed to about 700 ps.
+At 1.2 GHz the same terms leave 833 - 232 = 601 ps, and 601 / 1.05 = 572 ps of logic and wire. The
+neighbour loop's longest stages (the edge unit's filtered edge stores and DC sums) took about 600 ps
+of cells at the first placement, so the grade closes only with faster cells on those stages, an LVT or
+SLVT launching flop among them (run record "The 1.2 GHz grade: first placement and its worst paths").
 
 SRAM read. A line SRAM read gives its data 218 ps after the clock in the macro's typical view, 240 ps
 with the 10% derate that the typical-only view carries. It is captured by the read capture register
