@@ -416,6 +416,7 @@ check_signoff:
 # The 1.2 GHz grade's configuration, its locked limits and its design file, which the bench, coverage
 # and mutants of check_signoff serve unchanged
 check_grade:
+	@mkdir -p $(BUILD)
 	signoff run signoff/$(DESIGN)_1200.toml -D build=build/1200 --only lock,design --out $(BUILD)/signoff_grade -j $(THREADS) \
 		> $(BUILD)/signoff_grade.log 2>&1; status=$$?; cat $(BUILD)/signoff_grade.log; \
 		test $$status -eq 0 && tail -1 $(BUILD)/signoff_grade.log | grep -E '^SIGNOFF (PASS|PARTIAL) ' | grep -qvE 'failed:|error'
