@@ -179,6 +179,25 @@ foreach {class count} $classes {
     puts $report [format "  %-12s %3d" $class $count]
 }
 
+# Cells on the worst paths by threshold voltage, each cell counted once
+set critical [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1]
+set seen {}
+foreach path_end $critical {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[is_port $pin]} continue
+        dict set seen [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+set by_vt {SLVT 0 LVT 0 RVT 0 macro 0}
+foreach name [dict keys $seen] {
+    dict incr by_vt [vt_of $name]
+}
+puts $report ""
+puts $report [format "Cells on the %d worst paths (one an endpoint, slack up to %.1f ps): %d, SLVT %d, LVT %d, RVT %d, macros %d" \
+    [llength $critical] [get_property [lindex $critical end] slack] [dict size $seen] [dict get $by_vt SLVT] \
+    [dict get $by_vt LVT] [dict get $by_vt RVT] [dict get $by_vt macro]]
+
 # Worst path of each class among the worst endpoints
 set sample [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1]
 set first {}
