@@ -172,17 +172,169 @@ It counted ``cells_moved`` 1. The stage's own comparison of the same DEF failed 
 ``no free spare implements AO21 within 10.0 um of (52.32, 89.96) for gate slot_0; the nearest is
 spare_cfl_00_AO21_0 (AO21x1_ASAP7_75t_L) at 15.36 um``.
 
+Stops on a bad patch
+--------------------
+
+Two stops of the stage had never been seen to fail: the one on any line in the router's violation
+report or any antenna violation, and the one on a setup or hold miss after the patch where the base
+met it. Each was given patches of its own in ``tests/eco/``, whose first line says which stop they
+are for. Every run below started from release 2.0's final database, copied with its synthesis
+netlist to a build folder of its own (``BUILD``), and ran only this stage::
+
+    make BUILD=BUILD THREADS=4 -o BUILD/final/kolda_ipr.odb metal_eco METAL_ECO_PATCH=tests/eco/PATCH.v
+
+The good patch, run the same way (run E1, 28 s), gave a stage report equal byte for byte to the one
+of the release layout above.
+
+======= =========================================== =========================================================
+run     patch                                       commit and tree
+======= =========================================== =========================================================
+E1      ``tests/eco/metal_trial.v``                 95e4dd5, clean
+E2      ``tests/eco/bad_timing.v``                  95e4dd5, only the new patches uncommitted
+E3      ``tests/eco/bad_route_crowd.v``             e42d394, with uncommitted edits of ``doc/design_review.rst``
+                                                    and this record, and new run records, none read by
+                                                    the stage
+E4      ``tests/eco/bad_route_supply.v``            81a02a4, with an uncommitted edit of the Makefile
+                                                    outside this stage's lines
+======= =========================================== =========================================================
+
+The timing stop
+~~~~~~~~~~~~~~~
+
+``bad_timing.v`` puts two spare buffers in series ahead of the D pin of
+``u_edge.g_raw_above[19].store[3][4]``, the endpoint of the worst setup path at SS. The mapper took
+``spare_floor_03_BUF_0`` and ``spare_floor_03_BUF_1`` (BUFx4f, 9.12 and 5.68 um from their
+centroids). The router left no violation on the 5 touched nets, the DEF comparison passed, and the
+stage stopped at its last check (run E2, 27 s)::
+
+    metal ECO: setup -39.10307312011719 ps, hold 29.088409423828125 ps at slow after the patch
+
+The buffers add 29.85 ps and 21.50 ps to the path, and the AO331 that drives them slows by 3.04 ps
+under its new load. The sharper edge at the D pin gives back 6.18 ps of setup time.
+
+============================================== ============ ============ ============
+run E2                                         setup at SS  TNS at SS    hold at FF
+============================================== ============ ============ ============
+final stage, worst                             +9.21 ps     0.00 ps      +10.91 ps
+after the patch, worst                         -39.10 ps    -39.10 ps    +10.91 ps
+final stage, through the moved pin             +9.21 ps
+after the patch, through the moved pin         -39.10 ps
+============================================== ============ ============ ============
+
+The router stop
+~~~~~~~~~~~~~~~
+
+We could not make this stop fire with a patch. The router loads the wires already in the layout but
+may move them to make way, and it cleared every patch that it was given.
+
+* ``bad_route_crowd.v`` has 63 gates, three sets of 21 gates of 16 spare functions, reading nets
+  driven 15 to 30 um (Manhattan) away and driving 126 moved pins, so 393 nets are rerouted around
+  the lane clusters ``spare_lanes_04`` to ``_06``. The router's count went 19, 1, 0 and 0 over its
+  iterations and its report was empty, so the stop passed. The stage then stopped at the timing
+  check with setup at -3874.24 ps, since the patch scrambles the logic on purpose (run E3, 30 s).
+* ``bad_route_supply.v`` moves the VDD pin of a cell onto a spare buffer's output, a pin that lies
+  on the row's rail. The router refused the net before routing it, naming the signal net and the
+  supply pin, so the stage ended on the ``detailed_route`` line and never reached the stop (run E4,
+  13 s).
+* Two scratch patches were not kept. One used all 21 gates of ``spare_floor_01``, near the
+  global route's most congested spot at the left edge of the line memory ``u_nbr_store.u_line_c0``,
+  and was routed clean after a first iteration with 5 violations. The other put a spare buffer into the clock tree ahead of
+  ``clkbuf_2_0_0_clk``, and the stage ended in its base timing, since no data path runs through a
+  clock pin.
+
+The stop's own lines were then run in a scratch session at 95e4dd5 that read run E1's database, once
+on an empty violation report and once on a report of one line. The first passed and the second
+stopped with ``metal ECO: 1 lines of router violations and 0 antenna violations``. So the stop
+works on what the router reports, and it was left as it is. Its antenna half still judges nothing,
+since the kit has no antenna rules.
+
+Findings, with no change made to the stage:
+
+* After the timing stop and the DEF comparison stop, the stage deletes only its database. The DEF,
+  netlist and SPEF of the rejected patch stay in ``BUILD/metal_eco``, where a sign-off run with
+  ``-D stage=metal_eco`` would read them. After the router stop, the last good run's database and
+  DEF stay. The good patch must be run again before any sign-off of the stage.
+* The timing stop compares worst slacks. On a base that meets timing, as here, any new miss stops
+  the stage. On a base that already misses, a new path that misses by less than the base's worst is
+  not caught.
+* A supply pin or a clock pin in a patch ends in an error of the router or the timer, not in a
+  message of the stage.
+
+Sign-off checks of the trial
+----------------------------
+
+The trial's DEF from run E1 was streamed to GDS as the Makefile streams the final stage's (run S1,
+95e4dd5, clean tree, 12 s, 299 cells, 0 errors, the SRAM macros kept as black boxes)::
+
+    klayout -zz -rd def_file=BUILD/metal_eco/kolda_ipr.def -rd gds_file=BUILD/gds/kolda_ipr.gds -r flow/gds.py
+
+Sign-off takes its GDS from ``$build/gds/kolda_ipr.gds``, and an included configuration can't
+override that entry, so the trial's GDS was written there in the trial's own build folder and the
+trial configuration was left unchanged. Each check then ran alone, with an output folder of its own::
+
+    signoff run signoff/kolda_ipr_metal_trial.toml -D build=BUILD -D stage=metal_eco --only CHECK --out OUT -j 4
+
+======= ====== ======================= ======== ===========================================================
+run     check  result                  time     commit and tree
+======= ====== ======================= ======== ===========================================================
+S2      drc    PASS, 3 of 3 items      677 s    95e4dd5, clean
+S3      lvs    PASS, 7 of 7 items      108 s    95e4dd5, with uncommitted edits of three layout scripts
+                                                and a new one, none named in the sign-off configuration
+S4      slack  PASS, 54 of 54 items    671 s    as S3
+======= ====== ======================= ======== ===========================================================
+
+Each run ended ``SIGNOFF PARTIAL kolda_ipr_metal_trial (not signed off)``, as a run with
+``--only`` does. The equivalence check was not run, since it fails by design on a trial whose RTL
+is not committed.
+
+DRC (run S2) found the GDS equal to the database (0 wires, vias or pins missing, 0 cells differing)
+and 0 markers in the judged rules. It noted 56,170 markers in 14 rules that stock blocks break too,
+and that the deck ran on 77 of the die's 384 windows. None of those windows holds a spare of the
+patch. Three of them hold stretches of 8 of the 19 touched nets (the four new enables near the slot
+clock gates and the four entry enables), so run S2 covers only part of the patch's wires.
+
+To cover them we ran the flow's ASAP7 KLayout deck (a copy outside the project, set to 4 threads)
+on the same clip of the final GDS and of the trial's GDS, from (27, 76) to (74, 113) um, which holds
+every wire of the 19 touched nets. The clips were compared marker by marker. The final's clip
+has markers of its own in many rules, about half of them within 1 um of the clip's edge. A deck run
+on a clip is no sign-off verdict, so only the difference between the two clips counts here. In every
+rule but two, the trial's clip has exactly the markers of the final's. The patch's wires added 8
+markers and removed 2 in M4.S.5, and added 2 in M5.S.5. Both are wire spacing rules that the
+technology LEF does not give the router, and sign-off counts them among the stock markers that it
+does not judge.
+
+LVS (run S3) traced the GDS's metal and vias to every pin, since the kit has no LVS deck::
+
+    PASS  lvs          7 of 7 items passed, 108 s
+          opens: 0 of 92944 nets open; shorts: 0 shorts; ports: 0 of 336 ports lack their label
+
+Slack (run S4) passed in all three modes at SS, TT and FF. Its note says that paths through the
+SRAMs are estimates, since their timing views are typical only. Neither worst path below passes
+through an SRAM.
+
+============================================ ============ ==========================================
+                                             worst        path
+============================================ ============ ==========================================
+setup, release 2.0 final (recorded)          +9.74 ps
+setup, trial (func and capture at SS)        +9.63 ps     ``edge_ready`` to ``u_edge_out.out_data[20]``
+hold, release 2.0 final (recorded)           +10.92 ps
+hold, trial (func, shift, capture at FF)     +10.92 ps    ``u_edge.blk[53]`` to ``u_edge.u_dc.chunk[0][0][1]/SI``
+============================================ ============ ==========================================
+
+The worst setup path starts at an input port, away from the patch, and moved by 0.11 ps. The
+stage's own timing of the trial's reg-to-reg paths gave +9.23 ps at SS, as above.
+
 Not done
 --------
 
 * The patched netlist was not compared with the RTL or run in a testbench, beyond the random
   simulation above. Sign-off's equivalence check would fail it by design, since the trial has no RTL
   change.
-* The stage's stops on a router violation and on a new timing miss were not seen to fail, since no
-  patch tried gave either. Its antenna stop can't fail in this kit, whose LEF has no antenna rules,
-  so it judges nothing.
-* Sign-off's DRC, LVS, timing and power checks were not run on the trial's DEF, and no GDS was
-  written for it.
+* The router stop was not seen to fail on a patch, only on a report of one line in a scratch
+  session. Its antenna half can't fail in this kit, whose LEF has no antenna rules.
+* Sign-off's DRC sampled 77 of the 384 windows, which hold no spare of the patch and only part of
+  its wires. The rest was checked only by the flow's deck on a clip. Sign-off's power, IR,
+  electrical, clocks and other timing checks were not run on the trial, nor its equivalence check.
 * Inputs are never tied high, so the TIEHI cell of each cluster stays unused.
 * The mapping is greedy in the order of known pins, so a later gate can find its nearest spare
   taken. The reach of 20 um is a chosen figure, not a swept one.
