@@ -9,6 +9,16 @@ read_constraints
 set stage metal_eco
 set patch $::env(ECO_PATCH)
 file mkdir $build/$stage
+
+# A stopped run must leave no layout of this stage, neither its own nor an earlier patch's, since
+# sign-off can judge the stage's DEF.
+proc drop_outputs {} {
+    foreach suffix {odb def v} {
+        file delete $::build/$::stage/$::design.$suffix
+    }
+    file delete $::build/$::stage/wires.spef
+}
+drop_outputs
 set block [ord::get_db_block]
 set report [open $build/$stage/metal_eco.rpt w]
 
@@ -151,6 +161,7 @@ proc patch_lines {label pins} {
 
 set moved_pins [get_pins [lmap move $eco_moves {string cat [lindex $move 0] / [lindex $move 1]}]]
 extract_wires $build/$stage/base.spef
+budgets_on_wires
 puts $report [corner_lines base]
 puts $report [patch_lines base $moved_pins]
 foreach corner $corners {
@@ -236,6 +247,7 @@ if {$violations > 0 || $antennas != 0} {
 }
 
 extract_wires $build/$stage/wires.spef
+budgets_on_wires
 puts $report [corner_lines patched]
 puts $report [patch_lines patched $moved_pins]
 
@@ -248,7 +260,7 @@ set compared [catch {exec python3 flow/metal_eco.py compare --before $build/fina
 puts $report [exec cat $build/$stage/wires.rpt]
 close $report
 if {$compared} {
-    file delete $build/$stage/$design.odb
+    drop_outputs
     error "metal ECO: the DEF comparison failed, see $build/$stage/wires.rpt\n$message"
 }
 
@@ -276,7 +288,7 @@ foreach corner $corners {
     set setup [sta::worst_slack -max -scene $corner]
     set hold [sta::worst_slack -min -scene $corner]
     if {($setup < 0 && $setup < $base_setup) || ($hold < 0 && $hold < $base_hold)} {
-        file delete $build/$stage/$design.odb
+        drop_outputs
         error "metal ECO: setup $setup ps, hold $hold ps at $corner after the patch"
     }
 }

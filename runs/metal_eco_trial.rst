@@ -248,12 +248,26 @@ stopped with ``metal ECO: 1 lines of router violations and 0 antenna violations`
 works on what the router reports, and it was left as it is. Its antenna half still judges nothing,
 since the kit has no antenna rules.
 
-Findings, with no change made to the stage:
+We then capped the router's iterations for the crowding patch with a test setting of the stage, at
+one and at none (runs E5 and E6, release 2.0's final database, commit ``e42d394`` with the stage's
+edits below uncommitted). The first pass left 19 violations in both, and the router's closing pass
+still cleared them, so the report was empty and the stage again stopped only at its timing check.
+The setting served no other purpose and was taken out again. The router stop therefore stays seen
+to fail only on a report of one line, not on a patch.
 
-* After the timing stop and the DEF comparison stop, the stage deletes only its database. The DEF,
-  netlist and SPEF of the rejected patch stay in ``BUILD/metal_eco``, where a sign-off run with
-  ``-D stage=metal_eco`` would read them. After the router stop, the last good run's database and
-  DEF stay. The good patch must be run again before any sign-off of the stage.
+Findings:
+
+* After the timing stop and the DEF comparison stop, the stage deleted only its database. The DEF,
+  netlist and SPEF of the rejected patch stayed in ``BUILD/metal_eco``, where a sign-off run with
+  ``-D stage=metal_eco`` would read them, and after the router stop the last good run's files
+  stayed. The stage now deletes its database, DEF, netlist and SPEF when it starts and at each of
+  its stops. Run again on ``bad_timing.v`` (run E7), it stopped as before and left none of them, and
+  the good patch (run E8) then passed.
+* The stage now reads the port budgets again on its extraction, as every layout stage does from
+  release 2.1 (run record "The 1.2 GHz grade: closure"). In run E8 it read release 2.0's base at
+  +2.94 ps of setup at SS, where run E1 read +9.21 ps and sign-off +9.74 ps, because a session with
+  the slow and fast corners loaded takes another register as the ports' reference. The timing stop
+  compares the base and the patch in one session, so this does not bear on it.
 * The timing stop compares worst slacks. On a base that meets timing, as here, any new miss stops
   the stage. On a base that already misses, a new path that misses by less than the base's worst is
   not caught.
