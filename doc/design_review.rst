@@ -177,4 +177,31 @@ B17   A fix as large as release 1.4's, 71 full adders  low      None in the layo
       and 70 OR2 in the CfL capture, needs more of              functions that past fixes used, at 2.4% of the
       those two cells than the west regions' clusters           placed cells. Such a fix draws on the line
       hold (66 each).                                           region or stays an all-layer ECO.
+B18   At 833 ps the leakage recovery read +10.01 ps of high     Each stage reads the constraints again once its  sign-off slack; ``flow/path_classes.tcl``
+      setup, and a fresh session at SS on the same              wires are estimated or extracted                 on the final stage; run record "The 1.2
+      extraction +3.7 ps, on ``edge_ready`` to the              (``budgets_on_wires``). A session with several   GHz grade: closure"
+      edge port's skid FIFO clock gate. The                     corners still picks the register over all of
+      constraints pick the register that port budgets           them, so the flow's port slack stays a few ps
+      count from as they are read, and each stage read          from sign-off's either way.
+      them before its wires were estimated or
+      extracted. B16's re-timing did not reach it.
+B19   Release 2.0's placement region for the SRAM      medium   Regions over both channels and at the output     ``flow/region_probe.tcl`` (392 of 392 in
+      channel registers got no member, since the                ports' pins, whose members are matched with the  the channel); no gcell over capacity at an
+      database escapes the brackets in their names and          escapes taken out. The stage fails on a region   SRAM edge on either grade; run record
+      the region matched the RTL names, so the luma             without members.                                 "Placement regions for the SRAM channels
+      read captures stood up to 60 um outside their                                                              and the output ports"
+      channel and the chroma ones 90 um.
+B20   The output port's registers and skid FIFO stood  medium   The regions above keep ``u_out_if`` and          ``recon_ready`` at placement from +17.1 to
+      150 um west of the ``recon_`` pins, so the raw            ``u_edge_out`` at their pins, where repair       +52.7 ps at 833 ps; same run record
+      ``recon_ready`` and the ``recon_`` outputs                builds the ready trees.
+      crossed the die within their port budgets.
+B21   Scan flops were barred from repair, so a         medium   The scan flops are free for repair, which adds   run record "The 1.2 GHz grade: closure"
+      launching flop of the neighbour loop stayed an            none but sizes them and gives them faster
+      RVT SDFHx1 with 137 ps of clock to output, the            threshold voltages.
+      largest stage of the grade's worst path.
+B22   The global route gate took a gcell's whole       low      The gate rounds up, since each layer's capacity  the same stage with capacity taken away
+      capacity as its reported capacity over 0.8                is cut by the reserve and rounded down.          over the CfL buffers stops with 1,205
+      rounded down, so a gcell over a CfL buffer with                                                            gcells past the reserve; same run record
+      1 track reported and 2 used stopped the build,
+      while the router found a free track there.
 ===== ================================================ ======== ================================================ ==========================================
