@@ -69,6 +69,110 @@ while {[llength $pending] > 0} {
 
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# SRAM channel clock gates
+# The write gate of each pair and the capture gate of each macro drive 128 to 136 flops spread
+# along an 84 um channel, so the tree builder gives each a subtree of three levels below the gate
+# and hangs the gate on a leaf. At 833 ps the chroma write register then came 42 ps after the mean
+# arrival at SS, and every flop is a port register of scan_en in capture mode, whose limit is 5% of
+# the period. Each such gate whose flops arrive more than 10 ps after the mean of all registers
+# gets a buffer of its own beside it, fed from the tree net that brings its flops closest to that
+# mean. This runs before the SRAMs are hung, whose targets follow their write registers.
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e9 && $arrival < 1e9} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "cts: no clock arrival among [llength $pins] pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc gated_sinks {gate} {
+    set sinks {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match *u_macro* [get_full_name $pin]]} {
+        lappend register_clocks $pin
+    }
+}
+set register_mean [mean_arrival $register_clocks]
+foreach gate [$block getInsts] {
+    set plain [string map {\\ {}} [$gate getName]]
+    if {![regexp {^u_nbr_store\.(g_pair\[[01]\]\.u_write_gate|g_channel\[[0-3]\]\.u_capture_gate)\.} $plain]} continue
+    set sinks [gated_sinks $gate]
+    set late [expr {[mean_arrival $sinks] - $register_mean}]
+    if {$late <= 10.0} {
+        puts [format "cts: %s flops %.1f ps after the mean, left on the tree" $plain $late]
+        continue
+    }
+    set pin [$gate findITerm CLK]
+    set old_net [$pin getNet]
+    set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    lassign [$gate getLocation] x y
+    set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
+    $buffer setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block ${name}_clock]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm Y] connect $gate_net
+    $pin disconnect
+    $pin connect $gate_net
+
+    set candidates {}
+    foreach entry $tree_nets {
+        lassign $entry net net_x net_y driver_arrival
+        if {[string is double -strict $driver_arrival] && $driver_arrival < $gate_arrival - $late + 10.0} {
+            lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        }
+    }
+    set candidates [lrange [lsort -integer -index 1 $candidates] 0 11]
+    set best_net NULL
+    set best_error 1e12
+    foreach candidate $candidates {
+        set net [lindex $candidate 0]
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $sinks] - $register_mean)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_net $net
+        }
+        [$buffer findITerm A] disconnect
+    }
+    if {$best_net eq "NULL"} {
+        error "cts: no tree net times $plain"
+    }
+    [$buffer findITerm A] connect $best_net
+    estimate_parasitics -placement
+    puts [format "cts: %s flops %.1f ps after the mean, now %.1f ps by its own buffer on %s" $plain $late \
+        [expr {[mean_arrival $sinks] - $register_mean}] [$best_net getName]]
+}
+estimate_parasitics -placement
+
 foreach sram $line_srams {
     set pin [$sram findITerm clk]
     set box [$pin getBBox]
