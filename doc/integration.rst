@@ -10,11 +10,13 @@ SoC's power grid on M9. The streams and their rules are given in the specificati
 "Ports" to "Residual, external and output streams") and in the interface document, and are not
 repeated here.
 
-Figures from the final layout or from sign-off are those of the release 2.0 candidate's sign-off
-run: ``make signoff`` on a fresh clone of commit ``90528da`` with an empty build folder (run record
-"Release 2.0"), unless the text names another run. The release run on a fresh clone of the release commit ``31b7136``
-gave the same figures and the same final DEF and netlist, and its views are the hand-off views
-(record "Release 2.0: sign-off and views on a clean checkout"). Release 2.0's layout is built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.05 GHz block,
+described below, and the 1.2 GHz grade (section "The 1.2 GHz grade"). Figures from the final layout
+or from sign-off are those of the release 2.1 candidates' sign-off runs: ``make signoff`` and ``make
+views`` on fresh clones of commit ``b66e8ad`` with empty build folders, one for each grade (run record
+"Release 2.1"), unless the text names another run. The release runs on fresh clones of the release
+commit are recorded in "Release 2.1: sign-off and views on a clean checkout", and their views are the
+hand-off views. Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 
@@ -24,14 +26,14 @@ item                        value                             source
 die                         235.872 x 158.760 um              outline fixed at RTL freeze
 core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
 synthesized cells           77,658                            sign-off size, synthesis of ``rtl/``
-placed cells                90,117                            final DEF, without fill and taps
+placed cells                91,031                            final DEF, without fill and taps
 spare cells                 2,170 in 70 clusters              ``make cell_classes``, section
                                                               "Spare cells and metal-only changes"
 scan flops                  19,244                            final netlist
-hold buffers                975, none on the SRAM inputs      ``make hold_classes``
+hold buffers                1,350, none on the SRAM inputs    ``make hold_classes``
 ``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        3,319 (3.7%), 19,615 (21.8%),     ``make vt_mix``
-                            67,183 (74.6%)
+SLVT, LVT, RVT cells        4,076 (4.5%), 21,216 (23.3%),     ``make vt_mix``
+                            65,739 (72.2%)
 =========================== ================================= ====================================
 
 Views
@@ -83,7 +85,7 @@ The top must therefore give the block's Liberty cell a cell-delay derate of exac
 and 1.05 on cell delays gives the block that already; a top with other figures must set the block's
 cell apart at 0.95 and 1.05. With that derate, ``make views`` found every port's worst setup and
 hold slack from each Liberty view within 1 ps of flat timing of the views' netlist and SPEF under
-the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports, largest difference 0.70 ps at SS, 0.42 ps at TT and 0.47 ps at FF on the release 2.0 layout; the stage
+the same constraints, at SS, TT and FF (``kolda_ipr_ports.rpt``, 332 ports, largest difference 0.75 ps at SS, 0.39 ps at TT and 0.44 ps at FF on the release 2.1 layout; the stage
 fails beyond 1 ps). Without it, the clock-to-output arcs read up to 23.6 ps
 optimistic for setup and 22.4 ps for hold at TT on the release 1.0 layout, which was not measured
 again on this one. The written SDCs carry the block's derates in full, so a flat run that reads
@@ -97,9 +99,9 @@ comes from whichever corner's Liberty the top has loaded. Every output has a loa
 ``make views`` also times the views flat at each corner, in a session with that corner alone: the
 netlist, the SPEF and the capture-mode SDC, as a top would read them (release 1.0 used the
 functional SDC). The capture mode holds every functional path and the ``scan_en`` paths too. On the
-release 2.0 layout this gave +9.21 ps of setup at SS and +10.91 ps of hold at FF, the final
+release 2.1 layout this gave +9.23 ps of setup at SS and +10.22 ps of hold at FF, the final
 database's own worst slack on the same extraction to the hundredth of a ps (``kolda_ipr_timing.rpt``;
-the stage fails beyond 0.5 ps). Sign-off's own extraction reads +9.7 ps and +10.9 ps on the same
+the stage fails beyond 0.5 ps). Sign-off's own extraction reads +14.4 ps and +10.0 ps on the same
 layout.
 
 SRAM views
@@ -128,6 +130,74 @@ must be redone:
 
 If the real macros differ in size or pin side, the floorplan stage must be rerun, because each
 pair's channel is built around pins on the west edge of the unrotated macro.
+
+The 1.2 GHz grade
+-----------------
+
+The same RTL also comes as a 1.2 GHz hard block, signed off as level ``kolda_ipr_1200``, for an SoC
+whose video clock runs at 833 ps at SS. It has the 1.05 GHz block's die, pins, port edges, macros and
+abstract: the LEF that ``make GRADE=1200 views`` writes equals the 1.05 GHz block's, and both equal
+release 2.0's, byte for byte. An SoC can therefore place either block in the same spot and change
+only the netlist, SPEF, GDS, Liberty views and SDCs. ``make GRADE=1200`` builds it in
+``build/1200`` with the same scripts and constraints, whose only parameter is the period; the
+1.05 GHz block stays the default build.
+
+The grade keeps every cycle count, the test protocol and its 200 MHz shift, and the 30 ps setup and
+8 ps hold uncertainty. Its port budgets are the 1.05 GHz budgets scaled by 833 / 952 (specification,
+"The 1.2 GHz speed grade"):
+
+=================================================== ============ ============ ============ ============
+ports                                               direction    ``func``     ``shift``    ``capture``
+=================================================== ============ ============ ============ ============
+``rst_n``                                           in           263 ps       263 ps       263 ps
+``desc_valid``, ``desc_data``                       in           376 ps       376 ps       376 ps
+``desc_ready``                                      out          376 ps       376 ps       376 ps
+``res_valid``, ``res_data``                         in           542 ps       542 ps       542 ps
+``res_ready``                                       out          542 ps       542 ps       542 ps
+``recon_ready``, ``ext_valid``, ``ext_data``,       in           416 ps       416 ps       416 ps
+``edge_ready``
+``recon_valid``, ``recon_data``, ``recon_last``,    out          416 ps       416 ps       416 ps
+``ext_ready``, ``edge_valid``, ``edge_data``
+``scan_in``                                         in           416 ps       3,500 ps     416 ps
+``scan_out``                                        out          416 ps       1,000 ps     416 ps
+``scan_en``                                         in           held at 0    held at 1    1,666 ps,
+                                                                                           multicycle 3
+=================================================== ============ ============ ============ ============
+
+The grade's views are those of the 1.05 GHz block in kind and in name (``kolda_ipr_slow.lib`` and
+so on, in ``build/1200/views``), so a top must take them from the grade's folder. Their Liberty cell
+is ``kolda_ipr`` in both grades. The derate rule of section "Views" holds unchanged: the top gives
+the block's Liberty cell exactly 0.95 early and 1.05 late on cell delays. With it, ``make GRADE=1200
+views`` found every port's worst setup and hold slack from each Liberty view within 0.78 ps of flat
+timing (``kolda_ipr_ports.rpt``), and flat timing of the views at each corner gave the final
+database's worst slack to the hundredth of a ps (``kolda_ipr_timing.rpt``).
+
+The grade's sign-off run (run record "Release 2.1") gives these figures, beside the 1.05 GHz
+block's:
+
+=================================== ========================== ==========================
+figure                              1.05 GHz                   1.2 GHz
+=================================== ========================== ==========================
+setup at SS, TT, FF in ``func``     +14.4, +118.4, +168.1 ps   +13.5, +103.4, +146.5 ps
+hold at SS, TT, FF                  +25.4, +16.2, +10.0 ps     +25.3, +15.4, +9.7 ps
+``scan_en`` setup at SS, hold at FF +274.3, +78.7 ps           +147.0, +100.5 ps
+port register skew at SS            31.7 ps ``func``,          12.0 ps ``func``,
+                                    35.3 ps ``capture``,       28.1 ps ``capture``,
+                                    limit 47.6 ps              limit 41.65 ps
+mean clock arrival at SS            315.9 ps                   299.8 ps
+insertion at SS, earliest to latest 219.6 to 360.0 ps          222.1 to 327.8 ps
+power, 8K60 workload at TT          47.0 mW                    54.1 mW
+macro power in the IR analysis      3 and 1.5 mW               3.43 and 1.71 mW
+static IR drop                      1.22%                      1.39%
+SLVT, RVT cells                     4.5%, 72.2%                10.6%, 65.4%
+TT leakage, closure and recovery    244.25, 122.58 uW          437.49, 230.50 uW
+placed cells                        91,031                     92,446
+=================================== ========================== ==========================
+
+The mean clock arrival is the one that the top must balance its tree to, as in section "Clock", and
+it differs by 16 ps between the grades, so a top that swaps one block for the other must balance its
+tree again. The grade's scan chains, test protocol and SRAM views are those of the 1.05 GHz block,
+with the STIL capture table at 833 ps.
 
 Release 2.0: a layout built afresh
 ----------------------------------
@@ -246,21 +316,21 @@ at least that densely. If the pins are fed only near their ends, the drop inside
 exceed the figures below.
 
 The analysis runs at 0.70 V, where the 2% limit is 14.0 mV on each rail. The block used
-1.22% (8.5 mV) on the worse rail, so the
+1.22% (8.55 mV) on the worse rail, so the
 top's grid may drop only the rest of the 2% on the way to the feed points. The analysis takes the
 power of the sustained workload with 3 mW for each line SRAM and 1.5 mW for each CfL buffer.
 
 =================================== ========================== ==========================================
 figure at TT                        value                      source
 =================================== ========================== ==========================================
-power, 8K60 workload                46.5 mW                     sign-off power, activity of the workload
+power, 8K60 workload                47.0 mW                    sign-off power, activity of the workload
 power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
-power of the clock network          5.8 mW                       sign-off power
-leakage, cells and macros           0.85 mW                    sign-off power
-leakage, cells, after recovery      99.13 uW                   ``make vt_mix``, spare cells
-                                                               included (101.87 uW on
-                                                               release 1.4)
-leakage, cells, at timing closure   201.87 uW                  ``make vt_mix``
+power of the clock network          6.2 mW                     sign-off power
+leakage, cells and macros           0.88 mW                    sign-off power
+leakage, cells, after recovery      122.58 uW                  ``make vt_mix``, spare cells
+                                                               included (99.13 uW on
+                                                               release 2.0)
+leakage, cells, at timing closure   244.25 uW                  ``make vt_mix``
 =================================== ========================== ==========================================
 
 Clock
@@ -283,17 +353,19 @@ register on a functional port's path from the mean of all.
 ======== ========================== ========================== ========================== ================ ========================
 corner   earliest                   mean                       latest                     spread           port registers
 ======== ========================== ========================== ========================== ================ ========================
-SS       227.8 ps                   337.4 ps                   357.1 ps                   129.3 ps         15.0 ps
-TT       168.9 ps                   247.5 ps                   262.2 ps                   93.2 ps          9.5 ps
-FF       135.6 ps                   197.7 ps                   208.9 ps                   73.3 ps          6.6 ps
+SS       219.6 ps                   325.6 ps                   360.0 ps                   140.4 ps         29.9 ps
+TT       162.0 ps                   240.4 ps                   267.2 ps                   105.2 ps         24.1 ps
+FF       129.1 ps                   193.8 ps                   215.9 ps                   86.9 ps          19.9 ps
 ======== ========================== ========================== ========================== ================ ========================
 
-Sign-off measures the skew at the port registers as 12.9 ps at SS in ``func`` and 20.6 ps in
+Sign-off measures the skew at the port registers as 31.7 ps at SS in ``func`` and 35.3 ps in
 ``capture``, where every scan flop counts as a port register through ``scan_en``, against its limit
-of 47.6 ps, and the worst clock slew at a register as 33.9 ps at TT, against 60 ps.
+of 47.6 ps, and the worst clock slew at a register as 44.3 ps at TT, against 60 ps. The six SRAM
+channel clock gates are hung on buffers of their own, so that the flops behind them come near the
+mean arrival (run record "The 1.2 GHz grade: closure").
 
 Port budgets are taken from the mean clock arrival at the block's registers, as sign-off computes
-it (330.4 ps at SS, midway between early and late). The top must therefore treat
+it (315.9 ps at SS, midway between early and late). The top must therefore treat
 ``clk`` as a sink with the mean insertion delay above and balance its tree so that its own
 boundary registers see the clock when the block's registers do. Only then do the budgets below
 hold as written.
@@ -323,24 +395,24 @@ so the block's hold checks assume that the outside launches and captures at the 
 budgets of ``desc_``, ``res_`` and ``recon_`` are the block's limits, and the specification gives
 the reason for each of the others (section "Ports").
 
-The block meets its budgets with this slack in the release 2.0 sign-off run, on its own
+The block meets its budgets with this slack in the release 2.1 sign-off run, on its own
 extraction and with 5% OCV:
 
 =========== =============================== ==============================
 mode        setup at SS, TT, FF             hold at SS, TT, FF
 =========== =============================== ==============================
-``func``    +9.7 ps,                        +29.1 ps,
-            +116.4 ps,                      +17.3 ps,
-            +169.4 ps                       +10.9 ps
-``shift``   +1,102.3 ps,                    +29.1 ps,
-            +1,226.8 ps,                    +17.3 ps,
-            +1,294.9 ps                     +10.9 ps
-``capture`` +9.7 ps,                        +29.1 ps,
-            +116.4 ps,                      +17.3 ps,
-            +169.4 ps                       +10.9 ps
-``scan_en`` +273.1 ps,                      +173.9 ps,
-in capture  +457.4 ps,                      +117.4 ps,
-            +555.6 ps                       +83.2 ps
+``func``    +14.4 ps,                       +25.4 ps,
+            +118.4 ps,                      +16.2 ps,
+            +168.1 ps                       +10.0 ps
+``shift``   +1,094.4 ps,                    +25.4 ps,
+            +1,231.2 ps,                    +16.2 ps,
+            +1,307.7 ps                     +10.0 ps
+``capture`` +14.4 ps,                       +25.4 ps,
+            +118.4 ps,                      +16.2 ps,
+            +168.1 ps                       +10.0 ps
+``scan_en`` +274.3 ps,                      +179.6 ps,
+in capture  +465.1 ps,                      +117.1 ps,
+            +569.7 ps                       +78.7 ps
 =========== =============================== ==============================
 
 The shift mode's worst setup path starts at ``scan_in``, whose 3,500 ps budget the protocol's
@@ -578,39 +650,43 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 2.0 sign-off run
+SRAM views typical only             SRAM paths, power and IR drop are          the release 2.1 sign-off runs
                                     estimates, hold at FF into a line SRAM
-                                    +40.4 ps, IR drop 1.22%
+                                    +33.4 ps (1.2 GHz: +37.3 ps), IR drop
+                                    1.22% (1.2 GHz: 1.39%)
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
                                     for up to about 400 cycles, no target
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
 four-state gate-level bench         cannot fail on release 1.1's netlist for   ``make reset_x``
                                     B11: its AND partial products give 0 for
                                     an unknown tap and a weight of 0
-cell count                          77,658 synthesized and                     the release 2.0 sign-off run
-                                    90,117 placed with 2,170 spare cells,
-                                    against the 50,000 estimate and the
-                                    100,000 ceiling
-global route                        17 gcells over the adjusted capacity,      the release 2.0 layout
-                                    none past the reserve, 0 router
-                                    violations
-surviving mutants                   100% caught of all, 90% in control;        the release 2.0 sign-off run
+cell count                          77,658 synthesized and                     the release 2.1 sign-off run
+                                    91,031 placed with 2,170 spare cells       (1.05 GHz)
+                                    (1.2 GHz: 78,082 and 92,446), against
+                                    the 50,000 estimate and the 100,000
+                                    ceiling
+global route                        20 gcells over the adjusted capacity       the release 2.1 layouts
+                                    (1.2 GHz: 15), none past the reserve or
+                                    at an SRAM edge, 0 router violations
+surviving mutants                   100% caught of all, 90% in control;        the release 2.1 sign-off runs
                                     ``g_left_we[26].in_edge`` and ``s1_left``
                                     stuck at 1 survive, not proved
                                     unobservable (README, "Status")
-hold at FF                          +10.9 ps inside the block; a top's flat    the release 2.0 sign-off run
-                                    timing may read it a few ps worse
+hold at FF                          +10.0 ps inside the block (1.2 GHz:        the release 2.1 sign-off run
+                                    +9.7 ps); a top's flat timing may read
+                                    it a few ps worse
 Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0
                                     derate: the top must derate the block's    to 2.0 layouts
                                     cell by 0.95 and 1.05 (up to 23.6 ps
                                     optimistic at TT without it on the
-                                    release 1.0 layout, within 0.70 ps of
-                                    flat timing with it on release 2.0)
-DRC and antenna                     the deck's rules on 77 of the 384          the release 2.0 sign-off run
+                                    release 1.0 layout, within 0.78 ps of
+                                    flat timing with it on release 2.1,
+                                    both grades)
+DRC and antenna                     the deck's rules on 77 of the 384          the release 2.1 sign-off runs
                                     windows: 0 markers in the judged rules,
-                                    56,168 in rules that stock blocks
-                                    also break, not judged; no antenna
-                                    rules in the kit
+                                    56,077 (1.2 GHz: 55,817) in rules that
+                                    stock blocks also break, not judged;
+                                    no antenna rules in the kit
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and
                                     and STIL view in; no pattern generation    ``make views``
                                     or fault coverage run; SRAMs unknown in
@@ -619,8 +695,11 @@ scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  t
 ``scan_en`` multicycle path         holds only under the protocol's schedule,  ``make scan_capture``
                                     asserted by the scan capture bench at
                                     the pins, not proved by sign-off
-metal-only ECO                      tried on one patch and judged by           run record "Metal-only ECO trial
-                                    ``frozen`` only; a fix that needs a        on the spare cells"
+metal-only ECO                      tried on one patch on release 2.0's        run record "Metal-only ECO trial
+                                    layout and judged by ``frozen``,           on the spare cells"
+                                    ``drc``, ``lvs`` and ``slack``; its
+                                    router stop seen to fail only on a
+                                    one-line report; a fix that needs a
                                     register or more gates of one kind than
                                     the spares in reach is an all-layer ECO
 ``LANES``                           4 only, by an elaboration check            RTL

@@ -11,6 +11,96 @@ same two commands. Each section below gives what a release changed from the one 
 that signed it off and its results. What a top takes from the block is described in the
 integration notes.
 
+Release 2.1
+-----------
+
+Release 2.1 is the commit whose message begins "Release 2.1". It adds a 1.2 GHz speed grade of the
+same block, signed off as level ``kolda_ipr_1200`` at 833 ps, for an SoC whose video clock runs at
+1.2 GHz. The grade is the same RTL, frozen at ``6adf04e`` as in release 2.0, on the same outline,
+pins and abstract, and both grades are built by the same flow, so the 1.05 GHz block was built and
+signed off again. Release 2.0 stays buildable at ``31b7136``.
+
+Changes
+~~~~~~~
+
+* Grade. ``make GRADE=1200`` builds the grade in ``build/1200`` and signs it off with
+  ``signoff/kolda_ipr_1200.toml``, which includes the grade's locked limits, with
+  ``designs/kolda_ipr_1200.json`` as its design file. The constraints of the three modes take the
+  period as their only parameter (``PERIOD_PS``) and scale every port budget by it (specification,
+  "The 1.2 GHz speed grade"). The test protocol's STIL file and the at-speed capture bench follow the
+  period. The locked testbench and its pending list were copied in; ``tb/pending`` is now the one
+  list of open items, and holds no row.
+* Placement. Regions keep each SRAM pair's address and write register and each macro's read capture
+  in its channel, and the output ports' registers and skid FIFOs at their pins. Release 2.0's region
+  for the channel got no member, since the database escapes the brackets in the names that it
+  matched (run record "Placement regions for the SRAM channels and the output ports").
+* Threshold voltage. The scan flops are free for repair, which sizes them and gives them LVT or SLVT
+  twins; recovery moves the rest back.
+* Port budgets. Each stage reads the constraints again once its wires are estimated or extracted,
+  since the register that the budgets count from is picked as they are read. Picked on no wires, it
+  let the leakage recovery spend 6.3 ps of a port path's margin.
+* Clock tree. The six SRAM channel clock gates are hung on buffers of their own where their flops
+  would come over 10 ps after the mean arrival. The first candidate of the grade failed sign-off's
+  port register skew in capture mode by 0.6 ps on the chroma write register.
+* Global route gate. It rounds the whole capacity of a gcell up from the reported one, as the
+  router's own rounding implies. It stopped the grade on six gcells over a CfL buffer where the
+  router found free tracks.
+* Metal-only ECO. The timing stop was seen to fail on a patch of two spare buffers in series
+  (setup -39.10 ps at SS). The router stop was not seen to fail on any patch, only on a one-line
+  report. The stage deletes its layout files when it starts and at every stop. The trial's GDS
+  passed sign-off's ``drc``, ``lvs`` and ``slack`` run alone (run record "Metal-only ECO trial on the
+  spare cells").
+* Reports. ``flow/path_classes.tcl`` gives setup at SS by class of path, unit and threshold voltage
+  on any stage. The grade's first placement and closure are in run records "The 1.2 GHz grade:
+  first placement and its worst paths" and "The 1.2 GHz grade: closure". Design review B18 to B22
+  give the findings.
+
+Results
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` and ``make views`` ran on two fresh clones of ``b66e8ad``
+beside the project, with empty build folders, one for each level, side by side. Both ended SIGNOFF
+PASS with 29 checks in the three modes, both faults caught and all six project scripts passed, and
+every view was written with its checks passing; both abstract LEFs equal release 2.0's byte for byte
+(run record "Release 2.1"). The first candidates, of ``595ddfa``, passed at 1.05 GHz and failed the
+grade's port register skew in capture mode (42.2 ps against 41.65 ps), which the clock tree change
+fixed.
+
+=========================================== ====================== ====================== ======================
+figure                                      release 2.0, 1.05 GHz  release 2.1, 1.05 GHz  release 2.1, 1.2 GHz
+=========================================== ====================== ====================== ======================
+period                                      952 ps                 952 ps                 833 ps
+setup at SS, ``func``                       +9.7 ps                +14.4 ps               +13.5 ps
+hold at SS, TT, FF                          +29.1, +17.3, +10.9 ps +25.4, +16.2, +10.0 ps +25.3, +15.4, +9.7 ps
+hold at FF into a line SRAM, estimate       +40.4 ps               +33.4 ps               +37.3 ps
+shift setup at SS                           +1,102.3 ps            +1,094.4 ps            +1,127.3 ps
+``scan_en`` setup at SS, hold at FF         +273.1, +83.2 ps       +274.3, +78.7 ps       +147.0, +100.5 ps
+port register skew, ``func``, ``capture``   12.9, 20.6 ps          31.7, 35.3 ps          12.0, 28.1 ps
+hold buffers, on line SRAM inputs           975, 0                 1,350, 0               1,045, 0
+gcells over the adjusted capacity           17                     20                     15
+synthesized, placed cells                   77,658, 90,117         77,658, 91,031         78,082, 92,446
+SLVT, RVT                                   3.7%, 74.6%            4.5%, 72.2%            10.6%, 65.4%
+TT leakage at closure, after recovery       201.87, 99.13 uW       244.25, 122.58 uW      437.49, 230.50 uW
+IR drop, power                              1.22%, 46.53 mW        1.22%, 46.97 mW        1.39%, 54.08 mW
+mutants caught, all and control             100%, 90%              100%, 90%              100%, 90%
+abstract LEF                                release 1.4's          release 2.0's          release 2.0's
+=========================================== ====================== ====================== ======================
+
+What did not come out as asked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The metal-only ECO stage's router stop was not seen to fail on a patch. The router cleared a
+  crowding patch of 63 gates, also with its iterations capped at one and at none, and refused a
+  patch on a supply pin before it routed.
+* The 1.05 GHz block's leakage after recovery, hold buffers and port register skew rose with the
+  faster flops and the re-hung clock gates (table above), all within their limits or reported only.
+* The gcells over the adjusted capacity are traced but not removed on either grade, and no region
+  was tried for the edge unit's selection band.
+* The flow's port slack still differs from sign-off's by a few ps, since a session with several
+  corners picks another register as the ports' reference (design review, B18).
+* The two mutant survivors, the four terms of the line spare drop that no run catches, and ATPG are
+  as in release 2.0; no work was done on them in this release.
+
 Release 2.0
 -----------
 

@@ -45,6 +45,16 @@ bfbb6db, functional ECO      SIGNOFF PASS     +13.9    0            +10.4    35 
 a40c8e6, spares, SRAM clock  final stage      +1.6     0            +11.1    21 gcells  0     21,452, 60%
 90528da, recovery retimed    sign-off         +9.7     0            +10.9    17 gcells  0, 0  21,462, 60%
 31b7136, release 2.0         SIGNOFF PASS     +9.7     0            +10.9    17 gcells  0, 0  21,462, 60%
+95e4dd5, 1.2 GHz as 2.0      sign-off slack   +10.3    0            +10.4    24 gcells  0     --
+regions, 1.2 GHz             final stage      -17.4    --           --       22 gcells  --    --
+                             (stopped)
+regions, flops free, 1.2 GHz final stage      +10.0    0            +10.0    15 gcells  0     --
+81a02a4, 1.05 GHz            final stage      +10.0    0            +9.6     23 gcells  0     --
+595ddfa, 1.05 GHz            SIGNOFF PASS     +13.4    0            +9.5     23 gcells  0, 0  --
+595ddfa, 1.2 GHz             SIGNOFF FAIL     +8.4     0            +9.5     20 gcells  0, 0  --
+                             (clocks)
+b66e8ad, 1.05 GHz            SIGNOFF PASS     +14.4    0            +10.0    20 gcells  0, 0  --
+b66e8ad, 1.2 GHz             SIGNOFF PASS     +13.5    0            +9.7     15 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -100,3 +110,13 @@ wrote. The metal-only ECO trial on that layout is in
 remaining mutant survivors in ``survivor_proofs.rst`` and the equivalence check under load in
 ``equiv_load.rst``. ``routed.png`` now shows release 2.0's final layout, and ``spares.png`` its
 placement with the spare cells in red.
+
+Release 2.1 adds the 1.2 GHz speed grade, built from the same RTL and scripts with ``GRADE=1200``.
+The 1.2 GHz rows are at 833 ps, the others at 952 ps. The grade's first placement on release 2.0's
+flow is in ``grade_1200_first_placement.rst``, the placement regions and the cause of release 2.0's
+ignored region in ``placement_regions.rst``, the closure of the grade with its runs in
+``grade_1200_closure.rst``, and the metal-only ECO's stops and the trial's sign-off checks in
+``metal_eco_trial.rst``. The candidates of ``595ddfa`` and ``b66e8ad`` and the release runs are in
+``release_2_1.rst``. ``routed_1200.png`` shows the grade's final layout beside ``routed.png``, the
+1.05 GHz block's.
+
