@@ -15,8 +15,8 @@ described below, and the 1.2 GHz grade (section "The 1.2 GHz grade"). Figures fr
 or from sign-off are those of the release 2.1 candidates' sign-off runs: ``make signoff`` and ``make
 views`` on fresh clones of commit ``b66e8ad`` with empty build folders, one for each grade (run record
 "Release 2.1"), unless the text names another run. The release runs on fresh clones of the release
-commit are recorded in "Release 2.1: sign-off and views on a clean checkout", and their views are the
-hand-off views. Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+commit ``1855cc2`` gave the same figures and final DEF and netlist files, and their views are the
+hand-off views (record "Release 2.1: sign-off and views on a clean checkout"). Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 

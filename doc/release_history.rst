@@ -14,7 +14,7 @@ integration notes.
 Release 2.1
 -----------
 
-Release 2.1 is the commit whose message begins "Release 2.1". It adds a 1.2 GHz speed grade of the
+Release 2.1 is commit ``1855cc2``, whose message begins "Release 2.1". It adds a 1.2 GHz speed grade of the
 same block, signed off as level ``kolda_ipr_1200`` at 833 ps, for an SoC whose video clock runs at
 1.2 GHz. The grade is the same RTL, frozen at ``6adf04e`` as in release 2.0, on the same outline,
 pins and abstract, and both grades are built by the same flow, so the 1.05 GHz block was built and
@@ -64,7 +64,9 @@ PASS with 29 checks in the three modes, both faults caught and all six project s
 every view was written with its checks passing; both abstract LEFs equal release 2.0's byte for byte
 (run record "Release 2.1"). The first candidates, of ``595ddfa``, passed at 1.05 GHz and failed the
 grade's port register skew in capture mode (42.2 ps against 41.65 ps), which the clock tree change
-fixed.
+fixed. The release runs, on two fresh clones of ``1855cc2`` beside the project, ended SIGNOFF PASS
+at both levels with the same figures and final DEF and netlist files, and ``make views`` passed for
+both (run record "Release 2.1: sign-off and views on a clean checkout").
 
 =========================================== ====================== ====================== ======================
 figure                                      release 2.0, 1.05 GHz  release 2.1, 1.05 GHz  release 2.1, 1.2 GHz

@@ -55,6 +55,8 @@ regions, flops free, 1.2 GHz final stage      +10.0    0            +10.0    15 
                              (clocks)
 b66e8ad, 1.05 GHz            SIGNOFF PASS     +14.4    0            +10.0    20 gcells  0, 0  --
 b66e8ad, 1.2 GHz             SIGNOFF PASS     +13.5    0            +9.7     15 gcells  0, 0  --
+1855cc2, 2.1, 1.05 GHz       SIGNOFF PASS     +14.4    0            +10.0    20 gcells  0, 0  --
+1855cc2, 2.1, 1.2 GHz        SIGNOFF PASS     +13.5    0            +9.7     15 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -117,6 +119,8 @@ flow is in ``grade_1200_first_placement.rst``, the placement regions and the cau
 ignored region in ``placement_regions.rst``, the closure of the grade with its runs in
 ``grade_1200_closure.rst``, and the metal-only ECO's stops and the trial's sign-off checks in
 ``metal_eco_trial.rst``. The candidates of ``595ddfa`` and ``b66e8ad`` and the release runs are in
-``release_2_1.rst``. ``routed_1200.png`` shows the grade's final layout beside ``routed.png``, the
+``release_2_1.rst``, and the release runs of ``1855cc2``, with the same figures and layouts, in
+``release_2_1_signoff.rst``, beside the STIL views and Vt-mix reports that their ``make views``
+wrote. ``routed_1200.png`` shows the grade's final layout beside ``routed.png``, the
 1.05 GHz block's.
 

@@ -8,7 +8,7 @@ own unit, adds the residuals and sends the reconstructed samples to the loop fil
 It is one flat level in ASAP7 with four 256x128 line SRAMs and two 64x64 CfL buffers, built in two
 speed grades from the same RTL, outline and pins: the 1.05 GHz block (952 ps at SS, level
 `kolda_ipr`, the default build) and the 1.2 GHz grade (833 ps at SS, level `kolda_ipr_1200`). The
-current release is 2.1, the commit whose message begins "Release 2.1", which adds the 1.2 GHz grade.
+current release is 2.1 (commit 1855cc2), which adds the 1.2 GHz grade.
 
 | 1.05 GHz | 1.2 GHz |
 |---|---|
@@ -20,8 +20,8 @@ The RTL in `rtl/` is frozen at commit 6adf04e and is the RTL of both layouts: ma
 builds each layout from that synthesis, with no patch. The figures below come from `make signoff
 SIGNOFF_ARGS=--record` on fresh clones of b66e8ad beside the project with empty build folders, one
 for each grade (run record "Release 2.1", figures in `runs/signoff.csv`), unless the row names
-another run. The release runs on fresh clones of the release commit are recorded in run record
-"Release 2.1: sign-off and views on a clean checkout". Release 2.0's figure (31b7136) stands beside them. Paths
+another run. The release runs on fresh clones of 1855cc2 ended SIGNOFF PASS at both levels with the
+same layouts and figures (run record "Release 2.1: sign-off and views on a clean checkout"). Release 2.0's figure (31b7136) stands beside them. Paths
 through the SRAMs, the power and the IR drop rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -133,7 +133,9 @@ candidate run on a fresh clone of b66e8ad at level `kolda_ipr`, those of the 1.2
 run on a second fresh clone of the same commit at level `kolda_ipr_1200`. Both ended SIGNOFF PASS
 with 29 checks in the `func`, `shift` and `capture` modes, both faults caught and all six project
 scripts passed, and `make views` passed for both (run record "Release 2.1"). The release runs of
-the release commit are recorded in run record "Release 2.1: sign-off and views on a clean checkout".
+1855cc2 ended SIGNOFF PASS at both levels with the same figures and final DEF and netlist files,
+`make views` passed for both, and CI on 1855cc2 passed 11 of 11 steps in 709 s (run record "Release
+2.1: sign-off and views on a clean checkout").
 `tb/pending`, the one list of open items, holds no row. Release 2.0 (31b7136) and releases 1.4
 (8a7d274), 1.3 (51809fa), 1.2 (f187156), 1.1 (c09ee53) and 1.0 (34cbc46) stay buildable from their
 commits. The release history gives each release's changes, runs and results.
