@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tests/formal/formal.mk
+include tests/power/power.mk
 
 DESIGN = kolda_ipr
 KLAYOUT = klayout
@@ -41,6 +42,7 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 .PHONY: hold_classes cell_classes
 .PHONY: views signoff signoff_run signoff_scripts final_floorplan scan_shift scan_capture reset_x vt_mix
 .PHONY: check check_model check_units check_four_state check_power_up check_signoff check_grade check_flow check_layout check_equivalence check_early check_placed check_scan_order
+.DEFAULT_GOAL := all
 all: place
 
 # Stamps
@@ -300,7 +302,7 @@ check_floorplan: $(BUILD)/place/$(DESIGN).odb
 FINAL_NETLIST = $(RELEASE)/$(DESIGN).v
 GATE_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 REPORTS = $(BUILD)/reports
-SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report
+SIGNOFF_SCRIPTS = final_floorplan scan_shift scan_capture reset_x vt_mix clock_report power_parts macro_access_gates
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -365,6 +367,21 @@ reset_x: $(RELEASE_DB) $(NETLIST)
 	grep -E '^FAIL|RESET X MONITOR FAIL' $(REPORTS)/reset_x_synth.rpt; tail -2 $(REPORTS)/reset_x_synth.rpt; \
 	exit $$status
 
+# Power on the workload by part from the sign-off run's power check, and each macro's own power against
+# the figure that the IR analysis gives it
+power_parts:
+	@mkdir -p $(REPORTS)
+	python3 flow/power_parts.py --signoff $(BUILD)/signoff --limits signoff/$(LEVEL).limits.toml --period-ps $(PERIOD_PS) \
+		--title "Power on the workload by part, level $(LEVEL), commit $$(git describe --always --dirty)" \
+		--report $(REPORTS)/power_parts.rpt > /dev/null; status=$$?; tail -1 $(REPORTS)/power_parts.rpt; exit $$status
+
+# The same run against figures of 2.0 and 1.0 mW, which every macro of release 2.1 was over, must fail
+power_parts_bad:
+	@mkdir -p $(REPORTS)
+	python3 flow/power_parts.py --signoff $(BUILD)/signoff --limits tests/power/bad_macro_mw.toml --period-ps $(PERIOD_PS) \
+		--report $(REPORTS)/power_parts_bad.rpt > /dev/null; status=$$?; tail -1 $(REPORTS)/power_parts_bad.rpt; \
+		test $$status -eq 1 && tail -1 $(REPORTS)/power_parts_bad.rpt | grep -q '^power parts FAIL$$'
+
 vt_mix: $(RELEASE_DB)
 	@mkdir -p $(REPORTS)
 	python3 flow/vt_mix.py --netlist $(FINAL_NETLIST) --closure $(BUILD)/eco/closure.v --report $(REPORTS)/vt_mix.rpt \
@@ -373,7 +390,7 @@ vt_mix: $(RELEASE_DB)
 
 # Continuous integration
 # Each step runs to its end even after another has failed, and the last line counts them.
-CHECK_STEPS = check_model check_units check_four_state check_power_up check_signoff check_grade check_flow check_equivalence check_early check_placed check_scan_order
+CHECK_STEPS = check_model check_units check_four_state check_power_up check_signoff check_grade check_flow macro_access macro_access_bad check_equivalence check_early check_placed check_scan_order
 
 check:
 	@passed=0; failed=0; \
