@@ -1,6 +1,8 @@
 // Chroma-from-luma unit: luma capture into the two ping-ponged AC buffers and CfL prediction.
-// Capture writes the buffer that cf_wbuf names while prediction reads cf_rbuf. Every register and
-// both buffers run on one gated clock, open while either side works and during reset.
+// Capture writes the buffer that cf_wbuf names while prediction reads cf_rbuf. Every register runs
+// on one gated clock, open while either side works and during reset. Each buffer port has a gate of
+// its own on the core clock, open only in a cycle that reads or writes that port. A read or a write
+// comes only from a working side, so each port sees the same accesses as on the unit's clock.
 module ipr_cfl
   import ipr_pkg::*;
 #(
@@ -139,7 +141,9 @@ module ipr_cfl
 
   // AC buffers
   ipr_sram_cfl u_cfl_buf0 (
-    .clk(gclk),
+    .clk(clk),
+    .rst(rst),
+    .test_en(scan_en),
     .rd_en(rd_valid && !rd_buf),
     .rd_addr(rd_addr),
     .rd_data(rd_data[0]),
@@ -150,7 +154,9 @@ module ipr_cfl
   );
 
   ipr_sram_cfl u_cfl_buf1 (
-    .clk(gclk),
+    .clk(clk),
+    .rst(rst),
+    .test_en(scan_en),
     .rd_en(rd_valid && rd_buf),
     .rd_addr(rd_addr),
     .rd_data(rd_data[1]),

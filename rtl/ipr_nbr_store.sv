@@ -317,6 +317,8 @@ module ipr_nbr_store
 
   ipr_sram_line u_line_y0 (
     .clk(clk),
+    .rst(rst),
+    .test_en(scan_en),
     .ce(ram_ce[0]),
     .we(ram_we[0]),
     .addr(ram_addr[0]),
@@ -326,6 +328,8 @@ module ipr_nbr_store
 
   ipr_sram_line u_line_y1 (
     .clk(clk),
+    .rst(rst),
+    .test_en(scan_en),
     .ce(ram_ce[1]),
     .we(ram_we[1]),
     .addr(ram_addr[0]),
@@ -335,6 +339,8 @@ module ipr_nbr_store
 
   ipr_sram_line u_line_c0 (
     .clk(clk),
+    .rst(rst),
+    .test_en(scan_en),
     .ce(ram_ce[2]),
     .we(ram_we[2]),
     .addr(ram_addr[1]),
@@ -344,6 +350,8 @@ module ipr_nbr_store
 
   ipr_sram_line u_line_c1 (
     .clk(clk),
+    .rst(rst),
+    .test_en(scan_en),
     .ce(ram_ce[3]),
     .we(ram_we[3]),
     .addr(ram_addr[1]),

@@ -7,6 +7,7 @@ import re
 import sys
 
 FLOPS = ("$dff", "$dffe")
+MACROS = {"\\fakeram_256x128": ("clk",), "\\fakeregfile_64x64": ("rclk", "wclk")}
 
 
 def parse(lines):
@@ -46,6 +47,7 @@ def main():
     out = []
     gates = 0
     flops = 0
+    macros = 0
     i = 0
     while i < len(text):
         if not text[i].startswith("module "):
@@ -127,6 +129,22 @@ def main():
                     result.append(lines)
                     flops += 1
                     continue
+                # The miters give a macro's read data as a free input in every cycle, so the clock
+                # of a macro behind its own gate adds nothing to what they prove: it goes to the
+                # free clock.
+                if item["type"] in MACROS:
+                    lines = [item["lines"][0]]
+                    for entry in item["lines"][1:-1]:
+                        pin = re.match(r"    connect \\(\S+) (\\\S+)$", entry)
+                        if pin and pin.group(1) in MACROS[item["type"]] and pin.group(2) in enables:
+                            entry = f"    connect \\{pin.group(1)} {clock}"
+                            macros += 1
+                        lines.append(entry)
+                    lines.append(item["lines"][-1])
+                    item["lines"] = lines
+                    item["conns"] = {name: (clock if name in MACROS[item["type"]] and value in enables else value)
+                                     for name, value in conns.items()}
+                    conns = item["conns"]
                 for name, value in conns.items():
                     for word in re.findall(r"\\\S+", value):
                         if word in enables:
@@ -150,7 +168,7 @@ def main():
         out.append("end")
         i += 1
     open(target, "w").write("\n".join(out))
-    print(f"gate_enables: {gates} clock gates, {flops} flops moved to {clock}")
+    print(f"gate_enables: {gates} clock gates, {flops} flops and {macros} macro clock pins moved to {clock}")
 
 
 if __name__ == "__main__":
