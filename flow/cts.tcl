@@ -14,18 +14,28 @@ buffer_ports -inputs -outputs
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Line SRAMs off the clock
-# The tree builder would give the line SRAMs a macro tree of their own, balanced apart from the
-# registers, so their clock pins are taken off clk here and hung on the register tree below.
+# Line SRAM gates off the clock
+# Each line SRAM is clocked through a clock gate of its own. The tree builder would give the gates a
+# subtree of their own and balance the SRAMs like flops, so the gates are taken off clk here and hung
+# on the register tree below, ahead of the registers that launch into the SRAMs.
 set line_srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        set pin [$inst findITerm clk]
+        set gate NULL
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/clk has no clock gate of its own"
+        }
+        set pin [$gate findITerm CLK]
         if {[$pin getNet] ne $clock_net} {
-            error "[$inst getName]/clk is not on clk"
+            error "[$gate getName]/CLK is not on clk"
         }
         $pin disconnect
-        lappend line_srams $inst
+        lappend line_srams [list $inst $gate]
     }
 }
 
@@ -37,9 +47,9 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
     -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 -apply_ndr none
 
 # Line SRAMs onto the register tree
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the net of the ungated tree
-# that brings the pin closest to its target. A bare pin on a leaf net arrived 55 ps late with a
-# slew of 110 ps.
+# Each SRAM's gate sits beside the SRAM's clock pin and gets a buffer of its own, fed from the net of
+# the ungated tree that brings the pin closest to its target. A bare pin on a leaf net arrived 55 ps
+# late with a slew of 110 ps.
 # The target is 100 ps at SS, about 50 ps at FF, before the mean arrival at the registers that
 # launch into the SRAM. Hung at the mean arrival of all registers, a pin was clocked up to 32 ps
 # after its write register at FF, and the SRAM's 50 ps of hold cost over 250 hold buffers. The
@@ -69,6 +79,7 @@ while {[llength $pending] > 0} {
 
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # SRAM channel clock gates
 # The write gate of each pair and the capture gate of each macro drive 128 to 136 flops spread
@@ -76,8 +87,12 @@ set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # and hangs the gate on a leaf. At 833 ps the chroma write register then came 42 ps after the mean
 # arrival at SS, and every flop is a port register of scan_en in capture mode, whose limit is 5% of
 # the period. Each such gate whose flops arrive more than 10 ps after the mean of all registers
-# gets a buffer of its own beside it, fed from the tree net that brings its flops closest to that
-# mean. This runs before the SRAMs are hung, whose targets follow their write registers.
+# gets a buffer of its own beside it, fed from the tree net that brings its flops closest to 12 ps
+# after that mean. On routed wires these short branches come out 4 to 27 ps, 15 ps on average,
+# earlier against the mean than the placement estimate has them, and aimed at the mean itself the
+# channel registers were the earliest of all in capture mode at 952 ps (-34 ps). This runs before
+# the SRAMs are hung, whose targets follow their write registers.
+set gate_lag 12.0
 proc mean_arrival {pins} {
     set sum 0.0
     set count 0
@@ -145,7 +160,7 @@ foreach gate [$block getInsts] {
     set candidates {}
     foreach entry $tree_nets {
         lassign $entry net net_x net_y driver_arrival
-        if {[string is double -strict $driver_arrival] && $driver_arrival < $gate_arrival - $late + 10.0} {
+        if {[string is double -strict $driver_arrival] && $driver_arrival < $gate_arrival - $late + $gate_lag + 10.0} {
             lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
         }
     }
@@ -156,7 +171,7 @@ foreach gate [$block getInsts] {
         set net [lindex $candidate 0]
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
-        set error [expr {abs([mean_arrival $sinks] - $register_mean)}]
+        set error [expr {abs([mean_arrival $sinks] - $register_mean - $gate_lag)}]
         if {$error < $best_error} {
             set best_error $error
             set best_net $net
@@ -173,7 +188,8 @@ foreach gate [$block getInsts] {
 }
 estimate_parasitics -placement
 
-foreach sram $line_srams {
+foreach pair $line_srams {
+    lassign $pair sram gate
     set pin [$sram findITerm clk]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -200,27 +216,56 @@ foreach sram $line_srams {
     set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set target [expr {$launch - $sram_advance}]
 
-    set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
-    $buffer setLocation [expr {[$sram getOrient] eq "MY" ? [$box xMax] + round(1.2 * $dbu) : [$box xMin] - round(1.2 * $dbu) - [$sram_buffer getWidth]}] $y
+    # Gate and a buffer after it next to the pin
+    # The gate's x1 output took 205 ps and a slew of 384 ps to drive the SRAM's 25 fF clock pin.
+    set gap [expr {round(1.2 * $dbu)}]
+    set gate_width [[$gate getMaster] getWidth]
+    set drive_width [$sram_buffer getWidth]
+    if {[$sram getOrient] eq "MY"} {
+        set drive_x [expr {[$box xMax] + $gap}]
+        set gate_x [expr {$drive_x + $drive_width}]
+    } else {
+        set drive_x [expr {[$box xMin] - $gap - $drive_width}]
+        set gate_x [expr {$drive_x - $gate_width}]
+    }
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    set drive [odb::dbInst_create $block $sram_buffer ${name}_gated_clock_buffer]
+    $drive setLocation $drive_x $y
+    $drive setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_gated_clock]
+    $pin_net setSigType CLOCK
+    $pin disconnect
+    [$drive findITerm A] connect $gated_net
+    [$drive findITerm Y] connect $pin_net
+    $pin connect $pin_net
+
+    # Buffer beside the driver of the tree net, so that it drives the long wire to the gate. Beside
+    # the gate, the buffer's input loaded the tree net with that wire, and a pin arrived 100 ps after
+    # its target.
+    set buffer [odb::dbInst_create $block $sram_clock_buffer ${name}_clock_buffer]
     $buffer setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block ${name}_clock]
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
+    [$gate findITerm CLK] connect $sram_net
 
-    # Candidates: the nearest tree nets early enough for the buffer's own delay, tried one by one
+    # Candidates: the nearest tree nets early enough for the buffer and the gate, tried one by one
     set candidates {}
     foreach entry $tree_nets {
         lassign $entry net net_x net_y driver_arrival
-        if {[string is double -strict $driver_arrival] && $driver_arrival < $target - 30.0} {
-            lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        if {[string is double -strict $driver_arrival] && $driver_arrival < $target - 60.0} {
+            lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}] $net_x $net_y]
         }
     }
-    set candidates [lrange [lsort -integer -index 1 $candidates] 0 11]
+    set candidates [lrange [lsort -integer -index 1 $candidates] 0 19]
     set best_net NULL
     set best_error 1e12
     foreach candidate $candidates {
-        set net [lindex $candidate 0]
+        lassign $candidate net distance net_x net_y
+        $buffer setLocation $net_x $net_y
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
@@ -228,12 +273,14 @@ foreach sram $line_srams {
             set best_error [expr {abs($arrival - $target)}]
             set best_net $net
             set best_arrival $arrival
+            set best_place [list $net_x $net_y]
         }
         [$buffer findITerm A] disconnect
     }
     if {$best_net eq "NULL"} {
         error "no tree net times [$sram getName]/clk"
     }
+    $buffer setLocation {*}$best_place
     [$buffer findITerm A] connect $best_net
     puts [format "cts: %s/clk on %s by its own buffer, arrival %.1f ps, launch %.1f ps, target %.1f ps" \
         [$sram getName] [$best_net getName] $best_arrival $launch $target]

@@ -130,12 +130,13 @@ proc retime {} {
     read_spef $::spef
 }
 
-# Cells are taken in rounds from the most slack down. A round that leaves setup under the margin
+# Cells are taken in rounds from the most slack down to 13 ps, just above the setup margin, since the
+# rounds that stopped at 25 ps left 4,076 SLVT cells at 952 ps. A round that leaves setup under the margin
 # gives back its cells whose reach fails, first one stage beyond the cell, then up to four, and
 # the whole round only where that is not enough or hold falls under its margin.
 proc recover {label candidates} {
     set swapped {}
-    foreach threshold {250 150 100 70 50 35 25} {
+    foreach threshold {250 150 100 70 50 35 25 20 16 13} {
         set round {}
         set remaining {}
         foreach candidate $candidates {

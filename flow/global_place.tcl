@@ -57,11 +57,13 @@ region_box luma_channel [lindex $luma_edges 1] $sram_bottom [lindex $luma_edges 
     {^u_nbr_store\.g_channel\[[01]\]\.}
     {^u_nbr_store\.g_pair\[0\]\.}
     {^u_nbr_store\.ram_(ce|we)\[[01]\]}
+    {^u_nbr_store\.u_line_y[01]\.u_clock_gate\.}
 }
 region_box chroma_channel [lindex $chroma_edges 1] $sram_bottom [lindex $chroma_edges 2] $sram_top {
     {^u_nbr_store\.g_channel\[[23]\]\.}
     {^u_nbr_store\.g_pair\[1\]\.}
     {^u_nbr_store\.ram_(ce|we)\[[23]\]}
+    {^u_nbr_store\.u_line_c[01]\.u_clock_gate\.}
 }
 
 # Output ports, a band along the edge over the span of the port's pins

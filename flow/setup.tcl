@@ -130,9 +130,15 @@ proc hold_nets {} {
 }
 
 # Cells that layout must not add
-# The scan flops stay free, so that repair can size a flop or give it a faster threshold voltage. It
-# adds no flop, and the scan swap gives every register its scan flop before any repair.
+# Below 952 ps the scan flops stay free, so that repair can size a flop or give it a faster threshold
+# voltage. At 952 ps the block closes without that, and with them free repair left 517 SLVT flops
+# and 375 more hold buffers for their faster clock-to-output, so there they stay as the scan swap
+# made them. Repair adds no flop, and the scan swap gives every register its scan flop before any
+# repair.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+if {$::env(PERIOD_PS) >= 952} {
+    lappend dont_use_cells SDF*
+}
 
 # Extracted wires for timing
 # The parasitics go through a SPEF file, which the timer then reads for every corner loaded.
