@@ -87,12 +87,11 @@ set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 # and hangs the gate on a leaf. At 833 ps the chroma write register then came 42 ps after the mean
 # arrival at SS, and every flop is a port register of scan_en in capture mode, whose limit is 5% of
 # the period. Each such gate whose flops arrive more than 10 ps after the mean of all registers
-# gets a buffer of its own beside it, fed from the tree net that brings its flops closest to 12 ps
-# after that mean. On routed wires these short branches come out 4 to 27 ps, 15 ps on average,
-# earlier against the mean than the placement estimate has them, and aimed at the mean itself the
-# channel registers were the earliest of all in capture mode at 952 ps (-34 ps). This runs before
-# the SRAMs are hung, whose targets follow their write registers.
-set gate_lag 12.0
+# gets a buffer of its own, fed from the tree net that brings its flops closest to that mean. The
+# buffer stands beside the driver of that net and drives the long wire to the gate. Beside the gate
+# it loaded the tree net with that wire, and on routed wires the gates' flops then came 30 ps
+# earlier to 9 ps later than the placement estimate, the earliest registers of all in capture mode
+# at 952 ps. This runs before the SRAMs are hung, whose targets follow their write registers.
 proc mean_arrival {pins} {
     set sum 0.0
     set count 0
@@ -148,8 +147,7 @@ foreach gate [$block getInsts] {
     set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
     lassign [$gate getLocation] x y
     set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
-    set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
-    $buffer setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+    set buffer [odb::dbInst_create $block $sram_clock_buffer ${name}_clock_buffer]
     $buffer setPlacementStatus PLACED
     set gate_net [odb::dbNet_create $block ${name}_clock]
     $gate_net setSigType CLOCK
@@ -160,27 +158,30 @@ foreach gate [$block getInsts] {
     set candidates {}
     foreach entry $tree_nets {
         lassign $entry net net_x net_y driver_arrival
-        if {[string is double -strict $driver_arrival] && $driver_arrival < $gate_arrival - $late + $gate_lag + 10.0} {
-            lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        if {[string is double -strict $driver_arrival] && $driver_arrival < $gate_arrival - $late + 10.0} {
+            lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}] $net_x $net_y]
         }
     }
     set candidates [lrange [lsort -integer -index 1 $candidates] 0 11]
     set best_net NULL
     set best_error 1e12
     foreach candidate $candidates {
-        set net [lindex $candidate 0]
+        lassign $candidate net distance net_x net_y
+        $buffer setLocation $net_x $net_y
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
-        set error [expr {abs([mean_arrival $sinks] - $register_mean - $gate_lag)}]
+        set error [expr {abs([mean_arrival $sinks] - $register_mean)}]
         if {$error < $best_error} {
             set best_error $error
             set best_net $net
+            set best_place [list $net_x $net_y]
         }
         [$buffer findITerm A] disconnect
     }
     if {$best_net eq "NULL"} {
         error "cts: no tree net times $plain"
     }
+    $buffer setLocation {*}$best_place
     [$buffer findITerm A] connect $best_net
     estimate_parasitics -placement
     puts [format "cts: %s flops %.1f ps after the mean, now %.1f ps by its own buffer on %s" $plain $late \

@@ -50,6 +50,14 @@ if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_m
 puts $report [corner_lines "at closure"]
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/eco/closure.v
 
+# Recovery floors
+# Where the repair ends under a margin, the recovery spends nothing below what the repair reached,
+# less 0.01 ps of the timer's rounding. A 1.2 GHz layout closed at +8.08 ps, and with the margin as
+# its floor the recovery stopped the build before it had swapped a cell.
+set setup_floor [expr {min($setup_margin, [sta::worst_slack -max] - 0.01)}]
+set hold_floor [expr {min($hold_margin, [sta::worst_slack -min] - 0.01)}]
+puts $report [format "recovery floors: setup %.2f ps, hold %.2f ps" $setup_floor $hold_floor]
+
 # Leakage recovery
 # A cell moves to its twin of the next higher threshold voltage: SLVT to LVT in a first pass over
 # the whole design, LVT to RVT in a second. Each step cuts a cell's typical leakage about ten
@@ -83,23 +91,25 @@ proc twins {from to} {
     return $found
 }
 
-# Slack of the paths that a swap can slow: through the cell, and through its drivers, which the
-# twin loads with another input capacitance. With stages above 0 it also takes the cells that
-# those pins drive, stage by stage. The timer keeps the worst slew at each pin, whichever input it
-# came through, so a slower twin also slows paths that join its fanout at another input.
+# Slack of the paths that a swap can slow: through the cell, and into a flop's data pins. Its
+# drivers can only gain, since at SS the slower twin's input capacitance is below the faster one's
+# at every one of the kit's 1,414 pin pairs. Counting the drivers' own slack, as release 2.1 did,
+# kept a cell fast wherever any path through a driver was critical, and left 4,076 SLVT cells at
+# 952 ps. With stages above 0 it also takes the cells that the output drives, stage by stage. The
+# timer keeps the worst slew at each pin, whichever input it came through, so a slower twin also
+# slows paths that join its fanout at another input.
 proc cell_slack {name {stages 0}} {
     set front {}
+    set slack 1e9
     foreach pin [get_pins -of_objects [get_cells $name]] {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack < $slack} {
+            set slack $pin_slack
+        }
         if {[get_property $pin direction] eq "output"} {
             lappend front $pin
-        } else {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
-                lappend front {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
-            }
         }
     }
-    set slack 1e9
     for {set stage 0} {$stage <= $stages} {incr stage} {
         set next {}
         foreach pin $front {
@@ -151,12 +161,12 @@ proc recover {label candidates} {
         retime
         set returned 0
         set stages 1
-        while {$stages <= 4 && [sta::worst_slack -max] < $::setup_margin} {
+        while {$stages <= 4 && [sta::worst_slack -max] < $::setup_floor} {
             set still {}
             set back 0
             foreach candidate $round {
                 lassign $candidate name original twin
-                if {[cell_slack $name $stages] < $::setup_margin} {
+                if {[cell_slack $name $stages] < $::setup_floor} {
                     replace_cell [get_cells $name] $original
                     lappend remaining $candidate
                     incr back
@@ -172,7 +182,7 @@ proc recover {label candidates} {
             retime
         }
         set reach [expr {$returned == 0 ? "" : $stages == 1 ? " within 1 stage" : " within $stages stages"}]
-        if {[sta::worst_slack -max] < $::setup_margin || [sta::worst_slack -min] < $::hold_margin} {
+        if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor} {
             foreach candidate $round {
                 lassign $candidate name original twin
                 replace_cell [get_cells $name] $original
@@ -183,8 +193,8 @@ proc recover {label candidates} {
             set reach ", the whole round"
             retime
         }
-        if {[sta::worst_slack -max] < $::setup_margin || [sta::worst_slack -min] < $::hold_margin} {
-            error "leakage recovery: the margins of $::setup_margin ps setup and $::hold_margin ps hold are not restored after the round at $threshold ps"
+        if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor} {
+            error "leakage recovery: the floors of $::setup_floor ps setup and $::hold_floor ps hold are not restored after the round at $threshold ps"
         }
         lappend swapped {*}$round
         set candidates $remaining
