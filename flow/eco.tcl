@@ -58,6 +58,31 @@ set setup_floor [expr {min($setup_margin, [sta::worst_slack -max] - 0.01)}]
 set hold_floor [expr {min($hold_margin, [sta::worst_slack -min] - 0.01)}]
 puts $report [format "recovery floors: setup %.2f ps, hold %.2f ps" $setup_floor $hold_floor]
 
+# Electrical limits
+# A slower twin drives its net with a longer transition, and sign-off allows no pin over its
+# Liberty limit (320 ps). On a 1.2 GHz candidate with the recovery on the cell's own pins,
+# an INVx1 driving three INVx11 went from SLVT to RVT and put five pins at 361 ps.
+proc electrical_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set electrical_floor [electrical_violations]
+set slew_limit [sta::max_slew_check_limit]
+puts $report [format "electrical violations at closure: %d, slew limit %.1f ps" $electrical_floor $slew_limit]
+
+proc drives_slow_pin {name} {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach load [get_pins -quiet -of_objects $net] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $::slew_limit} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Leakage recovery
 # A cell moves to its twin of the next higher threshold voltage: SLVT to LVT in a first pass over
 # the whole design, LVT to RVT in a second. Each step cuts a cell's typical leakage about ten
@@ -143,7 +168,9 @@ proc retime {} {
 # Cells are taken in rounds from the most slack down to 13 ps, just above the setup margin, since the
 # rounds that stopped at 25 ps left 4,076 SLVT cells at 952 ps. A round that leaves setup under the margin
 # gives back its cells whose reach fails, first one stage beyond the cell, then up to four, and
-# the whole round only where that is not enough or hold falls under its margin.
+# the whole round only where that is not enough or hold falls under its margin. A round that adds
+# a slew or capacitance violation gives back its cells that drive a pin over the slew limit, and
+# the whole round if that is not enough.
 proc recover {label candidates} {
     set swapped {}
     foreach threshold {250 150 100 70 50 35 25 20 16 13} {
@@ -182,7 +209,24 @@ proc recover {label candidates} {
             retime
         }
         set reach [expr {$returned == 0 ? "" : $stages == 1 ? " within 1 stage" : " within $stages stages"}]
-        if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor} {
+        if {[electrical_violations] > $::electrical_floor} {
+            set still {}
+            foreach candidate $round {
+                lassign $candidate name original twin
+                if {[drives_slow_pin $name]} {
+                    replace_cell [get_cells $name] $original
+                    lappend remaining $candidate
+                    incr returned
+                } else {
+                    lappend still $candidate
+                }
+            }
+            set round $still
+            append reach ", slew"
+            retime
+        }
+        if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor
+                || [electrical_violations] > $::electrical_floor} {
             foreach candidate $round {
                 lassign $candidate name original twin
                 replace_cell [get_cells $name] $original
@@ -193,8 +237,9 @@ proc recover {label candidates} {
             set reach ", the whole round"
             retime
         }
-        if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor} {
-            error "leakage recovery: the floors of $::setup_floor ps setup and $::hold_floor ps hold are not restored after the round at $threshold ps"
+        if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor
+                || [electrical_violations] > $::electrical_floor} {
+            error "leakage recovery: the floors of $::setup_floor ps setup, $::hold_floor ps hold and $::electrical_floor electrical violations are not restored after the round at $threshold ps"
         }
         lappend swapped {*}$round
         set candidates $remaining
