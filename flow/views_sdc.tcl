@@ -1,12 +1,15 @@
 # Constraints of one mode (MODE func, shift or capture) as the timer holds them after the clock tree
 
 # Both corners are loaded, as in the final stage, so the reference register of the port budgets lies
-# near the mean clock arrival at each.
+# near the mean clock arrival at each. The final stage's extraction is read first, since the register
+# is picked as the constraints are read. Picked on no wires, it stood 28 ps after the mean at SS on a
+# 1.2 GHz layout, and the views' flat timing read a port path 2.1 ps worse than the database.
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 set mode $::env(MODE)
 read_stage $::env(STAGE)
+read_spef $build/$::env(STAGE)/wires.spef
 read_strict_sdc constraints/${design}_$mode.sdc
 
 # The port budgets become plain delays against a register's clock pin, so the file needs no helper.
