@@ -204,4 +204,38 @@ B22   The global route gate took a gcell's whole       low      The gate rounds 
       rounded down, so a gcell over a CfL buffer with                                                            gcells past the reserve; same run record
       1 track reported and 2 used stopped the build,
       while the router found a free track there.
+B23   The locked [power] macro_mw is added by sign-off low      None in the design: the limit is locked. The     make power_parts (power_parts_bad fails on
+      to each macro's own Liberty power, where the              list of open items names it, and make            lower figures); run record "Power on the
+      specification gives 3 and 1.5 mW as each macro's          power_parts reports each macro's own power       workload, by part"
+      whole power for the IR analysis. Release 2.1's            against its figure. The IR analysis stays on the
+      power figure held 15.00 mW (17.14 mW at 1.2 GHz)          safe side.
+      that the block does not draw, and the macros
+      seemed to draw twice their budget.
+B24   With the free core clock at every line SRAM, the medium   Each macro clock pin has its own ipr_clock_gate, make macro_access and macro_access_gates
+      four macros drew 11.3 mW at 1.05 GHz for clock            enabled by that pin's access and opened by       (every access performed, read data held);
+      edges in 97% of which they were not accessed.             scan_en.                                         power sign-off; same run record
+B25   A line SRAM clocked through its own ICGx1 got    high     A buffer after the gate drives the pin, and the  make hold_classes (no buffer on a line
+      its clock 205 ps after the gate's input with a            buffer before it stands beside the driver of the SRAM input); cts log; sign-off hold at FF
+      384 ps slew, since the gate drove the 25 fF pin           tree net, so it drives the long wire. The pins
+      alone, and with the gate's buffer beside the              land within 13 ps of their targets.
+      SRAM the pin came 100 ps after its target.
+B26   The neighbour store miter turned gated clocks    low      The miter moves a gated macro clock pin to the   make formal_s1_left passes and its bad
+      into enables and stopped at a macro on a gated            free clock, which is sound because it gives the  twin fails
+      clock, so the s1_left proof could not run on the          macros' read data as a free input in every
+      2.2 RTL.                                                  cycle.
+B27   At 952 ps, scan flops free for repair (B21) left medium   The scan flops are barred from repair at 952 ps, make vt_mix and hold_classes; run record
+      517 SLVT and 1,833 LVT flops and 1,350 hold               which closes without them, and stay free at 833  "Release 2.2"
+      buffers, 700 of them on scan inputs, where                ps.
+      release 2.0 had 65 SLVT flops and 975 buffers.
+B28   Leakage recovery kept a cell fast wherever a     medium   The recovery counts the cell's own pins, since   eco.rpt; make vt_mix; same run record
+      path through any of its drivers was critical,             the slower twin's inputs are lighter at every
+      and stopped at 25 ps, so 4,076 SLVT cells stayed          pin pair of the kit, runs down to 13 ps, and
+      at 952 ps. A layout that closed under the 10 ps           takes what the repair reached as its floor.
+      margin stopped the build before any swap.
+B29   The SRAM channel gates' own buffers are timed on low      None yet: balancing these branches on routed or  sign-off clocks port_skew; same run record
+      placement estimates, and on routed wires their            globally routed wires is not a stage of the
+      flops came 2 to 30 ps earlier than estimated,             flow. Port skew stays within its share of the
+      differently for each gate. At 952 ps the chroma           period at both grades.
+      read capture registers are the earliest of all
+      in capture mode.
 ===== ================================================ ======== ================================================ ==========================================

@@ -12,11 +12,10 @@ repeated here.
 
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.05 GHz block,
 described below, and the 1.2 GHz grade (section "The 1.2 GHz grade"). Figures from the final layout
-or from sign-off are those of the release 2.1 candidates' sign-off runs: ``make signoff`` and ``make
-views`` on fresh clones of commit ``b66e8ad`` with empty build folders, one for each grade (run record
-"Release 2.1"), unless the text names another run. The release runs on fresh clones of the release
-commit ``1855cc2`` gave the same figures and final DEF and netlist files, and their views are the
-hand-off views (record "Release 2.1: sign-off and views on a clean checkout"). Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+or from sign-off are those of the release 2.2 candidates' sign-off runs: ``make signoff`` and ``make
+views`` on fresh clones with empty build folders, of commit ``dfd61f1`` for the 1.05 GHz block, whose
+layout ``fef9f15`` rebuilds byte for byte, and of ``fef9f15`` for the 1.2 GHz grade (run record
+"Release 2.2"), unless the text names another run. Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 
@@ -25,15 +24,15 @@ item                        value                             source
 =========================== ================================= ====================================
 die                         235.872 x 158.760 um              outline fixed at RTL freeze
 core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
-synthesized cells           77,658                            sign-off size, synthesis of ``rtl/``
-placed cells                91,031                            final DEF, without fill and taps
+synthesized cells           77,954                            sign-off size, synthesis of ``rtl/``
+placed cells                91,309                            final DEF, without fill and taps
 spare cells                 2,170 in 70 clusters              ``make cell_classes``, section
                                                               "Spare cells and metal-only changes"
 scan flops                  19,244                            final netlist
-hold buffers                1,350, none on the SRAM inputs    ``make hold_classes``
+hold buffers                957, none on the SRAM inputs      ``make hold_classes``
 ``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        4,076 (4.5%), 21,216 (23.3%),     ``make vt_mix``
-                            65,739 (72.2%)
+SLVT, LVT, RVT cells        2,367 (2.6%), 17,636 (19.3%),     ``make vt_mix``
+                            71,306 (78.1%)
 =========================== ================================= ====================================
 
 Views
@@ -172,30 +171,30 @@ views`` found every port's worst setup and hold slack from each Liberty view wit
 timing (``kolda_ipr_ports.rpt``), and flat timing of the views at each corner gave the final
 database's worst slack to the hundredth of a ps (``kolda_ipr_timing.rpt``).
 
-The grade's sign-off run (run record "Release 2.1") gives these figures, beside the 1.05 GHz
+The grade's sign-off run (run record "Release 2.2") gives these figures, beside the 1.05 GHz
 block's:
 
 =================================== ========================== ==========================
 figure                              1.05 GHz                   1.2 GHz
 =================================== ========================== ==========================
-setup at SS, TT, FF in ``func``     +14.4, +118.4, +168.1 ps   +13.5, +103.4, +146.5 ps
-hold at SS, TT, FF                  +25.4, +16.2, +10.0 ps     +25.3, +15.4, +9.7 ps
-``scan_en`` setup at SS, hold at FF +274.3, +78.7 ps           +147.0, +100.5 ps
-port register skew at SS            31.7 ps ``func``,          12.0 ps ``func``,
-                                    35.3 ps ``capture``,       28.1 ps ``capture``,
+setup at SS, TT, FF in ``func``     +11.3, +123.9, +173.9 ps   +11.0, +102.5, +145.9 ps
+hold at SS, TT, FF                  +28.8, +17.8, +11.1 ps     +25.6, +16.7, +9.7 ps
+``scan_en`` setup at SS, hold at FF +225.8, +99.9 ps           +91.0, +119.9 ps
+port register skew at SS            10.6 ps ``func``,          14.0 ps ``func``,
+                                    31.4 ps ``capture``,       21.2 ps ``capture``,
                                     limit 47.6 ps              limit 41.65 ps
-mean clock arrival at SS            315.9 ps                   299.8 ps
-insertion at SS, earliest to latest 219.6 to 360.0 ps          222.1 to 327.8 ps
-power, 8K60 workload at TT          47.0 mW                    54.1 mW
-macro power in the IR analysis      3 and 1.5 mW               3.43 and 1.71 mW
-static IR drop                      1.22%                      1.39%
-SLVT, RVT cells                     4.5%, 72.2%                10.6%, 65.4%
-TT leakage, closure and recovery    244.25, 122.58 uW          437.49, 230.50 uW
-placed cells                        91,031                     92,446
+mean clock arrival at SS            309.0 ps                   288.5 ps
+insertion at SS, earliest to latest 205.5 to 337.0 ps          203.4 to 317.3 ps
+power, 8K60 workload at TT          34.0 mW (19.0 mW own)      38.2 mW (21.1 mW own)
+macro power in the IR analysis      3 and 1.5 mW, added        3.43 and 1.71 mW, added
+static IR drop                      0.88%                      1.00%
+SLVT, RVT cells                     2.6%, 78.1%                6.6%, 64.3%
+TT leakage, closure and recovery    227.21, 84.44 uW           425.70, 168.88 uW
+placed cells                        91,309                     93,367
 =================================== ========================== ==========================
 
 The mean clock arrival is the one that the top must balance its tree to, as in section "Clock", and
-it differs by 16 ps between the grades, so a top that swaps one block for the other must balance its
+it differs by 20.5 ps between the grades, so a top that swaps one block for the other must balance its
 tree again. The grade's scan chains, test protocol and SRAM views are those of the 1.05 GHz block,
 with the STIL capture table at 833 ps.
 
@@ -316,30 +315,47 @@ at least that densely. If the pins are fed only near their ends, the drop inside
 exceed the figures below.
 
 The analysis runs at 0.70 V, where the 2% limit is 14.0 mV on each rail. The block used
-1.22% (8.55 mV) on the worse rail, so the
-top's grid may drop only the rest of the 2% on the way to the feed points. The analysis takes the
-power of the sustained workload with 3 mW for each line SRAM and 1.5 mW for each CfL buffer.
+0.88% (6.13 mV) on the worse rail, so the top's grid may drop only the rest of the 2% on the way to
+the feed points. The analysis takes the power of the sustained workload, to which the locked limits
+add 3 mW for each line SRAM and 1.5 mW for each CfL buffer on top of the macros' own power. The
+specification gives those figures as each macro's whole power, so the analysis counts every macro
+twice and its drop is on the safe side (``tb/pending``).
 
-=================================== ========================== ==========================================
-figure at TT                        value                      source
-=================================== ========================== ==========================================
-power, 8K60 workload                47.0 mW                    sign-off power, activity of the workload
-power of the six macros             29.3 mW                    sign-off power, typical-only SRAM views
-power of the clock network          6.2 mW                     sign-off power
-leakage, cells and macros           0.88 mW                    sign-off power
-leakage, cells, after recovery      122.58 uW                  ``make vt_mix``, spare cells
-                                                               included (99.13 uW on
-                                                               release 2.0)
-leakage, cells, at timing closure   244.25 uW                  ``make vt_mix``
-=================================== ========================== ==========================================
+Each SRAM macro is clocked only in a cycle that reads or writes it, from release 2.2 on. On the
+workload the six macros draw 1.43 mW of their own at 1.05 GHz, against the 15.0 mW that the IR
+analysis gives them, and every macro lies within its own figure. The 1.2 GHz grade's macros draw
+1.52 mW, 0.73 mW of it at the clock pins against 17.14 mW. Release 2.1's macros drew 14.30 and 16.21 mW, within the same figures.
+
+=================================== ============ ============ ============ ====================================
+figure at TT, workload, mW          2.2, 1.05    2.2, 1.2     2.1, 1.05    source
+                                    GHz          GHz          GHz
+=================================== ============ ============ ============ ====================================
+macros, own power                   1.43         1.52         14.30        ``make power_parts``, typical-only
+                                                                           SRAM views
+of which clock pins                 0.64         0.73         13.52        the same
+of which leakage                    0.77         0.77         0.77         the same
+clock network (buffers, gates)      6.20         6.18         6.16         sign-off power
+registers                           6.74         7.97         6.92         sign-off power
+logic                               4.63         5.40         4.58         sign-off power
+block, own power                    18.99        21.06        31.97        ``make power_parts``
+added ``macro_mw``                  15.00        17.14        15.00        the locked limits
+sign-off ``power_mw``               33.99        38.20        46.97        sign-off power
+=================================== ============ ============ ============ ====================================
+
+Release 2.1's 1.2 GHz grade drew 54.08 mW by sign-off, 36.94 mW of its own, 16.21 mW of it in the
+macros. Cell leakage at TT after recovery is 84.44 uW at 1.05 GHz (release 2.0: 99.13 uW, release
+2.1: 122.58 uW) and 168.88 uW  at 1.2 GHz (release 2.1: 230.50 uW), spare cells included (``make
+vt_mix``).
 
 Clock
 -----
 
 ``clk`` enters on M5 at the middle of the north edge. The tree was built from that pin with a
 ``BUFx16f_ASAP7_75t_L`` root, LVT buffers and a 25 ps skew bound, and its trunk nets are routed at
-double width and spacing. Each line SRAM clock pin has a buffer of its own on the ungated tree, and
-the CfL buffers sit behind the CfL unit's clock gate. The tree was built and timed with the SDC's
+double width and spacing. Each SRAM macro clock pin has a clock gate of its own, enabled by that
+pin's accesses. Each line SRAM's gate stands beside its clock pin, with a buffer after it, and is fed
+by a buffer of its own on the ungated tree. The CfL buffers' gates hang on the tree like the other
+clock gates. The tree was built and timed with the SDC's
 ``BUFx4_ASAP7_75t_R`` driving ``clk``, which gives a transition of 62.9 ps rising and
 52.2 ps falling at the pin at SS. On release 1.4's layout the pin presented 13.0 to 13.6 fF to the SoC's
 tree, 11.3 fF of it the wire to the root buffer; this was not measured again on release 2.0's. The SoC's tree should deliver a
@@ -353,19 +369,19 @@ register on a functional port's path from the mean of all.
 ======== ========================== ========================== ========================== ================ ========================
 corner   earliest                   mean                       latest                     spread           port registers
 ======== ========================== ========================== ========================== ================ ========================
-SS       219.6 ps                   325.6 ps                   360.0 ps                   140.4 ps         29.9 ps
-TT       162.0 ps                   240.4 ps                   267.2 ps                   105.2 ps         24.1 ps
-FF       129.1 ps                   193.8 ps                   215.9 ps                   86.9 ps          19.9 ps
+SS       205.5 ps                   318.6 ps                   337.0 ps                   131.5 ps         9.1 ps
+TT       148.8 ps                   236.0 ps                   248.1 ps                   99.4 ps          5.7 ps
+FF       116.6 ps                   190.6 ps                   200.2 ps                   83.6 ps          5.9 ps
 ======== ========================== ========================== ========================== ================ ========================
 
-Sign-off measures the skew at the port registers as 31.7 ps at SS in ``func`` and 35.3 ps in
+Sign-off measures the skew at the port registers as 10.6 ps at SS in ``func`` and 31.4 ps in
 ``capture``, where every scan flop counts as a port register through ``scan_en``, against its limit
-of 47.6 ps, and the worst clock slew at a register as 44.3 ps at TT, against 60 ps. The six SRAM
+of 47.6 ps, and the worst clock slew at a register as 36.6 ps at TT, against 60 ps. The six SRAM
 channel clock gates are hung on buffers of their own, so that the flops behind them come near the
 mean arrival (run record "The 1.2 GHz grade: closure").
 
 Port budgets are taken from the mean clock arrival at the block's registers, as sign-off computes
-it (315.9 ps at SS, midway between early and late). The top must therefore treat
+it (309.0 ps at SS, midway between early and late). The top must therefore treat
 ``clk`` as a sink with the mean insertion delay above and balance its tree so that its own
 boundary registers see the clock when the block's registers do. Only then do the budgets below
 hold as written.
@@ -650,30 +666,30 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 2.1 sign-off runs
-                                    estimates, hold at FF into a line SRAM
-                                    +33.4 ps (1.2 GHz: +37.3 ps), IR drop
-                                    1.22% (1.2 GHz: 1.39%)
+SRAM views typical only             SRAM paths, power and IR drop are          the release 2.2 candidates'
+                                    estimates, hold at FF into a line SRAM     sign-off runs
+                                    +45.3 ps (1.2 GHz: +39.3 ps), IR drop
+                                    0.88% (1.2 GHz: 1.00%)
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
                                     for up to about 400 cycles, no target
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
 four-state gate-level bench         cannot fail on release 1.1's netlist for   ``make reset_x``
                                     B11: its AND partial products give 0 for
                                     an unknown tap and a weight of 0
-cell count                          77,658 synthesized and                     the release 2.1 sign-off run
-                                    91,031 placed with 2,170 spare cells       (1.05 GHz)
-                                    (1.2 GHz: 78,082 and 92,446), against
+cell count                          77,954 synthesized and                     the release 2.2 candidates'
+                                    91,309 placed with 2,170 spare cells       sign-off runs
+                                    (1.2 GHz: 77,595 and 93,367), against
                                     the 50,000 estimate and the 100,000
                                     ceiling
-global route                        20 gcells over the adjusted capacity       the release 2.1 layouts
-                                    (1.2 GHz: 15), none past the reserve or
-                                    at an SRAM edge, 0 router violations
-surviving mutants                   100% caught of all, 90% in control;        the release 2.1 sign-off runs
+global route                        21 gcells over the adjusted capacity       the release 2.2 candidates'
+                                    (1.2 GHz: 28), none past the reserve, 0    layouts
+                                    router violations
+surviving mutants                   100% caught of all, 90% in control;        the release 2.2 candidates' runs
                                     ``g_left_we[26].in_edge`` and ``s1_left``
                                     stuck at 1 survive, not proved
                                     unobservable (README, "Status")
-hold at FF                          +10.0 ps inside the block (1.2 GHz:        the release 2.1 sign-off run
-                                    +9.7 ps); a top's flat timing may read
+hold at FF                          +11.1 ps inside the block (1.2 GHz:        the release 2.2 candidates'
+                                    +9.7 ps); a top's flat timing may read     sign-off runs
                                     it a few ps worse
 Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0
                                     derate: the top must derate the block's    to 2.0 layouts
@@ -682,9 +698,9 @@ Liberty views' derates              clock-to-output arcs carry no OCV          `
                                     release 1.0 layout, within 0.78 ps of
                                     flat timing with it on release 2.1,
                                     both grades)
-DRC and antenna                     the deck's rules on 77 of the 384          the release 2.1 sign-off runs
-                                    windows: 0 markers in the judged rules,
-                                    56,077 (1.2 GHz: 55,817) in rules that
+DRC and antenna                     the deck's rules on windows: 0 markers     the release 2.2 candidates'
+                                    in the judged rules, 55,778 (1.2 GHz:      sign-off runs
+                                    57,307) in rules that
                                     stock blocks also break, not judged;
                                     no antenna rules in the kit
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and

@@ -11,6 +11,97 @@ same two commands. Each section below gives what a release changed from the one 
 that signed it off and its results. What a top takes from the block is described in the
 integration notes.
 
+Release 2.2
+-----------
+
+Release 2.2 is the commit whose message begins "Release 2.2". It clocks each of the six SRAM
+macros only in a cycle that reads or writes it, and brings the 1.05 GHz block's leakage after
+recovery and its hold buffers back under release 2.0's. The RTL is frozen again at ``bc1f8a2``, for
+both grades, on the same outline, pins and abstract. Release 2.1 stays buildable at ``1855cc2``.
+
+Changes
+~~~~~~~
+
+* Measurement. Before any change, release 2.1's power was split by part on both grades, with each
+  macro clock pin's access rate and each register clock gate's duty (run record "Power on the
+  workload, by part"). The macros' clock pins drew 13.52 of the macros' 14.30 mW at 1.05 GHz and
+  were accessed in 1.9% to 3.6% of cycles. Sign-off's macro figure of 29.30 mW held the 15.00 mW
+  that the locked ``[power] macro_mw`` adds to the macros' own power, which ``tb/pending`` now lists.
+* RTL. Each line SRAM wrapper holds an ``ipr_clock_gate`` enabled by ``ce``, and each CfL buffer
+  wrapper one for the read clock and one for the write clock, each opened by ``scan_en`` like every
+  other gate. The address and write data registers are unchanged, since the macros' data pins cost
+  0.004 mW in all, and so are the lane windows on the free clock, which gating could stop in at most
+  13% of cycles.
+* Verification. ``tests/power/`` binds a monitor into every macro that fails on an access without a
+  clock edge and checks each read's data against a shadow copy until the next access, on the RTL
+  (``make macro_access``, in CI) and on the final netlist (``make macro_access_gates``, after
+  sign-off). Its bad input, a line SRAM gate enabled by the write enable alone, fails it
+  (``make macro_access_bad``, in CI). ``make power_parts`` checks each macro's own power against its
+  IR figure after sign-off, and fails on lower figures (``make power_parts_bad``).
+* Clock tree. Each line SRAM's gate is hung beside its clock pin with a buffer after it, fed by a
+  buffer beside the driver of the tree net that brings the pin 100 ps at SS before the registers
+  that write the SRAM. The SRAM channel gates' own buffers also stand beside their nets' drivers.
+* Threshold voltage. Scan flops are barred from repair at 952 ps again and stay free at 833 ps.
+  Leakage recovery counts a cell's own pins, runs down to 13 ps of slack, keeps the closure's slack
+  as its floor where that is under the margin, and gives back swaps that break the electrical
+  limits.
+* Design review B23 to B29 give the findings (run record "Release 2.2").
+
+Results
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` and ``make views`` ran on fresh clones beside the project,
+with empty build folders: the 1.05 GHz block on ``dfd61f1``, whose final DEF ``fef9f15`` rebuilds
+byte for byte, and the 1.2 GHz grade on ``fef9f15``. Both ended SIGNOFF PASS with 29 checks in the
+three modes, both faults caught and all eight project scripts passed. Every 1.05 GHz view was
+written with its checks passing, and the 1.2 GHz views failed one port of their Liberty-against-flat
+comparison; both abstract LEFs equal release 2.0's byte for byte (run record "Release 2.2"). The first candidates, of ``22bba1c``, passed at 1.05 GHz and stopped the 1.2 GHz build in
+leakage recovery, which closed at +8.08 ps against its 10 ps margin; the 1.2 GHz candidate of
+``dfd61f1`` failed sign-off's electrical check with five pins at 354 ps, over the 320 ps slew limit,
+behind an inverter that the recovery had moved to RVT.
+
+=========================================== ====================== ====================== ======================
+figure                                      release 2.1, 1.05 GHz  release 2.2, 1.05 GHz  release 2.2, 1.2 GHz
+=========================================== ====================== ====================== ======================
+period                                      952 ps                 952 ps                 833 ps
+setup at SS, ``func``                       +14.4 ps               +11.3 ps               +11.0 ps, TNS 0
+hold at SS, TT, FF                          +25.4, +16.2, +10.0 ps +28.8, +17.8, +11.1 ps +25.6, +16.7, +9.7 ps
+hold at FF into a line SRAM, estimate       +33.4 ps               +45.3 ps               +39.3 ps, an estimate
+shift setup at SS                           +1,094.4 ps            +1,138.2 ps            setup +1,112.4 ps
+``scan_en`` setup at SS, hold at FF         +274.3, +78.7 ps       +225.8, +99.9 ps       +91.0, +119.9 ps
+port register skew, ``func``, ``capture``   31.7, 35.3 ps          10.6, 31.4 ps          14.0, 21.2 ps
+hold buffers, on line SRAM inputs           1,350, 0               957, 0                 1,099, 0
+gcells over the adjusted capacity           20                     21                     28
+synthesized, placed cells                   77,658, 91,031         77,954, 91,309         77,595, 93,367
+SLVT, RVT                                   4.5%, 72.2%            2.6%, 78.1%            6.6%, 64.3%
+TT leakage at closure, after recovery       244.25, 122.58 uW      227.21, 84.44 uW       425.70, 168.88 uW
+macros' own power on the workload           14.30 mW               1.43 mW                1.52 mW
+sign-off power, without the added macro_mw  46.97, 31.97 mW        33.99, 18.99 mW        38.20, 21.06 mW
+IR drop                                     1.22%                  0.88%                  1.00%
+mutants caught, all and control             100%, 90%              100%, 90%              100%, 90%
+abstract LEF                                release 2.0's          release 2.0's          release 2.0's
+=========================================== ====================== ====================== ======================
+
+Release 2.1's 1.2 GHz grade had 54.08 mW (36.94 mW without the added figure), 16.21 mW in the
+macros' own power, 230.50 uW of leakage after recovery and 1,045 hold buffers.
+
+What did not come out as asked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Port register skew in capture mode at 1.05 GHz is 31.4 ps, under release 2.1's 35.3 ps but over
+  release 2.0's 20.6 ps. The SRAM channel gates' own buffers are balanced on placement estimates, and
+  on routed wires their flops come 2 to 30 ps from those estimates, differently for each gate; the
+  flow has no stage that balances them on routed wires (design review, B29).
+* Sign-off's power and IR figures still hold the locked ``[power] macro_mw`` on top of the macros'
+  own power, which the project cannot change; ``tb/pending`` lists it.
+* ``make GRADE=1200 views`` fails its port comparison: the 1.2 GHz Liberty views read ``recon_ready``
+  setup 4.15 ps at SS (4.71 ps at TT) better than flat timing, over the 1.0 ps allowed. The cause is
+  not traced; ``tb/pending`` lists it. The views' SDC now picks the port budgets' reference register
+  on the final extraction, which fixed the views' flat timing at this grade (7.06 against 9.17 ps).
+* The router stop of the metal-only ECO stage, the flow's port slack against sign-off's (B18), the
+  two mutant survivors, the four line spare drop terms, ATPG and the typical-only SRAM views are as
+  in release 2.1; no work was done on them.
+
 Release 2.1
 -----------
 

@@ -298,8 +298,8 @@ unit                job
 ``ipr_recon``       prediction FIFO with credits, prediction plus residual, clip, the
                     reconstruction register
 ``ipr_out_if``      output port register and skid buffer (``recon_`` and ``edge_``)
-``ipr_sram_line``   wrapper of one fakeram_256x128
-``ipr_sram_cfl``    wrapper of one fakeregfile_64x64
+``ipr_sram_line``   wrapper of one fakeram_256x128 and the clock gate of its clock pin
+``ipr_sram_cfl``    wrapper of one fakeregfile_64x64 and the clock gates of its two clock pins
 ``ipr_clock_gate``  integrated clock gate with test enable
 =================== ===========================================================================
 
@@ -845,7 +845,10 @@ unit                register group, one gate each              enable
                                                                upsampled edge)
 ``ipr_lanes``       sequencer block and stage registers, and   a block start, an issue or a beat in
                     each lane's pipeline                       any stage
-``ipr_cfl``         every register and both AC buffers         capture or prediction active
+``ipr_cfl``         every register                             capture or prediction active
+``ipr_sram_line``   the macro's clock pin, one gate a macro    ``ce``, a read or a write of the macro
+``ipr_sram_cfl``    the macro's read clock and its write       the read enable, and the write enable
+                    clock, one gate each
 ``ipr_nbr_store``   line SRAM write data register, one for all a write to a line SRAM
                     four macros
 ``ipr_nbr_store``   line SRAM read capture, one for the even   the cycle after a read of a macro of
@@ -864,6 +867,18 @@ unit                register group, one gate each              enable
 Everything else runs on ``clk`` without a gate, the port registers and every valid bit among it, so
 that the clock reaches
 the port registers near the mean arrival from which the port budgets are measured.
+
+The six SRAM macros are clocked only in a cycle that reads or writes them, from release 2.2 on. Their
+views charge 1.345 pJ at each clock edge whatever the enables, and the workload accesses a line SRAM
+in 3.15% (luma) or 1.86% (chroma) of cycles and a CfL buffer port in 2.43% or 3.64%, so the free
+clock cost the four line SRAMs 11.3 mW at 1.05 GHz (run record "Power on the workload, by part").
+A macro keeps its contents and its read data while its clock is stopped, and every read is captured
+in the cycle after it, so the block sees the same data as before. The bench's macro monitor checks
+both, on the RTL and on the final netlist (``make macro_access``, ``make macro_access_gates``). A CfL
+buffer port is enabled only while the CfL unit works, so its gate on the core clock passes exactly
+the edges that the unit's own gate passed with an access. The line SRAM gates hang on the clock tree
+ahead of the registers that launch into the SRAMs (section "Clock tree"), so the SRAM inputs still
+need no hold buffer.
 
 Reset
 -----
@@ -1274,6 +1289,10 @@ the workload's power, fed at eight evenly spaced points, 19.3 um apart, along ea
 eleven VDD and eleven VSS pins on M9 (``flow/supply_sources.py`` prints the points from the final
 DEF). Its limit is 2% of the supply on each rail, and the analysis takes 3 mW for each line SRAM and
 1.5 mW for each CfL buffer. The release 1.1 sign-off run read 1.23% on VDD and 1.08% on VSS.
+The locked limits give those figures as ``[power] macro_mw``, which sign-off adds to each macro's own
+Liberty power on the workload, so its IR analysis and its power figure count every macro twice. The
+project's list of open items carries this, and ``make power_parts`` reports the macros' own power
+against the figures.
 These figures rest on the typical-only SRAM views and are estimates.
 
 Sizes and margins
@@ -1314,7 +1333,11 @@ pins to that register. Each macro has its own capture register in its pair's cha
 stays within the channel. The SRAM asks 50 ps of setup and hold on its inputs at
 every corner. Each line SRAM is therefore clocked about 100 ps at SS (about 47 ps at FF) before the
 registers that write it, so that its inputs meet hold without buffers, and the read paths gain the
-same time. These figures rest on the typical-only SRAM views and are estimates.
+same time. From release 2.2 each SRAM's clock comes through its own clock gate beside its clock pin,
+with a buffer after the gate, since the gate's x1 output took 205 ps to drive the 25 fF pin alone.
+The flow takes the gate off the clock before the tree is built and hangs it on the tree net that
+brings the pin nearest its target, through a buffer beside that net's driver. These figures rest on
+the typical-only SRAM views and are estimates.
 
 Cells and flops. Synthesis of the RTL with the units kept apart (``make cell_counts``) counts each
 unit's cells, macros included. The flat synthesis of the layout counts 1,691 fewer (77,664), because
@@ -1351,7 +1374,7 @@ logic                                       54,643
 flops                                       19,244       every one a scan flop
 repair                                      9,740        buffers and resized logic of timing and
                                                          electrical repair
-clock tree                                  1,536        with the four SRAM clock buffers
+clock tree                                  1,536        with the four SRAM clock buffers (release 2.0)
 ``scan_en`` tree                            911          section "Test"
 hold buffers                                975          none on the line SRAM inputs
 clock gates                                 570

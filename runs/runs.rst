@@ -57,6 +57,13 @@ b66e8ad, 1.05 GHz            SIGNOFF PASS     +14.4    0            +10.0    20 
 b66e8ad, 1.2 GHz             SIGNOFF PASS     +13.5    0            +9.7     15 gcells  0, 0  --
 1855cc2, 2.1, 1.05 GHz       SIGNOFF PASS     +14.4    0            +10.0    20 gcells  0, 0  --
 1855cc2, 2.1, 1.2 GHz        SIGNOFF PASS     +13.5    0            +9.7     15 gcells  0, 0  --
+22bba1c, 1.05 GHz            SIGNOFF PASS     +5.6     0            +10.5    11 gcells  0, 0  --
+22bba1c, 1.2 GHz             eco stage        +8.1     0            +9.3     25 gcells  --    --
+                             (stopped)
+dfd61f1, 1.05 GHz            SIGNOFF PASS     +11.3    0            +11.1    21 gcells  0, 0  --
+dfd61f1, 1.2 GHz             SIGNOFF FAIL     +11.0    0            +9.7     28 gcells  0, 0  --
+                             (electrical)
+fef9f15, 1.2 GHz             SIGNOFF PASS     +11.0    0            +9.7     28 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -124,3 +131,10 @@ ignored region in ``placement_regions.rst``, the closure of the grade with its r
 wrote. ``routed_1200.png`` shows the grade's final layout beside ``routed.png``, the
 1.05 GHz block's.
 
+
+Release 2.2 gates each SRAM macro's clock by its accesses. Release 2.1's power on the workload,
+split by part before any change, is in ``power_by_part.rst``. The macro clock gates' tree, the trial
+builds that traced the 1.05 GHz block's leakage and hold buffers, the capture-mode port skew and
+the candidates of ``22bba1c``, ``dfd61f1`` and ``fef9f15`` are in ``release_2_2.rst``, and the release
+runs in ``release_2_2_signoff.rst``. The power reports that the release runs wrote are
+``power_parts.rpt`` and ``power_parts_1200.rpt``.
