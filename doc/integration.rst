@@ -15,7 +15,9 @@ described below, and the 1.2 GHz grade (section "The 1.2 GHz grade"). Figures fr
 or from sign-off are those of the release 2.2 candidates' sign-off runs: ``make signoff`` and ``make
 views`` on fresh clones with empty build folders, of commit ``dfd61f1`` for the 1.05 GHz block, whose
 layout ``fef9f15`` rebuilds byte for byte, and of ``fef9f15`` for the 1.2 GHz grade (run record
-"Release 2.2"), unless the text names another run. Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+"Release 2.2"), unless the text names another run. The release runs on fresh clones of the release
+commit ``3a86dac`` gave the same figures and final DEF and netlist files, and their views are the
+hand-off views (record "Release 2.2: sign-off and views on a clean checkout"). Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 

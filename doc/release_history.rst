@@ -14,7 +14,7 @@ integration notes.
 Release 2.2
 -----------
 
-Release 2.2 is the commit whose message begins "Release 2.2". It clocks each of the six SRAM
+Release 2.2 is commit ``3a86dac``, whose message begins "Release 2.2". It clocks each of the six SRAM
 macros only in a cycle that reads or writes it, and brings the 1.05 GHz block's leakage after
 recovery and its hold buffers back under release 2.0's. The RTL is frozen again at ``bc1f8a2``, for
 both grades, on the same outline, pins and abstract. Release 2.1 stays buildable at ``1855cc2``.
@@ -58,7 +58,10 @@ written with its checks passing, and the 1.2 GHz views failed one port of their 
 comparison; both abstract LEFs equal release 2.0's byte for byte (run record "Release 2.2"). The first candidates, of ``22bba1c``, passed at 1.05 GHz and stopped the 1.2 GHz build in
 leakage recovery, which closed at +8.08 ps against its 10 ps margin; the 1.2 GHz candidate of
 ``dfd61f1`` failed sign-off's electrical check with five pins at 354 ps, over the 320 ps slew limit,
-behind an inverter that the recovery had moved to RVT.
+behind an inverter that the recovery had moved to RVT. The release runs, on two fresh clones of
+``3a86dac`` beside the project, ended SIGNOFF PASS at both levels with the same figures and final DEF
+and netlist files, and ``make views`` gave the same results (run record "Release 2.2: sign-off and
+views on a clean checkout").
 
 =========================================== ====================== ====================== ======================
 figure                                      release 2.1, 1.05 GHz  release 2.2, 1.05 GHz  release 2.2, 1.2 GHz

@@ -64,6 +64,8 @@ dfd61f1, 1.05 GHz            SIGNOFF PASS     +11.3    0            +11.1    21 
 dfd61f1, 1.2 GHz             SIGNOFF FAIL     +11.0    0            +9.7     28 gcells  0, 0  --
                              (electrical)
 fef9f15, 1.2 GHz             SIGNOFF PASS     +11.0    0            +9.7     28 gcells  0, 0  --
+3a86dac, 2.2, 1.05 GHz       SIGNOFF PASS     +11.3    0            +11.1    21 gcells  0, 0  --
+3a86dac, 2.2, 1.2 GHz        SIGNOFF PASS     +11.0    0            +9.7     28 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest

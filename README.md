@@ -8,7 +8,7 @@ own unit, adds the residuals and sends the reconstructed samples to the loop fil
 It is one flat level in ASAP7 with four 256x128 line SRAMs and two 64x64 CfL buffers, built in two
 speed grades from the same RTL, outline and pins: the 1.05 GHz block (952 ps at SS, level
 `kolda_ipr`, the default build) and the 1.2 GHz grade (833 ps at SS, level `kolda_ipr_1200`). The
-current release is 2.2, which clocks each SRAM macro only in a cycle that reads or
+current release is 2.2 (commit 3a86dac), which clocks each SRAM macro only in a cycle that reads or
 writes it and brings the 1.05 GHz block's leakage and hold buffers back under release 2.0's.
 
 | 1.05 GHz | 1.2 GHz |
@@ -136,7 +136,9 @@ The 1.05 GHz candidate, a fresh clone of dfd61f1, and the 1.2 GHz candidate, a f
 fef9f15, both ended SIGNOFF PASS with 29 checks in the `func`, `shift` and `capture` modes, both
 faults caught and all eight project scripts passed. `make views` passed for the 1.05 GHz block and
 failed at 1.2 GHz on one port of its Liberty-against-flat comparison, which `tb/pending` lists (run
-record "Release 2.2").
+record "Release 2.2"). The release runs of 3a86dac ended SIGNOFF PASS at both levels with the same
+figures and final DEF and netlist files, `make views` gave the same results, and CI on 3a86dac passed
+13 of 13 steps in 736 s (run record "Release 2.2: sign-off and views on a clean checkout").
 `tb/pending`, the one list of open items, holds two rows of the project's own: the locked `[power]
 macro_mw`, which sign-off adds to each macro's own power where the specification gives it as the
 macro's whole power for the IR analysis (run record "Power on the workload, by part"), and the 1.2
