@@ -635,9 +635,11 @@ block, so the blocks after them predict from their samples.
 Throughput
 ----------
 
-The block's peak is one beat of four samples a cycle in every mode. A block waits only when a
-sample that it reads belongs to a block still in flight or, for CfL, for its luma group. The rates below come from the testbench on the RTL, with every input offered in every cycle and
-``recon_ready`` held high. At 1.05 GHz the 8K60 4:2:0 10-bit stream needs 2.84 samples a cycle.
+The block's peak is one beat of four samples a cycle in every mode. A block waits only for a block
+still in flight that holds a sample it reads, for its luma group (CfL), or for its own preparation
+after a block of fewer than 32 beats. The rates below come from the testbench on the RTL, with every
+input offered in every cycle and ``recon_ready`` held high. At 1.05 GHz the 8K60 4:2:0 10-bit stream
+needs 2.84 samples a cycle.
 
 =================================== ================= =========== ==========================
 stream                              target            measured    run
@@ -650,10 +652,13 @@ CfL gap, cycles                     at most 11        9           ``+test=latenc
 =================================== ================= =========== ==========================
 
 The workload is all-intra in 64x64 superblocks with transform blocks of 8x8 and larger, and a
-quarter of the chroma blocks that allow it use CfL. The stress stream is the worst legal stream of
-that class, with 16x16 blocks split into 8x8 blocks that each read the one before and CfL on every
-chroma block. With every queue empty, the first beat of a block that needs no neighbour leaves 16
-cycles after its descriptor transfers.
+quarter of the chroma blocks that allow it use CfL. The stress stream is a heavy legal stream of
+that class, though not the worst, with 16x16 blocks split into 8x8 blocks that each read the one
+before and CfL on every chroma block. With DC in every luma block the same blocks run at just under
+2.9 samples a cycle (2.8998), and the requirement of 2.9 is the workload's average. With every queue
+empty, the first beat of a block that needs no neighbour leaves 16 cycles after its descriptor
+transfers for a block of up to 8x8 in a mode other than DC, 17 for DC of such a block, 17 to 18 where
+its longer side is 16, 17 to 20 where it is 32 and 18 to 22 where it is 64.
 
 The narrow case is a known limit with no target. A line word holds eight samples, so a block four
 samples wide writes half a word, and the neighbour store merges the two halves before it writes the

@@ -27,9 +27,10 @@ until it is taken, whatever ``recon_ready`` did in the cycle before. The same ho
 ``recon_last`` is low in every cycle in which ``recon_valid`` is low, from the first clock edge of a
 reset on.
 
-Throughput is one beat a cycle on every stream when no block waits for its neighbour. The block sends
-no ``recon_`` beat of a block before all of its residuals (and, for palette and filter-intra blocks,
-its predicted samples) for that beat have arrived.
+Throughput is one beat a cycle on every stream when no block waits for its neighbour or for its own
+preparation (see "Descriptors out of AV1's decode order" below). The block sends no ``recon_`` beat of
+a block before all of its residuals (and, for palette and filter-intra blocks, its predicted samples)
+for that beat have arrived.
 
 Configuration registers
 -----------------------
@@ -81,10 +82,14 @@ Reset in the cycle of a transfer                A beat that transfers at the fir
                                                 beat, so the neighbouring unit may wait for them.
 Descriptor queue full                           ``desc_ready`` falls; a descriptor is never dropped.
 Descriptors out of AV1's decode order           The order is free within the rules for availability bits and the
-                                                neighbour stores (specification, "Function"). A block waits only
-                                                for an earlier block still in flight that covers a position of its
-                                                raw edge that its mode reads, and otherwise follows the block
-                                                before it without a bubble.
+                                                neighbour stores (specification, "Function"), whose left column
+                                                holds rows modulo 128 (chroma 64). A block waits for an earlier
+                                                block still in flight only where that block covers a position of
+                                                its raw edge that its mode reads. Otherwise it follows without a
+                                                bubble after a block of 32 beats or more. After a block of 8 (16)
+                                                beats it may start up to 12 (4) cycles after that block's last
+                                                beat, while the edge unit prepares it, and next to a 4-sample-wide
+                                                block it can wait longer (specification, "Throughput").
 =============================================== ==================================================================
 
 After reset
