@@ -2,7 +2,7 @@
 // The raw ready pin steers the port register and the skid FIFO in the same cycle, so a beat that was
 // not taken stays on the port and one beat a cycle leaves while ready is high. Only the stall is
 // registered: it rises early enough that the LAG beats still on their way after it fit in the skid
-// FIFO. The valid flop takes the raw rst_n and falls at the first edge of a reset.
+// FIFO. The valid flop and the last flag take the raw rst_n and fall at the first edge of a reset.
 module ipr_out_if #(
   parameter int WIDTH = 41,
   parameter bit LAST = 1'b1,
@@ -50,10 +50,11 @@ module ipr_out_if #(
   assign next_data = skid_empty ? in_data : skid_head;
 
   // The last flag in the top bit is control state. Besides its reset it loads only with a beat,
-  // because the data behind an idle port is never reset and would leave the flag unknown.
+  // because the data behind an idle port is never reset and would leave the flag unknown. It clears
+  // on the raw rst_n as the valid does, since the port rule holds it low with the valid.
   if (LAST) begin : g_last
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || !rst_n) begin
         out_data[WIDTH-1] <= 1'b0;
       end else if (load) begin
         out_data[WIDTH-1] <= next_valid & next_data[WIDTH-1];

@@ -63,7 +63,7 @@ macro_mw = { fakeram_256x128 = 3.0, fakeregfile_64x64 = 1.5 }
 figure = "bench_samples_per_cycle"
 min = 2.9
 
-# worst legal stream of the same class: 16x16 blocks split into 8x8, each
+# stress stream of the specification, a heavy stream of the same class: 16x16 blocks split into 8x8, each
 # reading the last sample of the one before, CfL on every chroma block
 [[goal]]
 figure = "bench_stress_samples_per_cycle"

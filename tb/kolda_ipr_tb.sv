@@ -126,7 +126,6 @@ module kolda_ipr_tb;
   longint cycle_budget = 0;
   bit armed = 1'b0;
   bit prev_rst_n = 1'b1;
-  bit prev2_rst_n = 1'b1;
   int since_reset = 0;
   int resets = 0;
   int early_transfers = 0;
@@ -517,12 +516,11 @@ module kolda_ipr_tb;
   endtask
 
   // reset checks
-  // From the first edge with rst_n low, ready and valid outputs must be low until the edge after rst_n rises.
-  // The internal reset is one cycle later, so recon_last is judged from the second edge on.
+  // From the first edge with rst_n low, ready and valid outputs and recon_last must be low until the edge
+  // after rst_n rises.
   always @(posedge clk) begin
     armed <= armed || !rst_n;
     prev_rst_n <= rst_n;
-    prev2_rst_n <= prev_rst_n;
     since_reset <= !rst_n ? 0 : since_reset + 1;
     if (!rst_n && prev_rst_n && !scramble)
       resets <= resets + 1;
@@ -532,7 +530,7 @@ module kolda_ipr_tb;
       if (recon_valid !== 1'b0 || edge_valid !== 1'b0)
         report($sformatf("valid high in reset: recon %b edge %b", recon_valid, edge_valid));
     end
-    if (!prev2_rst_n && recon_last !== 1'b0)
+    if (armed && !prev_rst_n && recon_last !== 1'b0)
       report($sformatf("recon_last is %b in reset", recon_last));
     if (armed && prev_rst_n) begin
       if ($isunknown({desc_ready, res_ready, ext_ready, recon_valid, edge_valid}))
@@ -797,6 +795,28 @@ module kolda_ipr_tb;
     stall_out = 1'b0;
   endtask
 
+  // The port holds the last beat of a block when the reset comes, so recon_last is high at its first edge.
+  task automatic reset_at_held_last();
+    int beat;
+    beat = out_count / 4 + int'(seed_for(10) % (out_count / 2 + 1));
+    while (out_got < beat)
+      @(negedge clk);
+    stall_out = 1'b1;
+    repeat (2)
+      @(negedge clk);
+    while (recon_valid !== 1'b1 || recon_last !== 1'b1) begin
+      if (out_got >= out_count)
+        fail_now("no last beat was left to hold for the reset");
+      stall_out = 1'b0;
+      @(negedge clk);
+      stall_out = 1'b1;
+      @(negedge clk);
+    end
+    $display("reset %0d at out beat %0d of %0d, with the last beat of a block held", resets + 1, out_got, out_count);
+    apply_reset();
+    stall_out = 1'b0;
+  endtask
+
   task automatic run_reset_test();
     if (desc_count == 0 || desc_mem[0][63:61] != 3'b111)
       fail_now("the case must begin with a configuration packet with tile_start set");
@@ -823,6 +843,10 @@ module kolda_ipr_tb;
 
     restart_stream();
     reset_in_output_stall();
+    wait_stream();
+
+    restart_stream();
+    reset_at_held_last();
     wait_stream();
     wait_tail();
     $display("transfers in the first cycle after reset: %0d of %0d resets", early_transfers, resets);
