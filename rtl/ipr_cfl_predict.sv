@@ -1,7 +1,8 @@
 // CfL prediction: forms the group average with the replication of the last coded row and column,
 // then reads one AC buffer word a beat in raster order and produces dc + Round2Signed(alpha * (L -
-// avg), 6), clipped. The first beat is issued once the group's sums are complete. An issued beat
-// reaches pd_valid exactly four cycles later, and the block parameters travel with it.
+// avg), 6), clipped. The first beat is issued once the group's sums are complete, and a Cr block
+// uses the average of the Cb block before it. An issued beat reaches pd_valid exactly four cycles
+// later, and the block parameters travel with it.
 module ipr_cfl_predict
   import ipr_pkg::*;
 #(
@@ -71,6 +72,7 @@ module ipr_cfl_predict
   logic [SAMPLE_W-1:0] dc_q;
   logic bd10_q;
   logic rbuf_q;
+  logic plane_cr_q;
   logic [3:0] weight_col_q;
   logic [3:0] weight_row_q;
   logic [7:0] weight_corner_q;
@@ -98,6 +100,7 @@ module ipr_cfl_predict
       dc_q <= cf_dc;
       bd10_q <= cf_blk.bd10;
       rbuf_q <= cf_rbuf;
+      plane_cr_q <= cf_blk.plane == PLANE_CR;
       weight_col_q <= start_weight_col;
       weight_row_q <= start_weight_row;
       weight_corner_q <= start_weight_col * start_weight_row;
@@ -178,8 +181,10 @@ module ipr_cfl_predict
   assign rounded = sum_all + sum_col + sum_row + sum_corner;
   assign average = Q3_W'(rounded >> shift_q);
 
+  // A Cr block keeps the average that the Cb block of its group registered. The sums may already
+  // belong to the next group, whose luma can reach reconstruction ahead of the Cr block.
   always_ff @(posedge clk) begin
-    if (state_q == WAIT) begin
+    if (state_q == WAIT && !plane_cr_q) begin
       average_q <= average;
     end
   end

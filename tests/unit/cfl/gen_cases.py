@@ -3,8 +3,9 @@
 
 Each case is one stream of 64-bit words in $readmemh format. A group is the capture luma of one
 CfL chroma block, split into transform blocks in AV1's order and cut at a frame edge where the
-case asks for it, followed by its Cb and Cr blocks. The expected beats come from the reference
-model's cfl_luma and cfl_predict.
+case asks for it, followed by its Cb and Cr blocks. In the order case the Cr block follows the
+next group's luma instead. The expected beats come from the reference model's cfl_luma and
+cfl_predict.
 
 Stream words (the first word holds the number of words after it):
 
@@ -130,8 +131,12 @@ def tx_order(wa, ha, tw, th, order):
 
 def group(stream, rng, wa, ha, tw, th, bitdepth, cut_x=None, cut_y=None, order="raster",
           pattern="random", start_cb=0, start_cr=0, alphas=None, dcs=None, origin=None,
-          abandon=False, partial=None):
-    """One CfL group and its Cb and Cr blocks; returns nothing, writes into stream."""
+          abandon=False, partial=None, before_cb=None, hold_cr=False):
+    """One CfL group and its Cb and Cr blocks, written into stream.
+
+    before_cb is called between the luma and the Cb block. With hold_cr the Cr block is not
+    written but returned as a function that writes it later.
+    """
     if origin is None:
         origin = (rng.randrange(0, 128 // wa) * wa, rng.randrange(0, 128 // ha) * ha)
     x0, y0 = origin
@@ -153,16 +158,34 @@ def group(stream, rng, wa, ha, tw, th, bitdepth, cut_x=None, cut_y=None, order="
     values = model.cfl_luma(lambda r, c: luma[r][c], w, h, cfl_w, cfl_h)
     rbuf = stream.groups & 1
     stream.groups += 1
+    chroma = []
     for index, plane in enumerate((PLANE_CB, PLANE_CR)):
         alpha = alphas[index] if alphas else rng.randint(-16, 16)
         dc = dcs[index] if dcs else rng.randint(0, (1 << bitdepth) - 1)
         pred = model.cfl_predict(dc, values, w, h, alpha, bitdepth)
         start = start_cb if plane == PLANE_CB else start_cr
-        stream.cfl(descriptor(plane, x0 // 2, y0 // 2, w, h, model.MODE_CFL, alpha, cfl_w, cfl_h,
-                              0), pred, dc, int(bitdepth == 10), rbuf, start,
-                   abandon and plane == PLANE_CB)
+        desc = descriptor(plane, x0 // 2, y0 // 2, w, h, model.MODE_CFL, alpha, cfl_w, cfl_h, 0)
+        chroma.append((desc, pred, dc, start))
         if abandon:
-            return
+            break
+
+    def write_cb():
+        desc, pred, dc, start = chroma[0]
+        stream.cfl(desc, pred, dc, int(bitdepth == 10), rbuf, start, abandon)
+
+    def write_cr():
+        desc, pred, dc, start = chroma[1]
+        stream.cfl(desc, pred, dc, int(bitdepth == 10), rbuf, start)
+
+    if before_cb is not None:
+        before_cb()
+    write_cb()
+    if abandon:
+        return None
+    if hold_cr:
+        return write_cr
+    write_cr()
+    return None
 
 
 def other_block(stream, rng, bitdepth):
@@ -269,6 +292,60 @@ def case_reset(rng):
     return stream
 
 
+def pattern_group(stream, x0, y0, base):
+    """Four 8x8 capture blocks of one 8x8 chroma block, sample base + (13k + 5xx + 3yy) % 120."""
+    luma = [[0] * 16 for _ in range(16)]
+    for yy in (0, 8):
+        for xx in (0, 8):
+            rows = [[base + (13 * (8 * r + c) + 5 * xx + 3 * yy) % 120 for c in range(8)]
+                    for r in range(8)]
+            for r in range(8):
+                luma[yy + r][xx:xx + 8] = rows[r]
+            stream.block(descriptor(PLANE_Y, x0 + xx, y0 + yy, 8, 8, model.MODE_PALETTE, 0, 8, 8,
+                                    1), rows)
+    return model.cfl_luma(lambda r, c: luma[r][c], 8, 8, 8, 8)
+
+
+def case_order(rng, count):
+    """Cr blocks sent after the next group's luma, which reaches reconstruction first."""
+    stream = Stream()
+    dc = 1 << 9
+
+    def chroma(plane, x, values, alpha, rbuf):
+        pred = model.cfl_predict(dc, values, 8, 8, alpha, 10)
+        stream.cfl(descriptor(plane, x, 32, 8, 8, model.MODE_CFL, alpha, 8, 8, 0), pred, dc, 1,
+                   rbuf, 0)
+        return pred
+
+    # Two 8x8 groups without availability and with residuals 0, the first group's Cr block after
+    # the second group's luma. Its first beat is 927 973 938 902 with the second group's average.
+    first = pattern_group(stream, 0, 64, 300)
+    chroma(PLANE_CB, 0, first, 9, 0)
+    second = pattern_group(stream, 16, 64, 600)
+    pred = chroma(PLANE_CR, 0, first, -11, 0)
+    if pred[0][:4] != [514, 561, 525, 489]:
+        raise SystemExit("model gives %s for the first Cr beat" % pred[0][:4])
+    chroma(PLANE_CB, 8, second, 5, 1)
+    chroma(PLANE_CR, 8, second, -7, 1)
+    stream.groups = 2
+
+    # The same order on random groups, each Cr block after the next group's luma
+    held = None
+    for _ in range(count):
+        for _ in range(rng.choice((0, 0, 1))):
+            other_block(stream, rng, 10)
+        wa, ha = rng.choice(AREAS)
+        tw, th = rng.choice(tx_splits(wa, ha))
+        cut_x = rng.choice([None, None] + list(range(8, wa, 8)))
+        cut_y = rng.choice([None, None] + list(range(8, ha, 8)))
+        held = group(stream, rng, wa, ha, tw, th, rng.choice((8, 10)), cut_x, cut_y,
+                     pattern=rng.choice(("random", "ramp", "extreme")),
+                     start_cb=rng.choice((0, 0, 3)), start_cr=rng.choice((0, 0, 1, 6)),
+                     before_cb=held, hold_cr=True)
+    held()
+    return stream
+
+
 def case_latency(rng):
     stream = Stream()
     for wa, ha in AREAS:
@@ -293,6 +370,7 @@ def main():
         "random": lambda rng: case_random(rng, args.count),
         "reset": lambda rng: case_reset(rng),
         "latency": lambda rng: case_latency(rng),
+        "order": lambda rng: case_order(rng, args.count),
     }
     for name, make in cases.items():
         rng = random.Random("%s-%d" % (name, args.seed))

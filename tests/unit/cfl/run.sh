@@ -39,7 +39,7 @@ run() {
 }
 
 run latency "" ""
-for case in splits edges bits random reset; do
+for case in splits edges bits random reset order; do
   run "$case" "" ""
   run "$case" "-stalls" "+gap=30 +credit=60 +stall=30"
 done
