@@ -19,10 +19,10 @@ R1    Blocks A (DC), B (filter-intra) and C (H) in a   high     Palette and filt
       column still holds A's samples.                           reconstruction like any block; the unfiltered
                                                                 edge of a filter-intra block leaves on
                                                                 ``edge_``.
-R2    Ready and ``recon_valid`` stay high at the first high     Ready and valid flops take the raw ``rst_n``;    bench ``reset``
-      edge of a reset, so a beat transfers while the            ``recon_last`` is reset.
+R2    Ready and ``recon_valid`` stay high at the first high     Ready, valid and ``recon_last`` flops take the   bench ``reset``
+      edge of a reset, so a beat transfers while the            raw ``rst_n``.
       skid buffers are cleared and is lost.
-R3    The worst legal 8K stream (16x16 split into      high     3g + c at most 40, a block waits only for its    bench ``stress``, goal
+R3    The 8K stress stream (16x16 split into           high     3g + c at most 40, a block waits only for its    bench ``stress``, goal
       8x8, each reading the one before, CfL) runs at            neighbours, the stress stream has a goal of its  ``bench_stress_samples_per_cycle``
       2.82 samples a cycle.                                     own.
 R4    ``LANES`` chosen to reach a size.                none     Not a fault: ``LANES`` follows the placed cell   first placement's count in ``runs/``
@@ -238,4 +238,17 @@ B29   The SRAM channel gates' own buffers are timed on low      None yet: balanc
       differently for each gate. At 952 ps the chroma           period at both grades.
       read capture registers are the earliest of all
       in capture mode.
+B30   A block's corner came from a spare taken from    high     Both spares hold reconstructed samples only:     bench corner and line_spare cases;
+      the writing block's prepared edge, which holds            every bottom-row beat writes the sample left of  nbr_store and edge unit benches
+      AV1's fill where that block lacks have_a or               it, every row group's right-column beat the
+      have_l and misses a corner reconstructed after            sample above it. Where a third block holds the
+      it was prepared (a filter-intra block got 511             corner, the order has a rule (specification,
+      for 227).                                                 "Function"), since no store keeps every corner
+                                                                for every order.
+B31   recon_last fell one edge after recon_valid at a  medium   The recon_last flop takes the raw rst_n, as the  bench reset, seeds 1 and 2
+      reset, with the internal reset, while the port            valid flop does.
+      held a block's last beat.
+B32   A CfL Cr block that started after the next       high     A Cr block keeps the average that its group's Cb CfL unit bench, order case; bench CfL case
+      group's luma had reached reconstruction took              block registered.
+      that group's average with its own AC buffer.
 ===== ================================================ ======== ================================================ ==========================================

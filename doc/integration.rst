@@ -493,11 +493,10 @@ plants two faults that it must catch: the RTL without the line spare drop, whose
 12 runs, and six CfL corner registers with undriven D pins. The CfL corner register has no reset, but it is written at the first value of every
 capture group, before any CfL average reads it (specification, "CfL as built").
 
-A stale spare never gave a wrong sample in two-state simulation either, in release 1.2 or before:
-the block above, where it starts in the column, replaces an early spare by its spare event, and one
-that starts left of the column has always left the reconstruction register before the read
-(specification, "Neighbour stores and the corner"). The testbench's ``stale`` case and ``make
-check_power_up``, which starts the SRAM models from random contents, run this.
+In two-state simulation a stale spare gives no wrong sample either, because the line event of the
+block above supersedes any spare read while that block is in flight (specification, "Neighbour
+stores and the corner"). The testbench's ``stale`` case and ``make check_power_up``, which starts the
+SRAM models from random contents, run this.
 
 Scan
 ----

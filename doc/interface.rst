@@ -81,15 +81,16 @@ Reset in the cycle of a transfer                A beat that transfers at the fir
                                                 needs its first predicted beat and do not wait for any ``ext_``
                                                 beat, so the neighbouring unit may wait for them.
 Descriptor queue full                           ``desc_ready`` falls; a descriptor is never dropped.
-Descriptors out of AV1's decode order           The order is free within the rules for availability bits and the
-                                                neighbour stores (specification, "Function"), whose left column
-                                                holds rows modulo 128 (chroma 64). A block waits for an earlier
-                                                block still in flight only where that block covers a position of
-                                                its raw edge that its mode reads. Otherwise it follows without a
-                                                bubble after a block of 32 beats or more. After a block of 8 (16)
-                                                beats it may start up to 12 (4) cycles after that block's last
-                                                beat, while the edge unit prepares it, and next to a 4-sample-wide
-                                                block it can wait longer (specification, "Throughput").
+Descriptors out of AV1's decode order           The order is free within the rules for availability bits, the
+                                                corner and the neighbour stores (specification, "Function"),
+                                                whose left column holds rows modulo 128 (chroma 64).
+                                                A block waits for an earlier block still in flight only where that
+                                                block covers a position of its raw edge that its mode reads.
+                                                Otherwise it follows without a bubble after a block of 32 beats or
+                                                more. After a block of 8 (16) beats it may start up to 12 (4)
+                                                cycles after that block's last beat, while the edge unit prepares
+                                                it, and next to a 4-sample-wide block it can wait longer
+                                                (specification, "Throughput").
 =============================================== ==================================================================
 
 After reset

@@ -231,7 +231,13 @@ example). The neighbour stores rely on that order: for every row that the left c
 ``x - 1`` holds the last sample reconstructed in that row and in every row a multiple of 128 (chroma
 64) rows from it, and for every column that the above row reads, row ``y - 1`` holds the last sample
 reconstructed in that column. Superblocks of 64 x 64 and 128 x 128 are both supported.
-The descriptors themselves may come in any order that keeps these two rules. The scoreboard compares
+The corner ``(x - 1, y - 1)`` of a block with ``have_a`` and ``have_l`` has one more rule where it is
+the bottom-right sample of a third block, neither the block that covers ``(x, y - 1)`` nor the one
+that covers ``(x - 1, y)``. Either the block that covers ``(x - 1, y)`` has ``have_a``, or the third
+block comes before the block that covers ``(x, y - 1)`` and no block between them reconstructs a
+sample of row ``y - 1`` (or of a row a multiple of 128, chroma 64, rows from it) right of column
+``x - 1``. AV1's decode order always keeps it (see "Neighbour stores and the corner").
+The descriptors themselves may come in any order that keeps these rules. The scoreboard compares
 positions (see "Scoreboard") and relies on no decode order, so a block that reads no sample of a block
 in flight is never held back by one.
 
@@ -364,49 +370,59 @@ there. The left-column flops hold, for every row modulo 128 (luma) or 64 (chroma
 the last block reconstructed there.
 
 Neither store still holds the top-left sample ``(x-1, y-1)`` of a block once both its left and above
-neighbours are reconstructed. Two spares keep it:
+neighbours are reconstructed, so two spares keep it. Both hold reconstructed samples only, never
+AV1's fill of a missing edge:
 
-* Line spare. When block ``A`` writes its bottom row, the spare of its first column gets
-  ``{valid, y_A + h_A, LeftCol_A[h_A - 1]}``. This is the corner of the block that starts at
-  ``(x_A, y_A + h_A)``, and it is correct whenever that block's above neighbour starts in its column.
-* Row spare. When block ``L`` writes the right-column sample of its top row, the row corner store
-  entry of row group ``(y_L mod 128) >> 2`` (chroma ``mod 64``) of its plane gets
-  ``{valid, x_L + w_L, AboveRow_L[w_L - 1]}``. This is the corner of the block that starts at
-  ``(x_L + w_L, y_L)``, and it is correct whenever that block's left neighbour starts in its row.
+* Line spare. Every beat of a block's bottom row writes the spare of its first column ``c`` in the
+  line word: ``{valid, y_B + h_B, sample (c-1, y_B + h_B - 1)}``. For a beat after the first, that
+  sample is the last lane of the beat before. For the first beat it is the left column's sample of
+  that row as it stands then, the right column of the last block reconstructed in the row.
+* Row spare. Every right-column beat of a block in a row ``r`` that starts a row group writes the
+  row corner store entry of row group ``(r mod 128) >> 2`` (chroma ``mod 64``) of its plane:
+  ``{valid, x_B + w_B, sample (x_B + w_B - 1, r - 1)}``. Below the top row that sample is the
+  block's own, from the right-column beat of the row before. In the top row it is the block's raw
+  ``AboveRow[w - 1]``, which the edge unit hands on with the block, and the spare is valid only if
+  the block has ``have_a``.
 
-``LeftCol_A`` and ``AboveRow_L`` are the raw prepared edges of those blocks, which the edge unit hands
-on with each block. A block at ``(x, y)`` with both neighbours available takes its corner from the line
-spare of column ``x`` if it is valid with tag ``y`` and may be used (see below), else from the row
-spare of row ``y`` if it is valid with tag ``x``. While an earlier block that will write one of these
-two spares for it is still in flight, it waits for that block (see the scoreboard below), and every
-beat of that block passes the edge unit's bypass. A spare event seen there writes the corner over any spare that was
-read: the line event of the block above, from any beat of its bottom row where it starts in column
-``x`` (the first beat of that row, or the first one seen if the block was decoded later), and the row
-event of the left neighbour, from the last beat of its top row where it starts in row ``y``.
+Take a block at ``(x, y)`` with both neighbours available, with ``A`` the block that covers
+``(x, y - 1)`` and ``L`` the block that covers ``(x - 1, y)``. By the ordering rule ``A`` is the last
+block to write the line spare of column ``x`` and ``L`` the last to write the row spare of row ``y``.
+The block takes the row spare if it is valid with tag ``x``, else the line spare if it is valid with
+tag ``y``. Which spare holds the corner depends on the block that reconstructed it:
 
-The edge unit may read the line pair of column ``x`` before the block above has written its bottom
-row there. That word still holds what an earlier block, tile or frame left, or the SRAM's power-up
-contents, so its spare may be valid with tag ``y`` and yet be stale. Such a spare decides nothing.
-The line spare is taken only if the controller's ``pr_line_wait`` is low and no beat of the row above
-has reached quad 0 of the raw above row. ``pr_line_wait`` is high while the block in preparation waits
-for a block in its own column, and the only such block is the block above, where it starts in column
-``x``. Its beats then come through the bypass, and its line event writes the corner. If
-``pr_line_wait`` is low when the pair arrives, every beat of that block was on the reconstruction bus
-before then. Its beat of column ``x`` is in the word if it came two or more cycles before the read was
-accepted (store visibility, see "Internal interfaces"), and a later one passed the bypass into quad 0,
-which drops the spare.
+* ``A`` itself, when ``A`` starts left of column ``x``. Its line spare holds its own sample.
+* ``L`` itself, when ``L`` starts above row ``y``. Its row spare holds its own sample.
+* A third block ``P`` that ends at column ``x - 1`` and row ``y - 1``. The row spare of ``L`` holds
+  the corner if ``L`` has ``have_a``. The line spare of ``A`` holds it if ``P`` came before ``A`` and
+  no block in between reconstructed a sample of row ``y - 1`` (or of a row 128, chroma 64, rows from
+  it) right of column ``x - 1``, because the left column then still held the corner.
 
-A block above that starts left of column ``x`` has always left the reconstruction register some
-cycles before the read. The corner then lies inside its bottom row, so the left neighbour starts in
-row ``y``, and that neighbour reads ``AboveRow[w - 1]`` from the block above and waits for it. The edge
-unit prepares one block at a time, in order, so it starts on our block only after the left neighbour
-has been handed to its producer. The bottom row of the block above, which writes the spare of column
-``x`` as not valid, is then in the word, and the left neighbour's row event or row spare gives the
-corner.
+AV1's decode order meets one of these for every block, whatever its bits, and the same holds for
+orders that keep the rule in "Function". Note that the stores cannot keep every corner for every
+order. A stream could reconstruct the corner blocks of many blocks first and their neighbours later,
+and the corners would outgrow the line words.
+
+While ``A`` or ``L`` is in flight, the block waits for it (the scoreboard covers ``(x - 1, y - 1)``,
+``(x, y - 1)`` and ``(x - 1, y)``), and every beat of it passes the edge unit's bypass. A spare event
+seen there supersedes the stored spare of its kind. The line event is the beat of ``A``'s bottom row
+that starts at column ``x``, and ``A``'s last beat repeats it if that beat came before the block's
+preparation started. The row event is ``L``'s right-column beat in row ``y``. The neighbour store
+hands the value of each event to the edge unit one cycle after the beat (``ns_line_corner``,
+``ns_row_valid``, ``ns_row_corner``), from the same registers that write the spares.
+
+The edge unit may read the line pair of column ``x`` before ``A`` has written its bottom row there.
+That word still holds what an earlier block, tile or frame left, or the SRAM's power-up contents, so
+its spare may be valid with tag ``y`` and yet be stale. Such a spare decides nothing. The line spare
+is dropped when the controller's ``pr_line_wait`` is high, which it is while the block waits for a
+block in the table that covers its column (that is ``A``), or when a beat of ``A`` has reached quad 0
+of the raw above row. In both cases ``A``'s line event gives the value. If ``pr_line_wait`` is low
+when the pair arrives, every beat of ``A`` was on the reconstruction bus before then, and its beat of
+column ``x`` is in the word if it came two or more cycles before the read was accepted (store
+visibility, see "Internal interfaces"). A later one passed the bypass, and its line event supersedes
+the spare.
 
 A tile start needs no clear of the above line, and the tile start and tile width fields ask nothing
-of the block. A line word read while the block above is in flight can hold a word of an earlier tile
-or frame, but its spare is not used and its samples are replaced by the bypass.
+of the block.
 
 Internal interfaces
 -------------------
@@ -427,7 +443,6 @@ signal                  meaning
 ``rc_last``             last beat of the block
 ``rc_data``             ``LANES`` reconstructed samples
 ``rc_spare_above``      the block's raw ``AboveRow[w-1]``
-``rc_spare_left``       the block's raw ``LeftCol[h-1]``
 ======================= ===================================================================
 
 Store visibility: a gather read of the line SRAMs, left column or row corner store that is accepted
@@ -455,6 +470,12 @@ signal                  meaning
 ``gl_drop_spare``       level, sampled one cycle before ``gl_rvalid``: the response comes with
                         the valid bits of both corner spares of each word (bits 62 and 126)
                         cleared
+``pr_quad_x[11:2]``     the column of the block under preparation
+``ns_line_corner[9:0]`` one cycle after a bottom-row beat of a block that covers column
+                        ``4 * pr_quad_x``, at or after its beat of that column: the value of the
+                        line spare that the block writes there
+``ns_row_valid``,       one cycle after a right-column beat: the valid bit and value of the row
+``ns_row_corner[9:0]``  spare that the beat writes, where its row starts a row group
 ======================= ===================================================================
 
 Preparation (``ipr_ctrl`` to ``ipr_edge``):
@@ -468,15 +489,14 @@ signal                  meaning
 ``pr_dep_wait``         level, for the block under preparation: an earlier block of the same
                         plane that holds a sample of its raw edge that its mode reads has not
                         yet left the reconstruction register
-``pr_line_wait``        level, for the block under preparation: one of those blocks starts in
-                        its column (``tb_blk.x[11:2]`` equal to ``pr_quad_x``)
+``pr_line_wait``        level, for the block under preparation: one of those blocks covers
+                        its column (``pr_quad_x`` from ``tb_blk.x[11:2]`` to its last quad)
 ``pr_quad_x[11:2]``     the column of the block under preparation, from ``ipr_edge``
 ``bk_valid``,           the block is prepared: its bank is complete; ``bk_take`` is a pulse
 ``bk_take``             from ``ipr_ctrl`` when it hands the block to a producer
 ``bk_seq``,              the block's sequence number, bank, prediction parameters (``pp_t``)
 ``bk_bank``, ``bk_pp``
-``bk_spare_above``,     raw ``AboveRow[w-1]`` and ``LeftCol[h-1]``
-``bk_spare_left``
+``bk_spare_above``      raw ``AboveRow[w-1]``
 ======================= ===================================================================
 
 A bank taken for a lane block stays in use until ``ln_done``; a bank taken for any other block is
@@ -670,8 +690,8 @@ cycle   what happens
 0       last luma beat in the reconstruction register; the block before the CfL block leaves
         the table
 1       subsample register; ``cf_luma_done``
-2       group sums complete; the average is registered and the first CfL beat issues, which
-        reads its AC buffer word
+2       group sums complete; the average is registered (a Cr block keeps its Cb block's) and
+        the first CfL beat issues, which reads its AC buffer word
 3       AC word
 4       AC minus average
 5       times alpha
@@ -695,10 +715,12 @@ The group's corner value (``corner_q`` of ``ipr_cfl_capture``) has no reset. Aft
 unknown, and a reset leaves it as it was. It is written at the group's first Q3 value, the first beat
 that reaches the sums, and again at the value in the last coded row and column. The replication
 products are registered in every cycle, so the corner product is unknown from power-up until the
-first group has written the corner and the first CfL block has loaded its weights. The average that
-a CfL block's beats use is the one registered as its first beat issues, once its group's sums are
-complete. Every product that reaches a sample, of weight 0 or not, therefore reads a corner written
-in its own group, whatever form synthesis gives the multiplier. ``make reset_x`` runs every bench run from an unknown start on
+first group has written the corner and the first CfL block has loaded its weights. A Cb block
+registers its average as its first beat issues, once its group's sums are complete, and the Cr block
+after it keeps that average. The Cr block reads the same AC buffer, with the same size, ``cfl_w`` and
+``cfl_h``, while the sums may already hold the next group's luma, since that luma can reach
+reconstruction before the Cr block starts. Every product that reaches a sample, of weight 0 or not,
+therefore reads a corner written in its own group, whatever form synthesis gives the multiplier. ``make reset_x`` runs every bench run from an unknown start on
 the plain synthesis as well as on the final netlist.
 
 Scoreboard
@@ -909,9 +931,9 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low. It is registered at its pin, and the registered copy is the
-internal reset. The ready flops and the ``recon_valid`` and ``edge_valid`` flops also take the raw
-``rst_n`` into their next state, so that from the first clock edge at which ``rst_n`` is low, every
-ready output and both valid outputs are low. The reset clears control state only: queues, valid bits,
+internal reset. The ready flops, the ``recon_valid`` and ``edge_valid`` flops and the ``recon_last``
+flop also take the raw ``rst_n`` into their next state, so that from the first clock edge at which
+``rst_n`` is low, every ready output, both valid outputs and ``recon_last`` are low. The reset clears control state only: queues, valid bits,
 the block scoreboard, the configuration, the CfL group and ``recon_last``. Every clock gate opens
 while the internal reset is asserted, so the data registers behind a gate (the left column, the FIFO
 entries, the table slots) take whatever their inputs hold, and the other data registers and the
@@ -923,9 +945,9 @@ release 1.1 the product was kept, and a four-state simulation of the RTL showed 
 there (``runs/four_state.rst``).
 
 A block may also read its line pair while the block above it is still in flight, and right after
-reset that word holds unknown data. Its samples are replaced by the bypass, and its spare is not
-used while ``pr_line_wait`` is high (see "Neighbour stores and the corner"), so the unknown valid bit
-and tag reach no control flop. In releases 1.1 and 1.2 they decided ``line_spare_we``, which the RTL
+reset that word holds unknown data. Its samples are replaced by the bypass, and its spare is dropped
+while ``pr_line_wait`` is high (see "Neighbour stores and the corner"), so the unknown valid bit and
+tag reach no control flop. In releases 1.1 and 1.2 they decided ``line_spare_we``, which the RTL
 reads as false where an unknown condition is concerned, while a gate-level four-state simulation
 carried the unknown on to the ready and valid outputs (design review, finding B12).
 
@@ -934,24 +956,24 @@ first cycle after ``rst_n`` rises. The neighbour stores are not cleared, so the 
 must start a new tile with a configuration packet, and no block of it may claim neighbours from before
 the reset.
 
-Two edges clear everything that the reset must clear. At the first edge with ``rst_n`` low the ready
-and output valid flops fall and the internal reset rises. Every gate opens in that cycle, so at the
-second edge every flop with a reset is cleared, ``recon_last`` included. An input beat that the pin
+Two edges clear everything that the reset must clear. At the first edge with ``rst_n`` low the ready,
+output valid and ``recon_last`` flops fall and the internal reset rises. Every gate opens in that
+cycle, so at the second edge every other flop with a reset is cleared. An input beat that the pin
 registers took at the first edge reaches its FIFO at the second edge, where the FIFO is in reset and
 drops it, and from then on the pin copy of ready is low. Every valid bit in the design has a reset,
 except the pin copy of an input valid, which that pin copy of ready masks. The 4-cycle minimum leaves
 two cycles of margin, and it is the length that the testbench's reset runs and the equivalence check
 apply.
 
-Because the raw ``rst_n`` must reach the ready and valid flops at the west, east and north ports in the
-same cycle as its pin register, its input budget (300 ps, see "Ports") leaves more of the cycle inside
+Because the raw ``rst_n`` must reach the ready, valid and ``recon_last`` flops at the west, east and
+north ports in the same cycle as its pin register, its input budget (300 ps, see "Ports") leaves more of the cycle inside
 the block than that of any other input.
 
 ========================== ==========================================================================
 unit                       cleared by the reset
 ========================== ==========================================================================
-ports                      ready flops and ``recon_valid``, ``edge_valid`` (first edge), FIFO and
-                           skid counts, the output stall, ``recon_last``
+ports                      ready flops, ``recon_valid``, ``edge_valid`` and ``recon_last`` (first edge),
+                           FIFO and skid counts, the output stall
 ``ipr_ctrl``               configuration (10-bit, limits 4,095), decode register, block table, its
                            pointers and scoreboard, CfL buffer ping-pong and the pending CfL block
 ``ipr_edge``               preparation state, raw edge and bypass flags, marked chunks, ``bk_valid``,
@@ -1458,8 +1480,8 @@ file            entry
 block that reads the block just before it (the neighbour loop), 2 for the first CfL block after its
 luma group, 0 for any other beat. A file without entries holds a single zero entry.
 
-The ``corner`` case holds three short 10-bit streams, 18 blocks in 1,248 output beats, that depend on
-the exact cycle in which a neighbour's beat meets a gather. In the first, a tile starts where the
+The ``corner`` case holds 77 blocks in 3,136 output beats. Its first three short 10-bit streams
+depend on the exact cycle in which a neighbour's beat meets a gather. In the first, a tile starts where the
 previous tile left a line spare of column 8 with tag 4 and another value, and a 4x4 Paeth block at
 (8, 4) has its line read accepted one cycle before the bottom row of the 4x4 palette block above it is
 in the reconstruction register. The read returns the old tile's spare, which must not replace the
@@ -1469,12 +1491,20 @@ holds ``LeftCol[63]`` is written, and the 16x16 D135 block below it takes that s
 from the line spare, so the V block must not be handed over before its last group is written. In the
 third, an 8x8 Paeth block is decoded while the bottom row of the 64x16 block above it, which starts in
 its column, is already in reconstruction, so only the last beat of that block gives its corner.
+The tiles after them take a corner that a spare taken from a prepared edge would miss. A DC block
+without availability bits lies left of a filter-intra, Paeth or directional block whose corner is
+inside the bottom row of the block above (in AV1's order, and with the DC block first, before the
+block above is reconstructed), a 64x64 palette block's right column holds the corner of a block
+whose block above lacks ``have_l``, and in two tiles a third block holds the corner, with the left
+neighbour after or before the block above. These run in luma and chroma.
 
 The ``stale`` case leaves line spares valid with the right tag under the blocks of a second tile over
 the same columns, in nine variants (luma and chroma, the block above starting in the column or left
 of it, the left neighbour done or still in flight). The model's test checks that each spare would
 change the prediction if it were taken. The testbench runs it after the ``corner`` case, with a reset
 between them, as the run ``+test=corner +then=stale``, because sign-off takes twelve runs at most.
+Its last two tiles send a CfL Cr block after the luma of the next group, all four blocks of it or
+two, so that the Cr block must keep its own group's average. The case holds 2,472 output beats.
 ``+sram_seed=N`` starts the six SRAM models from contents drawn from the seed, and ``make
 check_power_up`` runs every bench run with seeds 1 to 3.
 

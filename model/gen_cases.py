@@ -483,11 +483,34 @@ class Walker:
             values = self.policy.external(mode, w * h, bitdepth)
             externals = [stream.pack(values[start:start + stream.LANES], stream.SAMPLE_W)
                          for start in range(0, w * h, stream.LANES)]
+        self.emit(block, residuals, externals)
+
+    def directed_block(self, plane, x, y, w, h, mode, angle=0, bits=(0, 0, 0, 0), paint=None,
+                       alpha=0, cfl_count=1, capture=0):
+        """A block with the availability bits given, which may be fewer than those reconstructed.
+
+        paint(x, y, k) gives the samples of a palette or filter-intra block, where k counts the
+        block's samples in raster order. Every residual is 0.
+        """
+        have = self.availability(plane, x, y, w, h)
+        assert all(bit <= ready for bit, ready in zip(bits, have)), (plane, x, y, bits, have)
+        block = stream.Block(plane, x, y, w, h, mode, angle, self.policy.filt_en, 0, *bits,
+                             alpha=alpha, cfl_w=cfl_count, cfl_h=cfl_count, capture=capture)
+        externals = []
+        if mode in (ipr.MODE_PALETTE, ipr.MODE_FILTER_INTRA):
+            values = [paint(x + j, y + i, i * w + j) for i in range(h) for j in range(w)]
+            externals = [stream.pack(values[start:start + stream.LANES], stream.SAMPLE_W)
+                         for start in range(0, w * h, stream.LANES)]
+        residuals = [stream.pack([0] * stream.LANES, stream.RES_W)] * block.beats()
+        self.words.append(block.encode())
+        self.emit(block, residuals, externals)
+
+    def emit(self, block, residuals, externals):
         self.residuals += residuals
         self.externals += externals
         self.model.block(block, iter(residuals), iter(externals))
-        self.mark(plane, x, y, w, h)
-        self.output_beats += w * h // stream.LANES
+        self.mark(block.plane, block.x, block.y, block.w, block.h)
+        self.output_beats += block.beats()
 
     def target_residuals(self, block, values):
         """Residuals that reconstruct the target samples of the block, from the running model."""
@@ -882,6 +905,94 @@ def late_line_event(walker, width, corner):
     walker.transform_block(0, 64, 16, 8, 8, ipr.MODE_PAETH, 0, 0)
 
 
+def ramp(x, y, k):
+    return 100 + 8 * x + y
+
+
+def slope(x, y, k):
+    return (7 * x + 3 * y) % 1024
+
+
+def shallow(x, y, k):
+    return x + 3 * y
+
+
+def corner_bare_left(walker, plane, mode, angle):
+    """A 4x4 block at (12, 40) whose left neighbour, the 4x4 DC block at (8, 40), has no
+    availability bit, although the palette rows 32 to 39 above it are reconstructed.
+
+    The corner (11, 39) lies in the 8x4 palette block at (8, 36), which also covers (12, 39).
+    The left neighbour's own above row is AV1's fill of 511, so a row spare taken from its
+    prepared edge is wrong.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    for x, y, w in ((0, 32, 16), (0, 36, 8), (8, 36, 8)):
+        walker.directed_block(plane, x, y, w, 4, ipr.MODE_PALETTE, paint=ramp)
+    walker.directed_block(plane, 8, 40, 4, 4, ipr.MODE_DC)
+    walker.directed_block(plane, 12, 40, 4, 4, mode, angle, bits=(1, 1, 0, 0), paint=ramp)
+
+
+def corner_late_above(walker, plane, mode, angle):
+    """Blocks out of AV1's order: the 4x4 DC block at (8, 40) first, with no neighbour, then
+    the 8x8 palette block above it at (8, 32), then a 4x4 block at (12, 40).
+
+    The corner (11, 39) is reconstructed after the left neighbour was prepared, so a row spare
+    that the left neighbour hands on never holds it.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    walker.directed_block(plane, 8, 40, 4, 4, ipr.MODE_DC)
+    walker.directed_block(plane, 8, 32, 8, 8, ipr.MODE_PALETTE, paint=ramp)
+    walker.directed_block(plane, 12, 40, 4, 4, mode, angle, bits=(1, 1, 0, 0), paint=ramp)
+
+
+def corner_third_block(walker, plane, mode, angle, left_first):
+    """An 8x8 block at (8, 8) whose corner lies in the 8x8 palette block at (0, 0), the first
+    block of the tile, while its above neighbour, the 8x8 palette block at (8, 0), has no
+    availability bit.
+
+    The left neighbour, an 8x8 DC block at (0, 8), comes after the block above with no bit, or
+    with ``left_first`` before it with its above row, which then holds the corner. Neither
+    neighbour's prepared edge gives the corner in the first order, and the line spare of the
+    block above does not in the second.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    walker.directed_block(plane, 0, 0, 8, 8, ipr.MODE_PALETTE, paint=ramp)
+    if left_first:
+        walker.directed_block(plane, 0, 8, 8, 8, ipr.MODE_DC, bits=(1, 0, 0, 0))
+    walker.directed_block(plane, 8, 0, 8, 8, ipr.MODE_PALETTE, paint=ramp)
+    if not left_first:
+        walker.directed_block(plane, 0, 8, 8, 8, ipr.MODE_DC)
+    walker.directed_block(plane, 8, 8, 8, 8, mode, angle, bits=(1, 1, 0, 0))
+
+
+def corner_bare_above(walker, plane, mode, angle, size):
+    """A block below a DC block at (64, 64) that must not set have_l, because its top-left
+    (63, 63) is never reconstructed, and right of a palette block that holds the corner.
+
+    With size 16 the palette blocks are a 64x16 block at (64, 48) and a 64x64 block at (0, 64),
+    and a 16x16 block at (64, 80) with the below-left follows. With size 8 they shrink to a
+    16x4 block at (64, 60) and an 8x16 block at (56, 64), and the block is 8x8 at (64, 72). The
+    DC block's prepared left column repeats (64, 63), so a line spare taken from it is wrong.
+    With size 8 the palette block on the left is painted darker than the one above, so that
+    this wrong corner turns Paeth to another neighbour.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    if size == 16:
+        palettes = ((64, 48, 64, 16, slope), (0, 64, 64, 64, slope))
+    else:
+        palettes = ((64, 60, 16, 4, slope), (56, 64, 8, 16, shallow))
+    for x, y, w, h, paint in palettes:
+        walker.directed_block(plane, x, y, w, h, ipr.MODE_PALETTE, paint=paint)
+    walker.directed_block(plane, 64, 64, size, size, ipr.MODE_DC, bits=(1, 0, 1, 0))
+    below_left = int(size == 16)
+    walker.directed_block(plane, 64, 64 + size, size, size, mode, angle,
+                          bits=(1, 1, 0, below_left), paint=slope)
+
+
 def stale_spare_tiles(walker, blocks, corner, stale=100):
     """Two tiles over the same columns, each a list of (plane, x, y, w, h, mode, angle).
 
@@ -948,6 +1059,34 @@ def stale_left_above(walker, planes, height, mode, angle):
     second = first + [(8, height, 8, min(height, 8), mode, angle)]
     stale_spare_tiles(walker, [[(plane,) + block for block in tile for plane in planes]
                                for tile in (first, second)], 1000 - height)
+
+
+def cfl_late_cr(walker, early):
+    """Two CfL groups of four 8x8 capture palette luma blocks, the first at (0, 64) and the
+    second at (16, 64), with the Cr block of the first group sent after ``early`` luma blocks
+    of the second.
+
+    The Cr block reads the first group's AC buffer, so it must take that group's average while
+    the second group's sums are being formed or are already complete.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    offsets = ((0, 0), (8, 0), (0, 8), (8, 8))
+
+    def luma(base, column, blocks):
+        for dx, dy in blocks:
+            def paint(x, y, k, dx=dx, dy=dy):
+                return base + (13 * k + 5 * dx + 3 * dy) % 120
+            walker.directed_block(0, column + dx, 64 + dy, 8, 8, ipr.MODE_PALETTE, paint=paint,
+                                  cfl_count=8, capture=1)
+
+    luma(300, 0, offsets)
+    walker.directed_block(1, 0, 32, 8, 8, ipr.MODE_CFL, alpha=9, cfl_count=8)
+    luma(600, 16, offsets[:early])
+    walker.directed_block(2, 0, 32, 8, 8, ipr.MODE_CFL, alpha=-11, cfl_count=8)
+    luma(600, 16, offsets[early:])
+    walker.directed_block(1, 8, 32, 8, 8, ipr.MODE_CFL, alpha=5, cfl_count=8)
+    walker.directed_block(2, 8, 32, 8, 8, ipr.MODE_CFL, alpha=-7, cfl_count=8)
 
 
 def far_above_tile(walker, mode):
@@ -1237,6 +1376,19 @@ def case_corner(root):
     stale_line_spare(walker)
     tall_left_spare(walker)
     late_line_event(walker, 64, 900)
+
+    # corners that no neighbour's prepared edge holds
+    corner_bare_left(walker, 0, ipr.MODE_FILTER_INTRA, 0)
+    corner_bare_left(walker, 0, ipr.MODE_PAETH, 0)
+    corner_bare_left(walker, 1, ipr.MODE_D135, 2)
+    corner_late_above(walker, 0, ipr.MODE_FILTER_INTRA, 0)
+    corner_late_above(walker, 1, ipr.MODE_PAETH, 0)
+    corner_late_above(walker, 0, ipr.MODE_D203, -2)
+    corner_third_block(walker, 0, ipr.MODE_PAETH, 0, False)
+    corner_third_block(walker, 1, ipr.MODE_D135, -1, True)
+    corner_bare_above(walker, 0, ipr.MODE_FILTER_INTRA, 0, 16)
+    corner_bare_above(walker, 2, ipr.MODE_PAETH, 0, 8)
+    corner_bare_above(walker, 0, ipr.MODE_D135, 1, 8)
     return finish(walker, "corner", root)
 
 
@@ -1251,6 +1403,8 @@ def case_stale(root):
     stale_left_above(walker, (1,), 16, ipr.MODE_D157, -1)
     for height in (8, 16):
         stale_left_above(walker, (1, 2), height, ipr.MODE_D157, -1)
+    for early in (4, 2):
+        cfl_late_cr(walker, early)
     return finish(walker, "stale", root)
 
 

@@ -220,7 +220,7 @@ class StreamModel:
         assert blk.x < (self.config.tile_w if blk.plane == 0 else self.config.tile_w >> 1)
         edges = ipr.prepare_edges(frame, blk.x, blk.y, w, h, blk.have_a, blk.have_l,
                                   blk.have_ar, blk.have_bl, max_x, max_y, bitdepth)
-        for fault in self.stores.block(blk, max_x, max_y, frame, edges):
+        for fault in self.stores.block(blk, max_x, max_y):
             self.faults.append("block %d (plane %d at %d, %d): %s"
                                % (len(self.blocks), blk.plane, blk.x, blk.y, fault))
 
@@ -335,8 +335,12 @@ class StoreCheck:
     """Checks that a stream meets what the neighbour stores rely on.
 
     For every sample a block's edge reads, the left-column store (rows modulo 128 luma,
-    64 chroma) or the line store must hold exactly that sample, and the top-left sample
-    must be found in the line spare or the row spare with the right tag.
+    64 chroma) or the line store must hold exactly that sample. The top-left sample of a
+    block with both neighbours must be one that the corner spares can keep: the block that
+    last reconstructed it also covers (x, y - 1) or (x - 1, y), or the left neighbour starts
+    in row y with its above row available, or it came before the block above and no block
+    in between reconstructed a sample of row y - 1 (modulo the left-column span) right of
+    column x - 1.
     """
 
     def __init__(self):
@@ -345,10 +349,10 @@ class StoreCheck:
     def reset(self):
         self.left = [{}, {}, {}]
         self.line = [{}, {}, {}]
-        self.line_spare = [{}, {}, {}]
-        self.row_spare = [{}, {}, {}]
+        self.writer = [{}, {}, {}]
+        self.placed = []
 
-    def block(self, blk, max_x, max_y, frame, edges):
+    def block(self, blk, max_x, max_y):
         span = 128 if blk.plane == 0 else 64
         left = self.left[blk.plane]
         line = self.line[blk.plane]
@@ -365,30 +369,43 @@ class StoreCheck:
                 for col in range(x, limit + 1):
                     if line.get(col) != y - 1:
                         faults.append("line column %d" % col)
-            if blk.have_a and blk.have_l:
-                line_spare = self.line_spare[blk.plane].get(x)
-                row_spare = self.row_spare[blk.plane].get((y % span) >> 2)
-                if line_spare is not None and line_spare[0] == y:
-                    corner = line_spare[1]
-                elif row_spare is not None and row_spare[0] == x:
-                    corner = row_spare[1]
-                else:
-                    corner = None
-                if corner is None:
-                    faults.append("corner")
-                elif corner != frame[(y - 1, x - 1)]:
-                    faults.append("corner spare holds %d, not %d"
-                                  % (corner, frame[(y - 1, x - 1)]))
+            if blk.have_a and blk.have_l and not self.corner_kept(blk, span):
+                faults.append("corner")
 
         # stores after the block
+        index = len(self.placed)
+        writer = self.writer[blk.plane]
         for row in range(y, y + h):
             left[row % span] = (row, x + w - 1)
+            for col in range(x, x + w):
+                writer[(row, col)] = index
         for col in range(x, x + w):
             line[col] = y + h - 1
-        above, left = edges
-        self.line_spare[blk.plane][x] = (y + h, left[h - 1])
-        self.row_spare[blk.plane][(y % span) >> 2] = (x + w, above[w - 1])
+        self.placed.append(blk)
         return faults
+
+    def corner_kept(self, blk, span):
+        x, y = blk.x, blk.y
+        writer = self.writer[blk.plane]
+        corner_index = writer.get((y - 1, x - 1))
+        above_index = writer.get((y - 1, x))
+        left_index = writer.get((y, x - 1))
+        if corner_index is None or above_index is None or left_index is None:
+            return False
+        corner_block = self.placed[corner_index]
+        if corner_block.covers(y - 1, x) or corner_block.covers(y, x - 1):
+            return True
+        left_block = self.placed[left_index]
+        if left_block.y == y and left_block.have_a and corner_index < left_index:
+            return True
+        if corner_index > above_index:
+            return False
+        for between in self.placed[corner_index + 1:above_index]:
+            if between.plane != blk.plane or between.x + between.w <= x:
+                continue
+            if any((row - y + 1) % span == 0 for row in range(between.y, between.y + between.h)):
+                return False
+        return True
 
 
 def read_case(directory):

@@ -306,6 +306,124 @@ def test_store_check():
         check("below-left not reconstructed", True)
 
 
+def test_corner_rule():
+    """Orders in which a third block, the one at (0, 0), holds the corner of the block at (8, 8)."""
+    def faults(order):
+        words = [stream.Config(1, 1, 4096, 4095, 4095).encode()]
+        for x, y, bits in order:
+            words.append(stream.Block(0, x, y, 8, 8, ipr.MODE_DC, have_a=bits[0],
+                                      have_l=bits[1]).encode())
+        words.append(stream.Block(0, 8, 8, 8, 8, ipr.MODE_PAETH, have_a=1, have_l=1).encode())
+        model = stream.StreamModel()
+        model.run(words, [stream.pack([0] * 4, 16)] * (16 * len(words) - 16), [])
+        return [fault for fault in model.faults if fault.endswith("corner")]
+
+    bare = (0, 0)
+    check("corner before the block above", not faults([(0, 0, bare), (8, 0, bare), (0, 8, bare)]))
+    check("corner after the block above", faults([(8, 0, bare), (0, 0, bare), (0, 8, bare)]))
+    check("row written between corner and above",
+          faults([(0, 0, bare), (16, 0, bare), (8, 0, bare), (0, 8, bare)]))
+    check("row 128 below written between corner and above",
+          faults([(0, 0, bare), (16, 128, bare), (8, 0, bare), (0, 8, bare)]))
+    check("row below written between corner and above",
+          not faults([(0, 0, bare), (16, 8, bare), (8, 0, bare), (0, 8, bare)]))
+    check("left neighbour with its above row",
+          not faults([(8, 0, bare), (0, 0, bare), (0, 8, (1, 0))]))
+
+
+def prepared_spares(name):
+    """Blocks of a case with both neighbours whose corner differs from the one that spares
+    taken from the writing blocks' prepared edges would give, as
+    (plane, mode, x, y, block, raw edges, index, spare)."""
+    streams = stream.read_case(os.path.join(CASES, name))
+    model = stream.StreamModel()
+    model.run(streams["desc"], streams["res"], streams["ext"])
+    found = []
+    index = 0
+    for word in streams["desc"]:
+        item = stream.decode(word)
+        if isinstance(item, stream.Config):
+            if item.tile_start:
+                line, row = [{}, {}, {}], [{}, {}, {}]
+            continue
+        block, _ = model.blocks[index]
+        above, left = model.edges[index]
+        span = 128 if block.plane == 0 else 64
+        group = (block.y % span) >> 2
+        if block.have_a and block.have_l and block.mode != ipr.MODE_PALETTE:
+            spare = line[block.plane].get(block.x)
+            if spare is None or spare[0] != block.y:
+                spare = row[block.plane].get(group)
+                spare = spare if spare is not None and spare[0] == block.x else None
+            if spare is None or spare[1] != above[-1]:
+                found.append((block.plane, block.mode, block.x, block.y, block, (above, left),
+                              index, spare))
+        line[block.plane][block.x] = (block.y + block.h, left[block.h - 1])
+        row[block.plane][group] = (block.x + block.w, above[block.w - 1])
+        index += 1
+    return found, model
+
+
+def test_corner_case():
+    """Corners that a spare taken from a neighbour's prepared edge gets wrong: each shows on
+    the edge beats of a filter-intra block or changes a predicted sample."""
+    found, model = prepared_spares("corner")
+    wanted = {(0, ipr.MODE_FILTER_INTRA, 12, 40), (0, ipr.MODE_PAETH, 12, 40),
+              (1, ipr.MODE_D135, 12, 40), (1, ipr.MODE_PAETH, 12, 40),
+              (0, ipr.MODE_D203, 12, 40), (0, ipr.MODE_FILTER_INTRA, 64, 80),
+              (2, ipr.MODE_PAETH, 64, 72), (0, ipr.MODE_D135, 64, 72),
+              (0, ipr.MODE_PAETH, 8, 8), (1, ipr.MODE_D135, 8, 8)}
+    seen = {entry[:4] for entry in found}
+    check("corner blocks under test", seen == wanted, str(sorted(seen ^ wanted)))
+    corners = []
+    for plane, mode, x, y, block, (above, left), index, spare in found:
+        name = "corner plane %d mode %d at (%d, %d)" % (plane, mode, x, y)
+        check(name + " spare", spare is not None, "no spare with its tag")
+        if spare is None:
+            continue
+        if mode == ipr.MODE_FILTER_INTRA:
+            beat = sum((1 + b.w + b.h + 7) // 8 for b, _ in model.blocks[:index]
+                       if b.mode == ipr.MODE_FILTER_INTRA)
+            corners.append(stream.unpack(model.edge[beat], 10, 8)[0])
+            continue
+        args = (x, y, block.w, block.h, mode, block.angle, 1, 1, block.filt_en,
+                block.filt_type, 4095, 4095, 10)
+        wrong_above, wrong_left = dict(above), dict(left)
+        wrong_above[-1] = wrong_left[-1] = spare[1]
+        check(name + " prediction", ipr.predict(above, left, *args)
+              != ipr.predict(wrong_above, wrong_left, *args))
+    check("corner filter-intra edges", corners == [227, 227, (7 * 63 + 3 * 79) % 1024],
+          str(corners))
+
+
+def test_cfl_late_cr():
+    """Cr blocks of a CfL group sent after some or all of the next group's luma take their own
+    group's average."""
+    streams = stream.read_case(os.path.join(CASES, "stale"))
+    model = stream.StreamModel()
+    out, _ = model.run(streams["desc"], streams["res"], streams["ext"])
+    firsts = []
+    beat = 0
+    for block, _ in model.blocks:
+        if block.mode == ipr.MODE_CFL:
+            firsts.append((block.plane, block.x, block.alpha, stream.unpack(out[beat][2], 10, 4)))
+        beat += block.beats()
+    check("late Cr blocks", len(firsts) == 8 and firsts[:4] == firsts[4:], str(firsts))
+
+    def group(base):
+        def luma(row, col):
+            dx, dy = col & 8, row & 8
+            return base + (13 * (8 * (row & 7) + (col & 7)) + 5 * dx + 3 * dy) % 120
+        return ipr.cfl_luma(luma, 8, 8, 8, 8)
+
+    own, later = group(300), group(600)
+    average = ipr.round2(sum(map(sum, later)), 6)
+    wrong = [ipr.clip1(512 + ipr.round2_signed(-11 * (value - average), 6), 10)
+             for value in own[0][:4]]
+    check("late Cr with the next group's average", wrong == [927, 973, 938, 902], str(wrong))
+    check("late Cr first beat", firsts[1] == (2, 0, -11, [514, 561, 525, 489]), str(firsts[1]))
+
+
 def test_scoreboard_reads():
     """Raw edge positions that make a block wait, by mode and availability."""
     def positions(mode, angle, have_a, have_l):
@@ -727,7 +845,8 @@ def main():
                  test_case_late_window, test_case_corner_filter, test_strength_and_upsample,
                  test_upsample, test_directional, test_smooth_and_paeth, test_cfl,
                  test_reconstruct, test_descriptor_fields, test_stream_neighbours,
-                 test_stream_cfl_group, test_store_check, test_scoreboard_reads,
+                 test_stream_cfl_group, test_store_check, test_corner_rule,
+                 test_corner_case, test_cfl_late_cr, test_scoreboard_reads,
                  test_case_files, test_case_coverage, test_directed_cases,
                  test_mixed_case, test_stale_case):
         try:

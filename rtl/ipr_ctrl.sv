@@ -29,7 +29,6 @@ module ipr_ctrl
   input  logic bk_bank,
   input  pp_t bk_pp,
   input  logic [SAMPLE_W-1:0] bk_spare_above,
-  input  logic [SAMPLE_W-1:0] bk_spare_left,
 
   output logic ln_start,
   output blk_t ln_blk,
@@ -56,7 +55,6 @@ module ipr_ctrl
   output blk_t rn_blk,
   output logic [1:0] rn_seq,
   output logic [SAMPLE_W-1:0] rn_spare_above,
-  output logic [SAMPLE_W-1:0] rn_spare_left,
   input  logic rn_done
 );
 
@@ -106,7 +104,6 @@ module ipr_ctrl
   coord_t tb_x_end [SLOTS];
   coord_t tb_y_end [SLOTS];
   logic [SAMPLE_W-1:0] tb_spare_above [SLOTS];
-  logic [SAMPLE_W-1:0] tb_spare_left [SLOTS];
   logic [SLOTS-1:0] dep [SLOTS];
 
   logic [1:0] tail;
@@ -195,9 +192,9 @@ module ipr_ctrl
   assign new_h = coord_t'(12'd1 << new_blk.hlog);
 
   // An unavailable side is filled from the first sample of the other side, so a mode that reads
-  // it reads that sample. The corner spares come from the blocks that hold (x, y - 1) and
-  // (x - 1, y), so a corner read covers both. Every block also reads AboveRow[w - 1] and
-  // LeftCol[h - 1], because their raw values become the spares that it writes.
+  // it reads that sample. A corner read covers the blocks that hold (x - 1, y - 1), (x, y - 1) and
+  // (x - 1, y). Every block also waits for AboveRow[w - 1], whose raw value becomes the row spare
+  // that it writes, and for its own rows of the left column where it has have_l.
   logic dec_clk;
 
   ipr_clock_gate u_dec_gate (
@@ -305,13 +302,13 @@ module ipr_ctrl
   assign pr_seq = prep_ptr;
   assign pr_dep_wait = dep[prep_cur] != '0;
 
-  // The only block that the block in preparation waits for and that starts in its column is the
+  // The only block that the block in preparation waits for and that covers its column is the
   // block above it. While that block is in the table, the line word of the column may not hold its
   // bottom row yet.
   logic [SLOTS-1:0] same_column;
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      same_column[j] = tb_blk[j].x[COORD_W-1:2] == pr_quad_x;
+      same_column[j] = tb_blk[j].x[COORD_W-1:2] <= pr_quad_x && coord_t'(pr_quad_x) <= tb_x_end[j];
     end
   end
   assign pr_line_wait = (dep[prep_cur] & same_column) != '0;
@@ -352,7 +349,6 @@ module ipr_ctrl
   assign rn_blk = configured(tb_fields[recon_ptr], luma_config, chroma_config);
   assign rn_seq = recon_ptr;
   assign rn_spare_above = tb_spare_above[recon_ptr];
-  assign rn_spare_left = tb_spare_left[recon_ptr];
 
   assign free = rc_valid & rc_last;
 
@@ -415,7 +411,6 @@ module ipr_ctrl
     coord_t slot_x_end;
     coord_t slot_y_end;
     logic [SAMPLE_W-1:0] slot_spare_above;
-    logic [SAMPLE_W-1:0] slot_spare_left;
 
     ipr_clock_gate u_entry_gate (
       .clk(clk),
@@ -442,7 +437,6 @@ module ipr_ctrl
 
     always_ff @(posedge spare_clk) begin
       slot_spare_above <= bk_spare_above;
-      slot_spare_left <= bk_spare_left;
     end
 
     assign tb_fields[i] = slot_fields;
@@ -451,7 +445,6 @@ module ipr_ctrl
     assign tb_x_end[i] = slot_x_end;
     assign tb_y_end[i] = slot_y_end;
     assign tb_spare_above[i] = slot_spare_above;
-    assign tb_spare_left[i] = slot_spare_left;
   end
 
   // CfL buffer ping-pong and the luma wait

@@ -28,7 +28,6 @@ module ipr_edge
   output logic bk_bank,
   output pp_t bk_pp,
   output logic [SAMPLE_W-1:0] bk_spare_above,
-  output logic [SAMPLE_W-1:0] bk_spare_left,
 
   input  logic rc_valid,
   input  logic [1:0] rc_seq,
@@ -37,8 +36,9 @@ module ipr_edge
   input  logic [5:0] rc_col,
   input  logic rc_last,
   input  logic [LANES*SAMPLE_W-1:0] rc_data,
-  input  logic [SAMPLE_W-1:0] rc_spare_above,
-  input  logic [SAMPLE_W-1:0] rc_spare_left,
+  input  logic [SAMPLE_W-1:0] ns_line_corner,
+  input  logic ns_row_valid,
+  input  logic [SAMPLE_W-1:0] ns_row_corner,
 
   output logic gl_valid,
   input  logic gl_ready,
@@ -296,8 +296,12 @@ module ipr_edge
   logic hit_left;
   logic event_row;
   logic event_line;
-  logic bypass_event;
-  logic flag_corner;
+  logic event_last;
+  logic bypass_line_event;
+  logic bypass_row_event;
+  logic line_seen;
+  logic row_seen;
+  logic [12:0] above_offset;
 
   assign beat_col = 13'(rc_blk.x) + 13'(rc_col);
   assign beat_row = 13'(rc_blk.y) + 13'(rc_row);
@@ -311,18 +315,20 @@ module ipr_edge
                      && rel_col[12:7] == '0 && rel_col[6:2] <= limit_above[6:2];
   assign hit_left = beat_plane && have_l && beat_col + 13'(LANES) == 13'(blk.x)
                     && rel_row[12:7] == '0 && rel_row[6:0] <= limit_left;
-  assign event_row = beat_plane && have_both && rc_row == '0
-                     && 8'(rc_col) + 8'(LANES) >= beat_w
-                     && 13'(rc_blk.x) + 13'(beat_w) == 13'(blk.x) && rc_blk.y == blk.y;
-  assign event_line = beat_plane && have_both && 8'(rc_row) == beat_h - 8'd1 && rc_col == '0
-                      && rc_blk.x == blk.x && 13'(rc_blk.y) + 13'(beat_h) == 13'(blk.y);
 
-  // The last beat of an earlier block in our column repeats its spare event while no event has
-  // written the corner. This gives the corner where the bottom row of the block above started
-  // before this block was decoded, and its line spare was dropped because it was still in flight.
-  logic event_last;
-  assign event_last = beat_plane && have_both && rc_last && rc_blk.x == blk.x
-                      && !flag_corner && !bypass_event;
+  // Spare events: a beat that writes the line spare of column x with tag y, or the row spare of
+  // row y with tag x, hands its value to the corner. The nbr_store gives both values a cycle later.
+  assign event_row = beat_plane && have_both && 8'(rc_col) + 8'(LANES) >= beat_w
+                     && 13'(rc_blk.x) + 13'(beat_w) == 13'(blk.x) && beat_row == 13'(blk.y);
+  assign event_line = beat_plane && have_both && 8'(rc_row) == beat_h - 8'd1
+                      && 13'(rc_blk.y) + 13'(beat_h) == 13'(blk.y) && beat_col == 13'(blk.x);
+
+  // The last beat of the block above repeats its line event while none has been seen. This gives
+  // the corner where that beat of the bottom row passed before this block was decoded, and the
+  // line spare was dropped because the block was still in flight.
+  assign above_offset = 13'(blk.x) - 13'(rc_blk.x);
+  assign event_last = beat_plane && have_both && rc_last && 13'(rc_blk.y) + 13'(beat_h) == 13'(blk.y)
+                      && above_offset < 13'(beat_w) && !line_seen;
 
   logic [LANES*SAMPLE_W-1:0] bypass_data;
   logic bypass_above;
@@ -331,7 +337,6 @@ module ipr_edge
   logic bypass_left;
   logic [6:0] bypass_row;
   logic bypass_left_tail;
-  logic [SAMPLE_W-1:0] bypass_spare;
 
   always_ff @(posedge clk) begin
     bypass_data <= rc_data;
@@ -339,18 +344,19 @@ module ipr_edge
     bypass_above_tail <= rel_col[6:2] == limit_above[6:2];
     bypass_row <= rel_row[6:0];
     bypass_left_tail <= rel_row[6:0] == limit_left;
-    bypass_spare <= event_row ? rc_spare_above : rc_spare_left;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bypass_above <= 1'b0;
       bypass_left <= 1'b0;
-      bypass_event <= 1'b0;
+      bypass_line_event <= 1'b0;
+      bypass_row_event <= 1'b0;
     end else begin
       bypass_above <= hit_above;
       bypass_left <= hit_left;
-      bypass_event <= event_row || event_line || event_last;
+      bypass_line_event <= event_line || event_last;
+      bypass_row_event <= event_row;
     end
   end
 
@@ -365,7 +371,6 @@ module ipr_edge
   logic [SAMPLE_W-1:0] raw_corner;
   logic [QUADS-1:0] flag_above;
   logic [EDGE_LEN-1:0] flag_left;
-  logic line_spare_hit;
 
   logic [QUADS-1:0] we_above;
   logic [EDGE_LEN-1:0] we_left;
@@ -499,35 +504,61 @@ module ipr_edge
 
   /* verilator lint_on UNSIGNED */
 
-  // corner: spare events, then the line spare, then the row spare, when both edges exist
-  logic line_spare_we;
-  logic row_spare_we;
+  // Corner of a block with both edges. The row spare of row y comes from the block on the left and
+  // holds a reconstructed sample or nothing, so it is taken first. The line spare of column x comes
+  // from the block above. A spare event supersedes the stored spare of its kind, so a read after
+  // an event is ignored.
+  logic line_read;
+  logic row_read;
+  logic line_take;
+  logic row_take;
+  logic line_ok;
+  logic row_ok;
+  logic [SAMPLE_W-1:0] line_value;
+  logic [SAMPLE_W-1:0] row_value;
+  logic line_ok_next;
+  logic row_ok_next;
+  logic [SAMPLE_W-1:0] line_value_next;
+  logic [SAMPLE_W-1:0] row_value_next;
 
-  assign line_spare_we = gather_pair && have_l && pair_response == '0 && !flag_corner
-                         && line_spare[22] && line_spare[21:10] == blk.y;
+  assign line_take = bypass_line_event && active && have_both;
+  assign row_take = bypass_row_event && active && have_both;
+  assign line_read = gather_pair && have_l && pair_response == '0 && !line_seen && !line_take;
+  assign row_read = spare_pending && active && !row_seen && !row_take;
 
   // A line pair read before the block above has written its bottom row there comes with its spare
   // valid bits cleared, so that a stale or unknown spare decides nothing. The block above is then
   // still in the table, or its beat of column x has reached quad 0 through the bypass, and in both
-  // cases it starts in column x and its spare event gives the corner.
+  // cases its spare event gives the corner.
   assign gl_drop_spare = pr_line_wait || flag_above[0] || bypass_we_above[0];
-  assign row_spare_we = spare_pending && active && !flag_corner && !line_spare_hit && !line_spare_we
-                        && gs_data[22] && gs_data[21:10] == blk.x;
+
+  always_comb begin
+    line_ok_next = line_ok;
+    line_value_next = line_value;
+    row_ok_next = row_ok;
+    row_value_next = row_value;
+    if (line_take) begin
+      line_ok_next = 1'b1;
+      line_value_next = ns_line_corner;
+    end else if (line_read) begin
+      line_ok_next = line_spare[22] && line_spare[21:10] == blk.y;
+      line_value_next = line_spare[9:0];
+    end
+    if (row_take) begin
+      row_ok_next = ns_row_valid;
+      row_value_next = ns_row_corner;
+    end else if (row_read) begin
+      row_ok_next = gs_data[22] && gs_data[21:10] == blk.x;
+      row_value_next = gs_data[9:0];
+    end
+  end
 
   always_comb begin
     we_corner = 1'b0;
     d_corner = base_value;
     if (have_both) begin
-      if (bypass_event && active) begin
-        we_corner = 1'b1;
-        d_corner = bypass_spare;
-      end else if (line_spare_we) begin
-        we_corner = 1'b1;
-        d_corner = line_spare[9:0];
-      end else if (row_spare_we) begin
-        we_corner = 1'b1;
-        d_corner = gs_data[9:0];
-      end
+      we_corner = (line_take || line_read || row_take || row_read) && (row_ok_next || line_ok_next);
+      d_corner = row_ok_next ? row_value_next : line_value_next;
     end else if (have_a) begin
       we_corner = above0_we;
       d_corner = above0_value;
@@ -543,14 +574,23 @@ module ipr_edge
     if (rst || accept) begin
       flag_above <= '0;
       flag_left <= '0;
-      flag_corner <= 1'b0;
-      line_spare_hit <= 1'b0;
+      line_seen <= 1'b0;
+      row_seen <= 1'b0;
+      line_ok <= 1'b0;
+      row_ok <= 1'b0;
     end else begin
       flag_above <= flag_above | bypass_we_above;
       flag_left <= flag_left | bypass_we_left;
-      if (bypass_event && active && have_both) flag_corner <= 1'b1;
-      if (line_spare_we) line_spare_hit <= 1'b1;
+      if (line_take) line_seen <= 1'b1;
+      if (row_take) row_seen <= 1'b1;
+      line_ok <= line_ok_next;
+      row_ok <= row_ok_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    line_value <= line_value_next;
+    row_value <= row_value_next;
   end
 
   // raw storage, clock-gated by quad
@@ -905,7 +945,6 @@ module ipr_edge
   end
 
   assign bk_spare_above = above_last;
-  assign bk_spare_left = left_last;
   assign bk_seq = seq;
   assign bk_bank = bank_prep;
 

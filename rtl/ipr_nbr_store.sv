@@ -3,6 +3,9 @@
 // store, and collects the bottom row of every block into line words, which go to the SRAMs ahead of
 // gather reads. A 4-sample-wide block is read, merged and written back. gl_ready stays low while a
 // beat already on the bus is not yet in its SRAM, so that every read sees beats two cycles old.
+// The corner spares hold reconstructed samples only: the sample left of each bottom-row beat, taken
+// from the block's own previous beat or, for its first column, from the left column, and the sample
+// above each right-column beat that starts a row group.
 module ipr_nbr_store
   import ipr_pkg::*;
 #(
@@ -22,8 +25,13 @@ module ipr_nbr_store
   input  logic rc_last,
   input  logic [LANES*SAMPLE_W-1:0] rc_data,
   input  logic [SAMPLE_W-1:0] rc_spare_above,
-  input  logic [SAMPLE_W-1:0] rc_spare_left,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // spare values of the beat on the bus, for the block in preparation at column pr_quad_x
+  input  logic [COORD_W-1:2] pr_quad_x,
+  output logic [SAMPLE_W-1:0] ns_line_corner,
+  output logic ns_row_valid,
+  output logic [SAMPLE_W-1:0] ns_row_corner,
 
   input  logic gl_valid,
   output logic gl_ready,
@@ -88,13 +96,56 @@ module ipr_nbr_store
   assign tag_x = rc_blk.x + {5'd0, width};
   assign tag_y = rc_blk.y + {5'd0, height};
 
+  // Corner values. A bottom row and a row group both end in a row 3 mod 4, so the left column is
+  // read only at such rows. The bottom row of a block is at least three beats after any write of
+  // another block into the left column, so the read needs no bypass.
+  logic [SAMPLE_W-1:0] beat_right;
+  logic [SAMPLE_W-1:0] bottom_left [15];
+  logic [SAMPLE_W-1:0] right_above;
+  logic [SAMPLE_W-1:0] left_corner;
+  logic [SAMPLE_W-1:0] line_corner;
+  logic [SAMPLE_W-1:0] row_corner;
+  logic row_valid;
+  logic [6:0] beat_row;
+  logic [3:0] quad;
+  logic [3:0] target;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COORD_W-1:2] target_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign beat_right = rc_data[4*SAMPLE_W-1 -: SAMPLE_W];
+  assign beat_row = rc_blk.y[6:0] + {1'b0, rc_row};
+  assign quad = rc_col[5:2];
+
+  always_ff @(posedge clk) begin
+    if (rc_valid && bottom_row && quad != 4'd15) begin
+      bottom_left[quad] <= beat_right;
+    end
+    if (rc_valid && last_col) begin
+      right_above <= beat_right;
+    end
+  end
+
+  assign line_corner = quad == 4'd0 ? left_corner : bottom_left[quad - 4'd1];
+  assign row_corner = top_row ? rc_spare_above : right_above;
+  assign row_valid = !top_row || rc_blk.have_a;
+
+  // the value that the beat writes into the spare of column pr_quad_x, or has written there
+  assign target_offset = pr_quad_x - rc_blk.x[COORD_W-1:2];
+  assign target = target_offset[5:2];
+
+  always_ff @(posedge clk) begin
+    ns_line_corner <= target == 4'd0 ? left_corner : bottom_left[target - 4'd1];
+    ns_row_valid <= row_valid;
+    ns_row_corner <= row_corner;
+  end
+
   // stage 1: registered bus
   logic s1_left;
   logic s1_corner;
   logic s1_collect;
   logic s1_word;
   logic s1_merge;
-  logic s1_first_col;
   logic s1_high;
   logic [1:0] s1_plane;
   logic [1:0] s1_macro;
@@ -102,6 +153,7 @@ module ipr_nbr_store
   logic [6:0] s1_left_row;
   logic [4:0] s1_group;
   logic [TAG_W-1:0] s1_spare;
+  logic s1_spare_valid;
   logic [4*SAMPLE_W-1:0] s1_data;
 
   always_ff @(posedge clk) begin
@@ -114,7 +166,7 @@ module ipr_nbr_store
     end
     else begin
       s1_left <= rc_valid & last_col;
-      s1_corner <= rc_valid & last_col & top_row;
+      s1_corner <= rc_valid & last_col & (rc_row[1:0] == 2'd0);
       s1_collect <= rc_valid & bottom_row & (narrow | ~rc_col[2]);
       s1_word <= rc_valid & bottom_row & ~narrow & rc_col[2];
       s1_merge <= rc_valid & bottom_row & narrow;
@@ -122,14 +174,14 @@ module ipr_nbr_store
   end
 
   always_ff @(posedge clk) begin
-    s1_first_col <= rc_col == 6'd0;
     s1_high <= column[2];
     s1_plane <= rc_blk.plane;
     s1_macro <= {chroma, column[3]};
     s1_addr <= chroma ? {column[10:4], rc_blk.plane[1]} : column[11:4];
-    s1_left_row <= rc_blk.y[6:0] + {1'b0, rc_row};
-    s1_group <= rc_blk.y[6:2];
-    s1_spare <= top_row ? {tag_x, rc_spare_above} : {tag_y, rc_spare_left};
+    s1_left_row <= beat_row;
+    s1_group <= beat_row[6:2];
+    s1_spare <= bottom_row ? {tag_y, line_corner} : {tag_x, row_corner};
+    s1_spare_valid <= row_valid;
     s1_data <= rc_data[4*SAMPLE_W-1:0];
   end
 
@@ -144,7 +196,7 @@ module ipr_nbr_store
   logic [23:0] s1_line_spare;
 
   assign merge_write = merge_stage[2];
-  assign s1_line_spare = s1_first_col ? {2'b01, s1_spare} : 24'd0;
+  assign s1_line_spare = {2'b01, s1_spare};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -282,7 +334,7 @@ module ipr_nbr_store
       wdata_next = {merge_word[WORD_W-1:HALF_W], half_word};
     end
     else begin
-      wdata_next = {pack_half(s1_data, 24'd0), half_word};
+      wdata_next = {pack_half(s1_data, s1_line_spare), half_word};
     end
   end
 
@@ -378,6 +430,8 @@ module ipr_nbr_store
   assign left_sample = s1_data[4*SAMPLE_W-1 -: SAMPLE_W];
   assign left_write_index = s1_plane == PLANE_Y ? {1'b0, s1_left_row} : {1'b1, s1_plane[1], s1_left_row[5:0]};
   assign left_read_group = gt_plane == PLANE_Y ? {1'b0, gt_group} : {1'b1, gt_plane[1], gt_group[1:0]};
+  assign left_corner = left[rc_blk.plane == PLANE_Y ? {1'b0, beat_row[6:2], 2'd3}
+                                                    : {1'b1, rc_blk.plane[1], beat_row[5:2], 2'd3}];
 
   // One clock gate a row stands in for the row's write enable.
   for (genvar i = 0; i < LEFT_ROWS; i++) begin : g_left
@@ -435,7 +489,7 @@ module ipr_nbr_store
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_valid <= ~rst;
+      entry_valid <= ~rst & s1_spare_valid;
       entry_tag <= s1_spare[TAG_W-1:SAMPLE_W+2];
       entry_value <= s1_spare[SAMPLE_W-1:0];
     end

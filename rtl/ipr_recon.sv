@@ -18,7 +18,6 @@ module ipr_recon
   input  blk_t rn_blk,
   input  logic [1:0] rn_seq,
   input  logic [SAMPLE_W-1:0] rn_spare_above,
-  input  logic [SAMPLE_W-1:0] rn_spare_left,
   output logic rn_done,
 
   output logic pd_credit,
@@ -43,8 +42,7 @@ module ipr_recon
   output logic [5:0] rc_col,
   output logic rc_last,
   output logic [LANES*SAMPLE_W-1:0] rc_data,
-  output logic [SAMPLE_W-1:0] rc_spare_above,
-  output logic [SAMPLE_W-1:0] rc_spare_left
+  output logic [SAMPLE_W-1:0] rc_spare_above
 );
 
   localparam int CNT_W = $clog2(PRED_DEPTH + 1);
@@ -163,7 +161,6 @@ module ipr_recon
     rc_col <= 6'(sample_idx & ((13'd4 << rn_blk.wlog) - 1'b1));
     rc_last <= last_beat;
     rc_spare_above <= rn_spare_above;
-    rc_spare_left <= rn_spare_left;
   end
 
 endmodule

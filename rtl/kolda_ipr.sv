@@ -73,7 +73,6 @@ module kolda_ipr
   logic bk_bank;
   pp_t bk_pp;
   logic [SAMPLE_W-1:0] bk_spare_above;
-  logic [SAMPLE_W-1:0] bk_spare_left;
 
   // lanes
   logic ln_start;
@@ -118,7 +117,6 @@ module kolda_ipr
   blk_t rn_blk;
   logic [1:0] rn_seq;
   logic [SAMPLE_W-1:0] rn_spare_above;
-  logic [SAMPLE_W-1:0] rn_spare_left;
   logic rn_done;
 
   // reconstruction bus
@@ -130,7 +128,9 @@ module kolda_ipr
   logic rc_last;
   logic [LANES*SAMPLE_W-1:0] rc_data;
   logic [SAMPLE_W-1:0] rc_spare_above;
-  logic [SAMPLE_W-1:0] rc_spare_left;
+  logic [SAMPLE_W-1:0] ns_line_corner;
+  logic ns_row_valid;
+  logic [SAMPLE_W-1:0] ns_row_corner;
   logic recon_stall;
 
   // gather ports
@@ -210,7 +210,6 @@ module kolda_ipr
     .bk_bank(bk_bank),
     .bk_pp(bk_pp),
     .bk_spare_above(bk_spare_above),
-    .bk_spare_left(bk_spare_left),
     .ln_start(ln_start),
     .ln_blk(ln_blk),
     .ln_pp(ln_pp),
@@ -233,7 +232,6 @@ module kolda_ipr
     .rn_blk(rn_blk),
     .rn_seq(rn_seq),
     .rn_spare_above(rn_spare_above),
-    .rn_spare_left(rn_spare_left),
     .rn_done(rn_done)
   );
 
@@ -256,7 +254,6 @@ module kolda_ipr
     .bk_bank(bk_bank),
     .bk_pp(bk_pp),
     .bk_spare_above(bk_spare_above),
-    .bk_spare_left(bk_spare_left),
     .rc_valid(rc_valid),
     .rc_seq(rc_seq),
     .rc_blk(rc_blk),
@@ -264,8 +261,9 @@ module kolda_ipr
     .rc_col(rc_col),
     .rc_last(rc_last),
     .rc_data(rc_data),
-    .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .ns_line_corner(ns_line_corner),
+    .ns_row_valid(ns_row_valid),
+    .ns_row_corner(ns_row_corner),
     .gl_valid(gl_valid),
     .gl_ready(gl_ready),
     .gl_plane(gl_plane),
@@ -363,7 +361,10 @@ module kolda_ipr
     .rc_last(rc_last),
     .rc_data(rc_data),
     .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .pr_quad_x(pr_quad_x),
+    .ns_line_corner(ns_line_corner),
+    .ns_row_valid(ns_row_valid),
+    .ns_row_corner(ns_row_corner),
     .gl_valid(gl_valid),
     .gl_ready(gl_ready),
     .gl_plane(gl_plane),
@@ -389,7 +390,6 @@ module kolda_ipr
     .rn_blk(rn_blk),
     .rn_seq(rn_seq),
     .rn_spare_above(rn_spare_above),
-    .rn_spare_left(rn_spare_left),
     .rn_done(rn_done),
     .pd_credit(pd_credit),
     .pd_issue(pd_issue),
@@ -409,8 +409,7 @@ module kolda_ipr
     .rc_col(rc_col),
     .rc_last(rc_last),
     .rc_data(rc_data),
-    .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left)
+    .rc_spare_above(rc_spare_above)
   );
 
   // the reconstruction register feeds the port one cycle later, after the stall was read
