@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset bench of a netlist, whose control outputs and output beats must be known after reset."""
+"""Four-state reset bench of a netlist, whose control outputs, corner flops and output beats must be known after reset."""
 
 import argparse
 import concurrent.futures
@@ -17,6 +17,10 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 BENCH = os.path.join(HERE, "reset_x_tb.sv")
 MONITOR = os.path.join(HERE, "reset_x_monitor.sv")
 TRACER = os.path.join(HERE, "reset_x_trace.sv")
+MONITOR_PORTS = ("clk", "rst_n", "desc_valid", "desc_ready", "res_ready", "ext_ready", "recon_valid", "recon_ready",
+                 "recon_last", "edge_valid")
+# edge unit flops that take a gathered spare's valid bit, found by instance name
+CORNER_FLOPS = ("u_edge.line_ok", "u_edge.row_ok")
 SHOWN_ERRORS = 4
 SHOWN_TRACE = 12
 TRACE_LIMIT = 200
@@ -68,6 +72,31 @@ def flop_outputs(instances):
     return flops
 
 
+def corner_flops(instances, path):
+    """The edge unit's corner candidate flops by name, each with its cell and output net."""
+    found = []
+    for prefix in CORNER_FLOPS:
+        pattern = re.compile(re.escape(prefix) + r"(\$|\[|$)")
+        matches = [(name.lstrip("\\"), master, pins.get("QN") or pins.get("Q"))
+                   for master, name, pins in instances
+                   if re.match(r"^(SDF|DFF)", master) and pattern.match(name.lstrip("\\"))]
+        if not matches or not all(net for _, _, net in matches):
+            raise SystemExit(f"no flop {prefix} with an output net in {path}")
+        found += [(name, master, net + " " if net.startswith("\\") else net) for name, master, net in matches]
+    return found
+
+
+def write_monitor_bind(watched, folder):
+    path = os.path.join(folder, "monitor_bind.sv")
+    names = " ".join(name for name, _, _ in watched)
+    nets = ", ".join(net for _, _, net in reversed(watched))
+    ports = ", ".join(f".{port}({port})" for port in MONITOR_PORTS)
+    with open(path, "w") as output:
+        output.write(f"bind kolda_ipr reset_x_monitor #(.FLOPS({len(watched)}), .FLOP_NAMES(\"{names}\"))\n"
+                     f"  reset_x_monitor ({ports},\n  .flops({{{nets}}}));\n")
+    return path
+
+
 def write_trace_bind(flops, folder):
     path = os.path.join(folder, "trace_bind.sv")
     nets = ",\n    ".join(net for _, net in reversed(flops))
@@ -77,7 +106,7 @@ def write_trace_bind(flops, folder):
     return path
 
 
-def stream_run(arguments, cells, bench, plusargs, flops):
+def stream_run(arguments, cells, bench, plusargs, flops, monitor_files):
     """A stream of the top-level testbench from an unknown start, with the monitor bound into the netlist."""
     top, files, folders, _, period = bench
     folder = os.path.join(arguments.work, run_name(plusargs))
@@ -85,7 +114,8 @@ def stream_run(arguments, cells, bench, plusargs, flops):
     log = os.path.join(folder, "bench.log")
     words = plusargs.split() + [f"+period_ns={period}"] + [f"+incdir+{path}" for path in folders]
     start = time.time()
-    status = netlist.simulate(arguments.simulator, top, [cells, *arguments.models, arguments.netlist, *files, MONITOR],
+    status = netlist.simulate(arguments.simulator, top,
+                              [cells, *arguments.models, arguments.netlist, *files, *monitor_files],
                               folder, log, plusargs=words, cwd=ROOT, timeout=arguments.timeout)
     seconds = time.time() - start
     with open(log, errors="replace") as text:
@@ -110,17 +140,17 @@ def stream_run(arguments, cells, bench, plusargs, flops):
     shown += ["    " + line for line in lines if line.startswith("ERROR")][:SHOWN_ERRORS]
     shown += ["    " + line for line in summary]
     if arguments.trace and first:
-        shown += trace_run(arguments, cells, bench, plusargs, flops, folder, words)
+        shown += trace_run(arguments, cells, bench, plusargs, flops, monitor_files, folder, words)
     return False, shown, seconds
 
 
-def trace_run(arguments, cells, bench, plusargs, flops, folder, words):
-    """The failed stream again, listing the flops that turned unknown up to the first unknown control output."""
+def trace_run(arguments, cells, bench, plusargs, flops, monitor_files, folder, words):
+    """The failed stream again, listing the flops that turned unknown up to the monitor's first unknown signal."""
     top, files, _, _, _ = bench
     log = os.path.join(folder, "trace.log")
     bind = write_trace_bind(flops, folder)
     status = netlist.simulate(arguments.simulator, top,
-                              [cells, *arguments.models, arguments.netlist, *files, MONITOR, TRACER, bind],
+                              [cells, *arguments.models, arguments.netlist, *files, *monitor_files, TRACER, bind],
                               folder, log, plusargs=words, cwd=ROOT, timeout=arguments.timeout)
     with open(log, errors="replace") as text:
         lines = [line.strip() for line in text]
@@ -164,9 +194,13 @@ def main():
         _, instances = netlist.read_netlist(arguments.netlist)
         cells = netlist.write_cell_models({master for master, _, _ in instances}, arguments.work)
         flops = flop_outputs(instances)
+        watched = corner_flops(instances, arguments.netlist)
+        report.append("corner candidate flops " + ", ".join(f"{name} ({master})" for name, master, _ in watched))
+        monitor_files = [MONITOR, write_monitor_bind(watched, arguments.work)]
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             jobs = [pool.submit(control_run, arguments, cells)]
-            jobs += [pool.submit(stream_run, arguments, cells, bench, plusargs, flops) for plusargs in runs]
+            jobs += [pool.submit(stream_run, arguments, cells, bench, plusargs, flops, monitor_files)
+                     for plusargs in runs]
         results = [job.result() for job in jobs]
         for _, shown, _ in results:
             report += shown
