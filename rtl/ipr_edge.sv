@@ -328,7 +328,7 @@ module ipr_edge
   // line spare was dropped because the block was still in flight.
   assign above_offset = 13'(blk.x) - 13'(rc_blk.x);
   assign event_last = beat_plane && have_both && rc_last && 13'(rc_blk.y) + 13'(beat_h) == 13'(blk.y)
-                      && above_offset < 13'(beat_w) && !line_seen;
+                      && above_offset < 13'(beat_w) && !line_seen && !bypass_line_event;
 
   logic [LANES*SAMPLE_W-1:0] bypass_data;
   logic bypass_above;
