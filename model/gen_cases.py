@@ -993,6 +993,62 @@ def corner_bare_above(walker, plane, mode, angle, size):
                           bits=(1, 1, 0, below_left), paint=slope)
 
 
+def bright(x, y, k):
+    return 400 + 8 * x + y
+
+
+def corner_stored_line(walker, plane, mode):
+    """Four 4x4 blocks at (x + 12, 40), for x of 0, 16, 32 and 48, whose corner (x + 11, 39)
+    comes from the stored line spare of column x + 12, which the 8x4 palette block above at
+    (x + 8, 36) wrote in spare B of its line word.
+
+    A 4x4 palette block at (8, 300) then rewrites spare A of word 1 with tag 304 and the sample
+    (7, 303) of the palette block at (4, 300), so that the two spares of that word differ in
+    value and tag. Four 8x8 DC blocks at column 64 take every block above out of the table. Each
+    block under test then comes right after a 4x4 DC block on the left at (x + 8, 40) without
+    availability bits, whose row spare is invalid. It waits only for that block, which lies left
+    of its column, so the line spare must be kept. A 4x4 DC block at (80, 0) between the second
+    and third of these pairs puts the four blocks on the left into all four table slots. A
+    filter-intra block under test shows its corner on the edge beats, while Paeth turns only
+    for a large error.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    columns = (0, 16, 32, 48)
+    for left in columns:
+        for x in (left, left + 8):
+            walker.directed_block(plane, x, 36, 8, 4, ipr.MODE_PALETTE, paint=ramp)
+    for x in (4, 8):
+        walker.directed_block(plane, x, 300, 4, 4, ipr.MODE_PALETTE, paint=bright)
+    for x, y in ((64, 0), (72, 0), (64, 8), (72, 8)):
+        walker.directed_block(plane, x, y, 8, 8, ipr.MODE_DC)
+    for left in columns:
+        if left == 32:
+            walker.directed_block(plane, 80, 0, 4, 4, ipr.MODE_DC)
+        walker.directed_block(plane, left + 8, 40, 4, 4, ipr.MODE_DC)
+        walker.directed_block(plane, left + 12, 40, 4, 4, mode, bits=(1, 1, 0, 0), paint=ramp)
+
+
+def corner_stored_row(walker):
+    """A 4x4 Cr Paeth block at (256, 8) whose corner (255, 7) lies in a third block, the 4x4
+    palette block at (252, 4), and comes from row corner store entry 50 with tag 256.
+
+    The block above at (256, 4) is reconstructed before the corner block, while the left column
+    still holds (7, 7) of an 8x8 palette block at (0, 0), so its line spare is valid with tag 8
+    and wrong. The 4x4 DC block on the left at (252, 8) follows the corner block with its above
+    row, and four luma blocks let it finish before the Paeth block reads the store.
+    """
+    walker.policy = Policy(walker.rng)
+    walker.config(1, 4096, 4095, 4095)
+    walker.directed_block(2, 0, 0, 8, 8, ipr.MODE_PALETTE, paint=slope)
+    for x in (256, 252):
+        walker.directed_block(2, x, 4, 4, 4, ipr.MODE_PALETTE, paint=slope)
+    walker.directed_block(2, 252, 8, 4, 4, ipr.MODE_DC, bits=(1, 0, 0, 0))
+    for x, y in ((64, 0), (72, 0), (64, 8), (72, 8)):
+        walker.directed_block(0, x, y, 8, 8, ipr.MODE_DC)
+    walker.directed_block(2, 256, 8, 4, 4, ipr.MODE_PAETH, bits=(1, 1, 0, 0))
+
+
 def stale_spare_tiles(walker, blocks, corner, stale=100):
     """Two tiles over the same columns, each a list of (plane, x, y, w, h, mode, angle).
 
@@ -1389,6 +1445,11 @@ def case_corner(root):
     corner_bare_above(walker, 0, ipr.MODE_FILTER_INTRA, 0, 16)
     corner_bare_above(walker, 2, ipr.MODE_PAETH, 0, 8)
     corner_bare_above(walker, 0, ipr.MODE_D135, 1, 8)
+
+    # corners that only a stored spare holds
+    corner_stored_line(walker, 0, ipr.MODE_PAETH)
+    corner_stored_line(walker, 1, ipr.MODE_FILTER_INTRA)
+    corner_stored_row(walker)
     return finish(walker, "corner", root)
 
 

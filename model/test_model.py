@@ -372,7 +372,10 @@ def test_corner_case():
               (1, ipr.MODE_D135, 12, 40), (1, ipr.MODE_PAETH, 12, 40),
               (0, ipr.MODE_D203, 12, 40), (0, ipr.MODE_FILTER_INTRA, 64, 80),
               (2, ipr.MODE_PAETH, 64, 72), (0, ipr.MODE_D135, 64, 72),
-              (0, ipr.MODE_PAETH, 8, 8), (1, ipr.MODE_D135, 8, 8)}
+              (0, ipr.MODE_PAETH, 8, 8), (1, ipr.MODE_D135, 8, 8),
+              (2, ipr.MODE_PAETH, 256, 8)}
+    wanted |= {(plane, mode, x, 40) for x in (12, 28, 44, 60)
+               for plane, mode in ((0, ipr.MODE_PAETH), (1, ipr.MODE_FILTER_INTRA))}
     seen = {entry[:4] for entry in found}
     check("corner blocks under test", seen == wanted, str(sorted(seen ^ wanted)))
     corners = []
@@ -392,7 +395,8 @@ def test_corner_case():
         wrong_above[-1] = wrong_left[-1] = spare[1]
         check(name + " prediction", ipr.predict(above, left, *args)
               != ipr.predict(wrong_above, wrong_left, *args))
-    check("corner filter-intra edges", corners == [227, 227, (7 * 63 + 3 * 79) % 1024],
+    stored = [100 + 8 * x + 39 for x in (11, 27, 43, 59)]
+    check("corner filter-intra edges", corners == [227, 227, (7 * 63 + 3 * 79) % 1024] + stored,
           str(corners))
 
 
