@@ -17,8 +17,9 @@ module miter
   input  logic [5:0] rc_col,
   input  logic rc_last,
   input  logic [4*SAMPLE_W-1:0] rc_data,
-  input  logic [SAMPLE_W-1:0] rc_spare_above,
-  input  logic [SAMPLE_W-1:0] rc_spare_left,
+  input  logic [SAMPLE_W-1:0] ns_line_corner,
+  input  logic ns_row_valid,
+  input  logic [SAMPLE_W-1:0] ns_row_corner,
   input  logic gl_ready,
   input  logic gl_rvalid,
   input  logic [255:0] gl_rdata,
@@ -41,7 +42,6 @@ module miter
     logic bk_bank;
     pp_t bk_pp;
     logic [SAMPLE_W-1:0] bk_spare_above;
-    logic [SAMPLE_W-1:0] bk_spare_left;
     logic gl_valid;
     logic [1:0] gl_plane;
     logic [7:0] gl_pair;
@@ -94,10 +94,10 @@ module miter
     .pr_valid(pr_valid), .pr_ready(gold.pr_ready), .pr_blk(pr_legal), .pr_seq(pr_seq),
     .pr_dep_wait(pr_dep_wait), .pr_line_wait(pr_line_wait), .pr_quad_x(gold.pr_quad_x),
     .bk_valid(gold.bk_valid), .bk_take(bk_take), .bk_seq(gold.bk_seq), .bk_bank(gold.bk_bank),
-    .bk_pp(gold.bk_pp), .bk_spare_above(gold.bk_spare_above), .bk_spare_left(gold.bk_spare_left),
+    .bk_pp(gold.bk_pp), .bk_spare_above(gold.bk_spare_above),
     .rc_valid(rc_valid), .rc_seq(rc_seq), .rc_blk(rc_legal), .rc_row(rc_row), .rc_col(rc_col),
-    .rc_last(rc_last), .rc_data(rc_data), .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .rc_last(rc_last), .rc_data(rc_data), .ns_line_corner(ns_line_corner),
+    .ns_row_valid(ns_row_valid), .ns_row_corner(ns_row_corner),
     .gl_valid(gold.gl_valid), .gl_ready(gl_ready), .gl_plane(gold.gl_plane), .gl_pair(gold.gl_pair),
     .gl_rvalid(gl_rvalid), .gl_rdata(gl_rdata), .gl_drop_spare(gold.gl_drop_spare),
     .gt_plane(gold.gt_plane), .gt_group(gold.gt_group), .gt_data(gt_data),
@@ -116,10 +116,10 @@ module miter
     .pr_valid(pr_valid), .pr_ready(gate.pr_ready), .pr_blk(pr_legal), .pr_seq(pr_seq),
     .pr_dep_wait(pr_dep_wait), .pr_line_wait(pr_line_wait), .pr_quad_x(gate.pr_quad_x),
     .bk_valid(gate.bk_valid), .bk_take(bk_take), .bk_seq(gate.bk_seq), .bk_bank(gate.bk_bank),
-    .bk_pp(gate.bk_pp), .bk_spare_above(gate.bk_spare_above), .bk_spare_left(gate.bk_spare_left),
+    .bk_pp(gate.bk_pp), .bk_spare_above(gate.bk_spare_above),
     .rc_valid(rc_valid), .rc_seq(rc_seq), .rc_blk(rc_legal), .rc_row(rc_row), .rc_col(rc_col),
-    .rc_last(rc_last), .rc_data(rc_data), .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .rc_last(rc_last), .rc_data(rc_data), .ns_line_corner(ns_line_corner),
+    .ns_row_valid(ns_row_valid), .ns_row_corner(ns_row_corner),
     .gl_valid(gate.gl_valid), .gl_ready(gl_ready), .gl_plane(gate.gl_plane), .gl_pair(gate.gl_pair),
     .gl_rvalid(gl_rvalid), .gl_rdata(gl_rdata), .gl_drop_spare(gate.gl_drop_spare),
     .gt_plane(gate.gt_plane), .gt_group(gate.gt_group), .gt_data(gt_data),
@@ -233,7 +233,6 @@ module miter
                   gate.bk_pp.up_l, gate.bk_pp.max_base_x, gate.bk_pp.above_last,
                   gate.bk_pp.left_last, gate.bk_pp.corner});
       assert (gold.bk_spare_above == gate.bk_spare_above);
-      assert (gold.bk_spare_left == gate.bk_spare_left);
     end
   end
 `endif

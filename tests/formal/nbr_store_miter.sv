@@ -12,7 +12,7 @@ module miter
   input  logic rc_last,
   input  logic [4*SAMPLE_W-1:0] rc_data,
   input  logic [SAMPLE_W-1:0] rc_spare_above,
-  input  logic [SAMPLE_W-1:0] rc_spare_left,
+  input  logic [COORD_W-1:2] pr_quad_x,
   input  logic gl_valid,
   input  logic [1:0] gl_plane,
   input  logic [7:0] gl_pair,
@@ -38,6 +38,9 @@ module miter
     logic [255:0] gl_rdata;
     logic [159:0] gt_data;
     logic [22:0] gs_data;
+    logic [SAMPLE_W-1:0] ns_line_corner;
+    logic ns_row_valid;
+    logic [SAMPLE_W-1:0] ns_row_corner;
   } side_t;
 
   side_t gold;
@@ -51,7 +54,8 @@ module miter
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .rc_valid(rc_valid), .rc_seq(rc_seq), .rc_blk(rc_blk), .rc_row(rc_row), .rc_col(rc_col),
     .rc_last(rc_last), .rc_data(rc_data), .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .pr_quad_x(pr_quad_x), .ns_line_corner(gold.ns_line_corner),
+    .ns_row_valid(gold.ns_row_valid), .ns_row_corner(gold.ns_row_corner),
     .gl_valid(gl_valid), .gl_ready(gold.gl_ready), .gl_plane(gl_plane), .gl_pair(gl_pair),
     .gl_rvalid(gold.gl_rvalid), .gl_rdata(gold.gl_rdata), .gl_drop_spare(gl_drop_spare),
     .gt_plane(gt_plane), .gt_group(gt_group), .gt_data(gold.gt_data),
@@ -70,7 +74,8 @@ module miter
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .rc_valid(rc_valid), .rc_seq(rc_seq), .rc_blk(rc_blk), .rc_row(rc_row), .rc_col(rc_col),
     .rc_last(rc_last), .rc_data(rc_data), .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .pr_quad_x(pr_quad_x), .ns_line_corner(gate.ns_line_corner),
+    .ns_row_valid(gate.ns_row_valid), .ns_row_corner(gate.ns_row_corner),
     .gl_valid(gl_valid), .gl_ready(gate.gl_ready), .gl_plane(gl_plane), .gl_pair(gl_pair),
     .gl_rvalid(gate.gl_rvalid), .gl_rdata(gate.gl_rdata), .gl_drop_spare(gl_drop_spare),
     .gt_plane(gt_plane), .gt_group(gt_group), .gt_data(gate.gt_data),
@@ -138,6 +143,9 @@ module miter
     assert (gold.gl_rvalid == gate.gl_rvalid);
     assert (gold.gl_rdata == gate.gl_rdata);
     assert (gold.gs_data == gate.gs_data);
+    assert (gold.ns_line_corner == gate.ns_line_corner);
+    assert (gold.ns_row_valid == gate.ns_row_valid);
+    assert (gold.ns_row_corner == gate.ns_row_corner);
     for (int m = 0; m < 4; m++) begin
       assert (gold_ram[m].ce == gate_ram[m].ce);
       if (gold_ram[m].ce) begin

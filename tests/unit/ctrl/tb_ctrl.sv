@@ -41,7 +41,6 @@ module tb_ctrl;
   blk_t rn_blk;
   logic [1:0] rn_seq;
   logic [SAMPLE_W-1:0] rn_spare_above;
-  logic [SAMPLE_W-1:0] rn_spare_left;
   logic rn_done = 1'b0;
 
   ipr_ctrl dut (
@@ -64,7 +63,6 @@ module tb_ctrl;
     .bk_bank(1'b0),
     .bk_pp(bk_pp),
     .bk_spare_above(10'd0),
-    .bk_spare_left(10'd0),
     .ln_start(ln_start),
     .ln_blk(ln_blk),
     .ln_pp(ln_pp),
@@ -87,7 +85,6 @@ module tb_ctrl;
     .rn_blk(rn_blk),
     .rn_seq(rn_seq),
     .rn_spare_above(rn_spare_above),
-    .rn_spare_left(rn_spare_left),
     .rn_done(rn_done)
   );
 
@@ -216,6 +213,12 @@ module tb_ctrl;
     end
   endtask
 
+  function automatic bit covers(input blk_t blk, input logic [COORD_W-1:2] column);
+    int start;
+    start = int'(blk.x[COORD_W-1:2]);
+    return start <= int'(column) && int'(column) < start + (1 << blk.wlog);
+  endfunction
+
   task automatic pair(input string name, input logic [63:0] first, input logic [63:0] second,
                       input bit wait_expected);
     logic [1:0] seq_a;
@@ -224,6 +227,7 @@ module tb_ctrl;
     blk_t blk_b;
     logic [COORD_W-1:2] column_a;
     logic [COORD_W-1:2] column_b;
+    logic [COORD_W-1:2] column;
     queue.push_back(first);
     queue.push_back(second);
     accept(seq_a, blk_a);
@@ -239,13 +243,16 @@ module tb_ctrl;
       errors++;
     end
 
-    // Only a block that the second one waits for counts, and every bit of the column is compared.
-    line_wait_check(name, column_b, wait_expected && column_a == column_b);
-    line_wait_check(name, column_a, wait_expected);
+    // Only a block that the second one waits for counts, for every column quad that it covers, and
+    // every bit of the column is compared.
+    line_wait_check(name, column_b, wait_expected && covers(blk_a, column_b));
+    for (int k = -2; k < (1 << blk_a.wlog) + 2; k++) begin
+      column = column_a + (COORD_W - 2)'(k);
+      line_wait_check(name, column, wait_expected && covers(blk_a, column));
+    end
     for (int k = 0; k < COORD_W - 2; k++) begin
-      if ((column_a ^ (COORD_W - 2)'(1 << k)) != column_b) begin
-        line_wait_check(name, column_a ^ (COORD_W - 2)'(1 << k), 1'b0);
-      end
+      column = column_a ^ (COORD_W - 2)'(1 << k);
+      line_wait_check(name, column, wait_expected && covers(blk_a, column));
     end
     pr_quad_x = column_b;
 
@@ -326,6 +333,8 @@ module tb_ctrl;
          block(1, 8, 8, 1, 1, 13, 0, 1, 1, 0, 0), 1'b1);
     pair("16x16 above, 8x8 below-right, V", block(0, 16, 0, 2, 2, 0, 0, 0, 0, 0, 0),
          block(0, 24, 16, 1, 1, 1, 0, 1, 1, 1, 0), 1'b1);
+    pair("32x8 above, 8x8 below its middle, DC", block(0, 0, 0, 3, 1, 0, 0, 0, 0, 0, 0),
+         block(0, 16, 8, 1, 1, 0, 0, 1, 1, 0, 0), 1'b1);
 
     // A block far above in the same columns holds nothing that the second block reads. The
     // single block after each pair moves the first block of the next pair to another slot, so

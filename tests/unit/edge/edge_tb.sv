@@ -23,6 +23,7 @@ module edge_tb;
   localparam int R_PP = 859;
   localparam int R_EO = 871;
   localparam int R_FLAGS = 1000;
+  localparam int R_DEP_LEFT = 1001;
 
   logic clk = 1'b0;
   always #1 clk = ~clk;
@@ -41,7 +42,6 @@ module edge_tb;
   logic bk_bank;
   pp_t bk_pp;
   logic [SAMPLE_W-1:0] bk_spare_above;
-  logic [SAMPLE_W-1:0] bk_spare_left;
   logic rc_valid;
   logic [1:0] rc_seq;
   blk_t rc_blk;
@@ -49,8 +49,9 @@ module edge_tb;
   logic [5:0] rc_col;
   logic rc_last;
   logic [LANES*SAMPLE_W-1:0] rc_data;
-  logic [SAMPLE_W-1:0] rc_spare_above;
-  logic [SAMPLE_W-1:0] rc_spare_left;
+  logic [SAMPLE_W-1:0] ns_line_corner;
+  logic ns_row_valid;
+  logic [SAMPLE_W-1:0] ns_row_corner;
   logic gl_valid;
   logic gl_ready;
   logic [1:0] gl_plane;
@@ -90,7 +91,6 @@ module edge_tb;
     .bk_bank(bk_bank),
     .bk_pp(bk_pp),
     .bk_spare_above(bk_spare_above),
-    .bk_spare_left(bk_spare_left),
     .rc_valid(rc_valid),
     .rc_seq(rc_seq),
     .rc_blk(rc_blk),
@@ -98,8 +98,9 @@ module edge_tb;
     .rc_col(rc_col),
     .rc_last(rc_last),
     .rc_data(rc_data),
-    .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left),
+    .ns_line_corner(ns_line_corner),
+    .ns_row_valid(ns_row_valid),
+    .ns_row_corner(ns_row_corner),
     .gl_valid(gl_valid),
     .gl_ready(gl_ready),
     .gl_plane(gl_plane),
@@ -141,7 +142,9 @@ module edge_tb;
     return (plane == 0) ? 128 : 64;
   endfunction
 
-  // beats on the bus, kept two cycles for the store's visibility rule
+  // Beats on the bus, kept two cycles for the store's visibility rule. Each carries the corner
+  // spares that the store writes for it: the sample left of a bottom-row beat, and the sample above
+  // a right-column beat at a row that is a multiple of 4.
   typedef struct {
     logic valid;
     int plane;
@@ -152,8 +155,9 @@ module edge_tb;
     int row;
     int col;
     logic [LANES*SAMPLE_W-1:0] data;
-    logic [9:0] spare_above;
-    logic [9:0] spare_left;
+    logic [9:0] line_corner;
+    logic row_valid;
+    logic [9:0] row_corner;
   } beat_t;
 
   beat_t history [3];
@@ -162,15 +166,22 @@ module edge_tb;
     if (b.valid) begin
       if (b.row == b.h - 1) begin
         for (int l = 0; l < LANES; l++) line_val[b.plane][b.x + b.col + l] = b.data[l*SAMPLE_W +: SAMPLE_W];
-        // the store writes whole half words, so every other quad of the row loses its spare
-        line_spare[b.plane][(b.x + b.col) / 4] = (b.col == 0) ? {1'b0, 1'b1, 12'(b.y + b.h), b.spare_left} : 24'd0;
+        line_spare[b.plane][(b.x + b.col) / 4] = {1'b0, 1'b1, 12'(b.y + b.h), b.line_corner};
       end
       if (b.col + LANES == b.w) begin
         left_val[b.plane][(b.y + b.row) % rows_of(b.plane)] = b.data[(LANES-1)*SAMPLE_W +: SAMPLE_W];
-        if (b.row == 0) row_spare[b.plane][(b.y % rows_of(b.plane)) >> 2] = {1'b1, 12'(b.x + b.w), b.spare_above};
+        if (b.row % 4 == 0) begin
+          row_spare[b.plane][((b.y + b.row) % rows_of(b.plane)) >> 2] = {b.row_valid, 12'(b.x + b.w), b.row_corner};
+        end
       end
     end
   endtask
+
+  // Spare exports of the neighbour store in the cycle after a beat. Where the contract gives them
+  // no meaning they carry random values, which the unit must not take.
+  logic [9:0] line_export;
+  logic row_valid_export;
+  logic [9:0] row_export;
 
   function automatic logic [255:0] read_pair(input int plane, input int pair);
     logic [255:0] data;
@@ -239,6 +250,17 @@ module edge_tb;
   int dropped_reads;
   int decoy_beats;
   int last_events;
+
+  // corner events and store reads that the cases must reach: a row event without a valid spare,
+  // a row event below the top of the block on the left, a line event and a last-beat event inside
+  // the block above, and store reads of spares that such blocks wrote before the block was decoded
+  logic row_event_seen;
+  int row_invalid_events;
+  int row_inside_events;
+  int line_inside_events;
+  int last_inside_events;
+  int line_inside_reads;
+  int row_inside_reads;
 
   // latency records: worst cycle of bk_valid after the last beat, by class
   int worst [4];
@@ -319,6 +341,7 @@ module edge_tb;
     accept_at = -1;
     quad0_at = -1;
     line_event_seen = 1'b0;
+    row_event_seen = 1'b0;
   endtask
 
   task automatic check_bank();
@@ -351,9 +374,30 @@ module edge_tb;
     if (int'(bk_pp.left_last) != word(R_PP + 8)) fail("left_last", word(R_PP + 8), int'(bk_pp.left_last));
     if (int'(bk_pp.corner) != word(R_PP + 9)) fail("corner", word(R_PP + 9), int'(bk_pp.corner));
     if (int'(bk_spare_above) != word(R_PP + 10)) fail("spare above", word(R_PP + 10), int'(bk_spare_above));
-    if (int'(bk_spare_left) != word(R_PP + 11)) fail("spare left", word(R_PP + 11), int'(bk_spare_left));
     if (int'(bk_seq) != (case_index & 3)) fail("seq", case_index & 3, int'(bk_seq));
     if (eo_index != 8 * word(R_DEP + 15)) fail("edge beats", word(R_DEP + 15), eo_index / 8);
+  endtask
+
+  // A block with both edges that took its corner from a store spare, which the block in flight
+  // wrote before the block was decoded, while the other store spare was not valid for it
+  task automatic corner_reads();
+    int x;
+    int y;
+    int row_entry;
+    int line_entry;
+    x = int'(pr_blk.x);
+    y = int'(pr_blk.y);
+    row_entry = word(R_ROW_SPARE);
+    line_entry = word(R_SPARE + (x >> 2) - 4 * (x >> 4));
+    if (!pr_blk.have_a || !pr_blk.have_l || dep_kind != 1) return;
+    if (dep_y + dep_h == y && dep_x < x && x < dep_x + dep_w && !line_event_seen && last_beat_at >= 0 &&
+        last_beat_at < accept_at + 2 && (row_entry[22] == 0 || row_entry[21:10] != x)) begin
+      line_inside_reads++;
+    end
+    if (dep_x + dep_w == x && dep_y < y && y < dep_y + dep_h && !row_event_seen &&
+        (line_entry[22] == 0 || line_entry[21:10] != y)) begin
+      row_inside_reads++;
+    end
   endtask
 
   function automatic int latency_class();
@@ -395,8 +439,12 @@ module edge_tb;
     rc_col = '0;
     rc_last = 1'b0;
     rc_data = '0;
-    rc_spare_above = '0;
-    rc_spare_left = '0;
+    ns_line_corner = '0;
+    ns_row_valid = 1'b0;
+    ns_row_corner = '0;
+    line_export = '0;
+    row_valid_export = 1'b0;
+    row_export = '0;
     gl_ready = 1'b0;
     gl_rvalid = 1'b0;
     gl_rdata = '0;
@@ -418,6 +466,12 @@ module edge_tb;
     dropped_reads = 0;
     decoy_beats = 0;
     last_events = 0;
+    row_invalid_events = 0;
+    row_inside_events = 0;
+    line_inside_events = 0;
+    last_inside_events = 0;
+    line_inside_reads = 0;
+    row_inside_reads = 0;
     checked = 0;
     now = 0;
     case_index = 0;
@@ -442,6 +496,14 @@ module edge_tb;
         end
       end
 
+      // spare exports of the beat in the last cycle
+      ns_line_corner = line_export;
+      ns_row_valid = row_valid_export;
+      ns_row_corner = row_export;
+      line_export = 10'($urandom);
+      row_valid_export = 1'($urandom);
+      row_export = 10'($urandom);
+
       // reconstruction bus: the block in flight, a beat most cycles
       beat.valid = 1'b0;
       rc_valid = 1'b0;
@@ -449,8 +511,14 @@ module edge_tb;
       if ((state == 1 || state == 2) && dep_beat < dep_beats && now >= dep_next) begin
         int r;
         int c;
+        int x;
+        int y;
+        int target;
+        logic both;
         r = (dep_beat * LANES) / dep_w;
         c = (dep_beat * LANES) % dep_w;
+        x = int'(pr_blk.x);
+        y = int'(pr_blk.y);
         beat.valid = 1'b1;
         beat.plane = dep_plane;
         beat.x = dep_x;
@@ -460,8 +528,9 @@ module edge_tb;
         beat.row = r;
         beat.col = c;
         for (int l = 0; l < LANES; l++) beat.data[l*SAMPLE_W +: SAMPLE_W] = dep_samples[dep_base + r * dep_w + c + l];
-        beat.spare_above = 10'(word(R_DEP + 7));
-        beat.spare_left = 10'(word(R_DEP + 8));
+        beat.line_corner = (c == 0) ? 10'(word(R_DEP_LEFT)) : dep_samples[dep_base + r * dep_w + c - 1];
+        beat.row_valid = (r == 0) ? word(R_DEP + 8) != 0 : 1'b1;
+        beat.row_corner = (r == 0) ? 10'(word(R_DEP + 7)) : dep_samples[dep_base + (r - 1) * dep_w + dep_w - 1];
         rc_valid = 1'b1;
         rc_blk = '0;
         rc_blk.plane = 2'(dep_plane);
@@ -469,31 +538,47 @@ module edge_tb;
         rc_blk.y = 12'(dep_y);
         rc_blk.wlog = 3'(word(R_DEP + 4));
         rc_blk.hlog = 3'(word(R_DEP + 5));
+        rc_blk.have_a = word(R_DEP + 8) != 0;
         rc_row = 6'(r);
         rc_col = 6'(c);
         rc_data = beat.data;
-        rc_spare_above = beat.spare_above;
-        rc_spare_left = beat.spare_left;
         rc_last = dep_beat == dep_beats - 1;
         if (rc_last) last_beat_at = now;
 
+        // the exports for the block at pr_quad_x, once the beat of that column has passed
+        if (c + LANES == dep_w && r % 4 == 0) begin
+          row_valid_export = beat.row_valid;
+          row_export = beat.row_corner;
+        end
+        target = 4 * int'(pr_quad_x);
+        if (r == dep_h - 1 && dep_x <= target && target <= dep_x + c) begin
+          line_export = (target == dep_x) ? 10'(word(R_DEP_LEFT)) : dep_samples[dep_base + r * dep_w + target - dep_x - 1];
+        end
+
         // beats that the unit takes into its bypass
+        both = pr_blk.have_a && pr_blk.have_l;
         if (accepted && now >= accept_at + 2 && dep_plane == int'(pr_blk.plane)) begin
-          if (pr_blk.have_a && dep_y + r + 1 == int'(pr_blk.y) && dep_x + c == int'(pr_blk.x) && quad0_at < 0) begin
+          if (pr_blk.have_a && dep_y + r + 1 == y && dep_x + c == x && quad0_at < 0) begin
             quad0_at = now;
           end
-          if (pr_blk.have_a && pr_blk.have_l && dep_x == int'(pr_blk.x) && dep_y + dep_h == int'(pr_blk.y)) begin
-            if (r == dep_h - 1 && c == 0) begin
+          if (both && dep_x + dep_w == x && dep_y + r == y && c + LANES == dep_w) begin
+            row_event_seen = 1'b1;
+            if (!beat.row_valid) row_invalid_events++;
+            if (r > 0) row_inside_events++;
+          end
+          if (both && dep_y + dep_h == y && dep_x <= x && x < dep_x + dep_w) begin
+            if (r == dep_h - 1 && dep_x + c == x) begin
               line_event_seen = 1'b1;
+              if (dep_x < x) line_inside_events++;
             end
             else if (rc_last && line_event_seen && (word(R_FLAGS) & 1) != 0) begin
-              // A decoy spare on the last beat must not replace the line event's corner.
-              rc_spare_left = beat.spare_left ^ 10'h200;
-              beat.spare_left = rc_spare_left;
+              // A decoy corner after the last beat must not replace the line event's corner.
+              line_export = line_export ^ 10'h200;
               decoy_beats++;
             end
             else if (rc_last && !line_event_seen) begin
               last_events++;
+              if (dep_x < x) last_inside_events++;
             end
           end
         end
@@ -502,7 +587,7 @@ module edge_tb;
         dep_next = now + 1 + ((((seed >>> 16) & 7) == 0) ? 1 : 0);
       end
       pr_dep_wait = state == 1 && dep_wait && (dep_beat < dep_beats || now == last_beat_at);
-      pr_line_wait = pr_dep_wait && (dep_x >> 2) == (int'(pr_blk.x) >> 2);
+      pr_line_wait = pr_dep_wait && (dep_x >> 2) <= (int'(pr_blk.x) >> 2) && (int'(pr_blk.x) >> 2) <= ((dep_x + dep_w - 1) >> 2);
 
       // the store sees a beat two cycles after the bus
       apply_beat(history[1]);
@@ -568,6 +653,7 @@ module edge_tb;
       if (state == 1 && bk_valid) begin
         if (take_at < 0) begin
           check_bank();
+          corner_reads();
           if (case_index == 0) begin
             $display("review case: LeftCol[4] %0d, LeftCol[5] %0d", dut.bank[bk_bank][LEFT_BASE+6], dut.bank[bk_bank][LEFT_BASE+7]);
           end
@@ -617,10 +703,19 @@ module edge_tb;
         $display("  DC rectangle: %0d, %0d", loop_cases[3], worst[3]);
         $display("independent 8x8 blocks, cycles from pr_valid to bk_valid (cases, worst): %0d, %0d", prep_cases, prep_worst);
         $display("spare drop: %0d cycles checked, %0d high, %0d line reads dropped", drop_checks, drop_high, dropped_reads);
-        $display("last beats of the block above: %0d with a decoy spare after its line event, %0d without a line event",
-                 decoy_beats, last_events);
+        $display("last beats of the block above: %0d with a decoy corner after its line event, %0d without a line event, %0d of them inside it",
+                 decoy_beats, last_events, last_inside_events);
+        $display("row events: %0d without a valid spare, %0d below the top of the block on the left", row_invalid_events, row_inside_events);
+        $display("line events inside the block above: %0d", line_inside_events);
+        $display("store reads after the block passed: line spare inside the block above %0d, row spare below the top of the block on the left %0d",
+                 line_inside_reads, row_inside_reads);
         if (drop_high == 0 || dropped_reads == 0 || decoy_beats == 0 || last_events == 0) begin
           fail("spare drop and last-beat events exercised", 1, 0);
+          failed_cases++;
+        end
+        if (row_invalid_events == 0 || row_inside_events == 0 || line_inside_events == 0 || last_inside_events == 0 ||
+            line_inside_reads == 0 || row_inside_reads == 0) begin
+          fail("corner events and store reads exercised", 1, 0);
           failed_cases++;
         end
         $display("%0d passed, %0d failed", checked - failed_cases, failed_cases + case_count - checked);

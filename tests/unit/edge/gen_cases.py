@@ -5,7 +5,9 @@ Each case is one block to prepare, the contents of the neighbour stores behind t
 ports before the block starts, and optionally one earlier block still in flight whose beats
 reach the unit on the reconstruction bus while the block is prepared. The expected raw edge,
 processed bank, DC value, prediction parameters, spares and edge beats come from the
-reference model on the final frame.
+reference model on the final frame. Every corner spare, in the store images and in the values
+that the neighbour store hands on with the beats, holds the reconstructed sample of the frame or
+nothing valid.
 """
 
 import argparse
@@ -35,8 +37,10 @@ R_DC = 858
 R_PP = 859
 R_EO = 871
 R_FLAGS = 1000
+R_DEP_LEFT = 1001
 
-# the last beat of the block above carries another spare after a line event that the unit has seen
+# the last beat of the block above carries another line corner after a line event that the unit
+# has seen
 FLAG_DECOY = 1
 
 CARE = 1 << 16
@@ -132,10 +136,15 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         bitdepth, plane, w, h, mode, angle = 10, 0, 8, 8, model.MODE_D135, 0
         filt_en, filt_type, have_a, have_l, have_ar, have_bl = 1, 0, 1, 1, 0, 0
         x, y, max_x, max_y = 24, 16, 4095, 4095
-    if special in ("stale left", "stale above", "late above"):
+    if special in ("stale left", "stale above", "late above", "left without above",
+                   "late above inside", "left taller"):
         bitdepth, plane, w, h, mode, angle = 10, 0, 8, 8, model.MODE_D135, 0
         filt_en, filt_type, have_a, have_l, have_ar, have_bl = 1, 0, 1, 1, 0, 0
         x, y, max_x, max_y = 32, 32, 4095, 4095
+        if special == "late above inside":
+            x = 104
+        if special == "left taller":
+            y = 40
 
     pic = Picture(rng, bitdepth)
     stale = Picture(rng, bitdepth)
@@ -145,9 +154,11 @@ def build(rng, index, special=None, offset=None, dep_size=None):
     # block in flight: above, left, their corner neighbours, or another plane
     dep = None
     dep_kind = DEP_NONE
+    dep_have_a = int(rng.random() < 0.8)
     if special == "review":
         dep = (plane, x - 8, y, 8, 8)
         dep_kind = DEP_HIT
+        dep_have_a = 1
         column = [512, 512, 512, 512, 512, 768, 512, 512]
         for r in range(8):
             for c in range(8):
@@ -157,6 +168,19 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         pic.cache[(y - 1, x - 1)] = 512
     elif special == "stale left":
         dep = (plane, x - 4, y, 4, 8)
+        dep_kind = DEP_HIT
+        dep_have_a = 1
+    elif special == "left without above":
+        dep = (plane, x - 8, y, 8, 8)
+        dep_kind = DEP_HIT
+        dep_have_a = 0
+    elif special == "left taller":
+        dw, dh = dep_size
+        dep = (plane, x - dw, (y // dh) * dh, dw, dh)
+        dep_kind = DEP_HIT
+    elif special == "late above inside":
+        dw, dh = dep_size
+        dep = (plane, (x // dw) * dw, y - dh, dw, dh)
         dep_kind = DEP_HIT
     elif special == "stale above":
         dep = (plane, x, y - 4, 4, 4)
@@ -212,24 +236,33 @@ def build(rng, index, special=None, offset=None, dep_size=None):
             max_x, max_y]
     words[R_DESC:R_DESC + 16] = desc
 
-    # corner delivery when both edges exist: a spare event of the block in flight, the line
-    # spare or the row spare
+    # Corner of a block with both edges. The row spare of row y and the line spare of column x hold
+    # it or nothing valid, in the store or in a spare event of the block in flight, which wins over
+    # the store. A stale spare with the right tag, left by an earlier tile, stands only where an
+    # event will replace it, and the row spare wins where it is valid.
     corner = above[-1]
-    corner_event = False
+    line_event = False
+    row_event = False
+    row_event_valid = False
     if have_a and have_l and dep is not None and dep_kind == DEP_HIT:
         _, dx, dy, dw, dh = dep
-        if (dx == x and dy + dh == y) or (dx + dw == x and dy == y):
-            corner_event = True
-    corner_store = rng.choice(["line", "row"])
-    # A block above that starts left of the column writes an invalid line spare there, and its beat of
-    # column x makes the unit drop the line spare, so the corner comes from the row spare.
-    if dep is not None and dep_kind == DEP_HIT and in_dep(y - 1, x) and dep[1] != x:
-        corner_store = "row"
-    # The row corner store, and the line while the block above is still in flight, may hold a
-    # spare with the right tag from an earlier tile. The spare event of the block in flight
-    # must win over it, whenever the store is read.
-    stale_row = special in ("stale left", "stale above", "late above")
-    stale_line = special in ("stale above", "late above")
+        line_event = dy + dh == y and dx <= x < dx + dw
+        row_event = dx + dw == x and dy <= y < dy + dh
+        row_event_valid = row_event and (dep_have_a or dy < y)
+    row_image = rng.choice(["ok", "none"] + (["stale"] if row_event else []))
+    line_image = rng.choice(["ok", "none"] + (["stale"] if line_event else []))
+    if special in ("stale left", "left without above", "left taller"):
+        row_image = "stale"
+    if special in ("stale above", "late above", "late above inside"):
+        row_image = "none"
+        line_image = "stale"
+    if special == "left taller":
+        line_image = "none"
+    if special == "left without above":
+        line_image = "ok"
+    row_valid = row_event_valid if row_event else row_image == "ok"
+    if not row_valid and not line_event:
+        line_image = "ok"
     stale_corner = (corner + 300) % 1024
 
     # line store image: pairs from x >> 4, with the stale value where the block in flight writes
@@ -240,9 +273,9 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         words[R_LINE + i] = value
     for k in range(36):
         col = 16 * q0 + 4 * k
-        if have_a and have_l and col == x and corner_store == "line" and not corner_event:
+        if have_a and have_l and col == x and line_image == "ok":
             spare = (1 << 22) | (y << 10) | corner
-        elif col == x and stale_line:
+        elif have_a and have_l and col == x and line_image == "stale":
             spare = (1 << 22) | (y << 10) | stale_corner
         else:
             # a valid spare of another row, or an invalid one
@@ -258,28 +291,33 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         row = y + j
         value = stale.value(row, x - 1) if in_dep(row, x - 1) else sample(row, x - 1)
         words[R_LEFT + (row % rows)] = value
-    # row corner store entry of the block's row group
-    if have_a and have_l and corner_store == "row" and not corner_event:
+    # row corner store entry of the block's row group; a left neighbour without have_a leaves an
+    # invalid entry with the right tag
+    if have_a and have_l and row_image == "ok":
         words[R_ROW_SPARE] = (1 << 22) | (x << 10) | corner
-    elif stale_row:
+    elif have_a and have_l and row_image == "stale":
         words[R_ROW_SPARE] = (1 << 22) | (x << 10) | stale_corner
+    elif rng.random() < 0.5:
+        words[R_ROW_SPARE] = (x << 10) | rng.randint(0, 1023)
     else:
         tag = (x + 4 * rng.randint(1, 8)) & 0xFFF
         words[R_ROW_SPARE] = ((1 << 22) if rng.random() < 0.5 else 0) | (tag << 10) | rng.randint(0, 1023)
 
-    # block in flight
+    # Block in flight. Its raw AboveRow[w - 1] is the reconstructed sample where it has have_a and
+    # a substitute otherwise, never equal to that sample. The left column holds the sample left of
+    # its bottom row.
     if dep is not None:
         dplane, dx, dy, dw, dh = dep
-        spare_above = sample(dy - 1, dx + dw - 1) if dep_kind == DEP_HIT else rng.randint(0, 1023)
-        spare_left = sample(dy + dh - 1, dx - 1) if dep_kind == DEP_HIT else rng.randint(0, 1023)
-        if dep_kind == DEP_HIT and have_a and have_l:
-            # the block's own spares carry this block's corner when it is keyed here
-            if dx == x and dy + dh == y:
-                spare_left = corner
-            if dx + dw == x and dy == y:
-                spare_above = corner
+        if dep_kind == DEP_HIT:
+            spare_above = sample(dy - 1, dx + dw - 1)
+            if not dep_have_a:
+                spare_above = (spare_above + rng.randint(1, 1023)) % 1024
+            words[R_DEP_LEFT] = sample(dy + dh - 1, dx - 1)
+        else:
+            spare_above = rng.randint(0, 1023)
+            words[R_DEP_LEFT] = rng.randint(0, 1023)
         words[R_DEP:R_DEP + 16] = [dep_kind, dplane, dx, dy, model.log2(dw) - 2,
-                                   model.log2(dh) - 2, 0, spare_above, spare_left, 0,
+                                   model.log2(dh) - 2, 0, spare_above, dep_have_a, 0,
                                    1 if dep_kind == DEP_HIT else 0, rng.randint(0, 1 << 30),
                                    rng.randint(0, 4), rng.randint(0, 12), rng.randint(0, 3), 0]
         delay = rng.randint(-6, 10)
@@ -288,10 +326,10 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         elif offset is not None:
             delay = offset
         words[R_DEP + 6] = delay & 0xFFFFFFFF
-        if special == "late above":
-            # pr_valid comes late, so that the bottom row of the block above can pass before decode
+        if special in ("late above", "late above inside", "left taller"):
+            # pr_valid comes late, so that the beats of the block in flight can pass before decode
             words[R_DEP + 14] = dw * dh // 4
-            words[R_FLAGS] = FLAG_DECOY
+            words[R_FLAGS] = FLAG_DECOY if special != "left taller" else 0
         for r in range(dh):
             for c in range(dw):
                 if dep_kind == DEP_HIT:
@@ -316,8 +354,8 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         if have_l and reads_l:
             limit = min(my, y + (2 * h if have_bl else h) - 1)
             sources |= {(min(limit, y + j), x - 1) for j in range(w + h)}
-        line_event = have_a and have_l and dx == x and dy + dh == y and dw == 4
-        words[RECORD - 1] = int(bool(last & sources) or line_event)
+        last_event = have_a and have_l and dx + dw - 4 == x and dy + dh == y
+        words[RECORD - 1] = int(bool(last & sources) or last_event)
 
     # expected raw edge
     words[R_RAW] = above[-1]
@@ -386,8 +424,8 @@ def build(rng, index, special=None, offset=None, dep_size=None):
         kind, zone, dxv, dyv, max_base = PK_PAETH, 0, 0, 0, 0
     else:
         kind, zone, dxv, dyv, max_base = PK_DC, 0, 0, 0, 0
-    words[R_PP:R_PP + 12] = [kind, zone, dxv, dyv, up_a, up_l, max_base, above[w - 1],
-                             left[h - 1], above[-1], above[w - 1], left[h - 1]]
+    words[R_PP:R_PP + 11] = [kind, zone, dxv, dyv, up_a, up_l, max_base, above[w - 1],
+                             left[h - 1], above[-1], above[w - 1]]
 
     # filter-intra edge beats
     if mode == model.MODE_FILTER_INTRA:
@@ -413,13 +451,21 @@ def main():
         cases.append(build(rng, len(cases)))
     # spare events of a left or above neighbour in each cycle around the store reads
     for offset in range(-2, 7):
-        for special in ("stale left", "stale above"):
+        for special in ("stale left", "stale above", "left without above"):
             cases.append(build(rng, len(cases), special, offset))
-    # the bottom row of a wider block above, from wholly before the block is decoded to wholly after
-    for size in ((8, 4), (16, 4), (32, 4), (64, 4)):
-        beats = size[0] * size[1] // 4
-        for offset in range(-beats, 1, max(1, beats // 16)):
-            cases.append(build(rng, len(cases), "late above", offset, size))
+    # the bottom row of a wider block above, starting in the column or left of it, and the right
+    # column of a taller block on the left, from wholly before the block is decoded to wholly after
+    for special, sizes in (("late above", ((8, 4), (16, 4), (32, 4), (64, 4))),
+                           ("late above inside", ((16, 4), (32, 8), (64, 16))),
+                           ("left taller", ((8, 16), (8, 32), (16, 64)))):
+        for size in sizes:
+            beats = size[0] * size[1] // 4
+            first, step = -beats, max(1, beats // 16)
+            # the beats of the bottom row between column x and the last beat pass in a few cycles
+            if special == "late above inside":
+                first, step = -beats - beats // 4 - 4, max(1, beats // 64)
+            for offset in range(first, 1, step):
+                cases.append(build(rng, len(cases), special, offset, size))
     dep_words = []
     for case in cases:
         case.words[R_DEP + 9] = len(dep_words)

@@ -26,7 +26,10 @@ module nbr_store_tb;
   logic rc_last;
   logic [LANES*SAMPLE_W-1:0] rc_data;
   logic [SAMPLE_W-1:0] rc_spare_above;
-  logic [SAMPLE_W-1:0] rc_spare_left;
+  logic [COORD_W-1:2] pr_quad_x;
+  logic [SAMPLE_W-1:0] ns_line_corner;
+  logic ns_row_valid;
+  logic [SAMPLE_W-1:0] ns_row_corner;
   logic gl_valid;
   logic gl_ready;
   logic [1:0] gl_plane;
@@ -53,7 +56,7 @@ module nbr_store_tb;
     int wlog;
     int hlog;
     int spare_above;
-    int spare_left;
+    bit have_a;
   } block_t;
 
   typedef struct {
@@ -83,7 +86,7 @@ module nbr_store_tb;
     b.wlog = log2_size(w);
     b.hlog = log2_size(h);
     b.spare_above = $urandom_range(1023);
-    b.spare_left = $urandom_range(1023);
+    b.have_a = $urandom_range(4) != 0;
     blocks.push_back(b);
     if (w == 4) begin
       narrow_count++;
@@ -243,7 +246,46 @@ module nbr_store_tb;
     end
   endfunction
 
-  // beat record: frame buffer, then the store positions that the beat writes
+  // source of the spare that each line spare and row corner entry holds, for the coverage counts
+  localparam int FROM_NONE = 0;
+  localparam int FROM_LEFT = 1;
+  localparam int FROM_BEAT = 2;
+  localparam int FROM_ABOVE = 3;
+  localparam int FROM_NO_ABOVE = 4;
+  localparam int FROM_ROW = 5;
+
+  int spare_source [POSITIONS];
+  int source_checks [6];
+
+  // spare exports of the beat in the last cycle
+  typedef struct {
+    bit row;
+    bit row_valid;
+    int row_value;
+    int row_source;
+    bit line;
+    bit line_known;
+    int line_value;
+    int line_source;
+  } export_t;
+
+  export_t export_due;
+  int export_checks [6];
+  int first_value;
+  bit first_known;
+
+  function automatic void check_export(string what, int expected_value, int value, int source);
+    checks++;
+    export_checks[source]++;
+    if (value != expected_value) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("error: cycle %0d %s: got %h expected %h", cycle, what, value, expected_value);
+      end
+    end
+  endfunction
+
+  // beat record: frame buffer, then the store positions that the beat writes and its exports
   function automatic void record_beat(longint t);
     int plane = int'(rc_blk.plane);
     int x = int'(rc_blk.x);
@@ -253,23 +295,66 @@ module nbr_store_tb;
     int row = y + int'(rc_row);
     int col = x + int'(rc_col);
     int rows = left_rows(plane);
+    int left_index = LEFT_BASE_INDEX + plane * 128 + row % rows;
+    int corner_index = CORNER_BASE + plane * 32 + (row % rows) / 4;
+    int spare_index = SPARE_BASE + plane * FRAME_COLS / 4 + col / 4;
+    int target = 4 * int'(pr_quad_x);
     int spare;
+    int value;
+    bit valid;
+    export_due = '{default: 0};
+
+    // The sample left of a bottom-row beat is the left column's, as it was before the beat, at the
+    // first column, and the last lane of the beat before otherwise.
+    if (int'(rc_row) == h - 1 && rc_col == 0) begin
+      first_value = int'(history_value[left_index][history_head[left_index]]);
+      first_known = history_mask[left_index][history_head[left_index]] != 0;
+    end
+
     for (int i = 0; i < LANES; i++) begin
       frame[plane][row % FRAME_ROWS][col + i] = rc_data[SAMPLE_W*i +: SAMPLE_W];
     end
+
+    // row corner store entry and export, at every fourth row of the right column
     if (int'(rc_col) + LANES == w) begin
-      record(LEFT_BASE_INDEX + plane * 128 + row % rows, frame[plane][row % FRAME_ROWS][col + LANES - 1], 32'h3FF, t);
-      if (rc_row == 0) begin
-        spare = (1 << 22) | (((x + w) & 12'hFFF) << 10) | int'(rc_spare_above);
-        record(CORNER_BASE + plane * 32 + (y % rows) / 4, spare, 32'h7FFFFF, t);
+      record(left_index, frame[plane][row % FRAME_ROWS][col + LANES - 1], 32'h3FF, t);
+      if (rc_row % 4 == 0) begin
+        if (rc_row == 0) begin
+          valid = rc_blk.have_a;
+          value = int'(rc_spare_above);
+          export_due.row_source = valid ? FROM_ABOVE : FROM_NO_ABOVE;
+        end
+        else begin
+          valid = 1'b1;
+          value = int'(frame[plane][(row - 1) % FRAME_ROWS][col + LANES - 1]);
+          export_due.row_source = FROM_ROW;
+        end
+        spare = (int'(valid) << 22) | (((x + w) & 12'hFFF) << 10) | value;
+        record(corner_index, spare, 32'h7FFFFF, t);
+        spare_source[corner_index] = export_due.row_source;
+        export_due.row = 1'b1;
+        export_due.row_valid = valid;
+        export_due.row_value = value;
       end
     end
+
+    // line samples, line spare and line export of a bottom-row beat
     if (int'(rc_row) == h - 1) begin
       for (int i = 0; i < LANES; i++) begin
         record(LINE_BASE + plane * FRAME_COLS + col + i, frame[plane][row % FRAME_ROWS][col + i], 32'h3FF, t);
       end
-      spare = rc_col == 0 ? (1 << 22) | (((y + h) & 12'hFFF) << 10) | int'(rc_spare_left) : 0;
-      record(SPARE_BASE + plane * FRAME_COLS / 4 + col / 4, spare, 32'hFFFFFF, t);
+      value = rc_col == 0 ? first_value : int'(frame[plane][row % FRAME_ROWS][col - 1]);
+      spare = (1 << 22) | (((y + h) & 12'hFFF) << 10) | value;
+      record(spare_index, spare, (rc_col == 0 && !first_known) ? 32'hFFFC00 : 32'hFFFFFF, t);
+      spare_source[spare_index] = (rc_col == 0 && !first_known) ? FROM_NONE : rc_col == 0 ? FROM_LEFT : FROM_BEAT;
+
+      // the export for the block in preparation at column target, once its beat has passed
+      if (x <= target && target <= col) begin
+        export_due.line = 1'b1;
+        export_due.line_known = target > x || first_known;
+        export_due.line_value = target == x ? first_value : int'(frame[plane][row % FRAME_ROWS][target - 1]);
+        export_due.line_source = target == x ? FROM_LEFT : FROM_BEAT;
+      end
     end
   endfunction
 
@@ -283,9 +368,11 @@ module nbr_store_tb;
       end
       for (int unit_index = 0; unit_index < columns / 4; unit_index++) begin
         record(SPARE_BASE + plane * FRAME_COLS / 4 + unit_index, 0, 0, t);
+        spare_source[SPARE_BASE + plane * FRAME_COLS / 4 + unit_index] = FROM_NONE;
       end
       for (int entry = 0; entry < 32; entry++) begin
         record(CORNER_BASE + plane * 32 + entry, 0, 0, t);
+        spare_source[CORNER_BASE + plane * 32 + entry] = FROM_NONE;
       end
     end
   endfunction
@@ -325,6 +412,7 @@ module nbr_store_tb;
         end
         else begin
           check("line spare", index, spare, accepted);
+          source_checks[spare_source[index]]++;
         end
       end
     end
@@ -378,6 +466,7 @@ module nbr_store_tb;
   always @(posedge clk) begin
     logic [1:0] next_plane;
     beat_info_t beat;
+    int index;
     for (int a = AGES - 1; a > 0; a--) begin
       beat_age[a] = beat_age[a - 1];
     end
@@ -394,8 +483,19 @@ module nbr_store_tb;
       gl_valid <= 1'b1;
       gl_pending_since = cycle + 1;
       beat_age[0] = beat;
+      export_due = '{default: 0};
     end
     else begin
+      // spare exports of the beat in the last cycle
+      if (export_due.row) begin
+        check_export("row corner valid", int'(export_due.row_valid), int'(ns_row_valid), export_due.row_source);
+        check_export("row corner", export_due.row_value, int'(ns_row_corner), export_due.row_source);
+      end
+      if (export_due.line && export_due.line_known) begin
+        check_export("line corner", export_due.line_value, int'(ns_line_corner), export_due.line_source);
+      end
+      export_due = '{default: 0};
+
       if (rc_valid) begin
         record_beat(cycle);
         beat.plane = int'(rc_blk.plane);
@@ -448,8 +548,10 @@ module nbr_store_tb;
               (16 * gt_request_group[1] + r) % left_rows(gt_request_plane[1]), gt_data[SAMPLE_W*r +: SAMPLE_W],
               cycle - 1);
       end
-      check("corner", CORNER_BASE + gs_request_plane[1] * 32 + (gs_request_row[1] % left_rows(gs_request_plane[1])) / 4,
-            gs_data, cycle - 1);
+      index = CORNER_BASE + gs_request_plane[1] * 32 + (gs_request_row[1] % left_rows(gs_request_plane[1])) / 4;
+      check("corner", index, gs_data, cycle - 1);
+      source_checks[spare_source[index]]++;
+
 
       // line requests
       if (gl_valid && gl_ready) begin
@@ -567,7 +669,10 @@ module nbr_store_tb;
   // bus driver, on the falling edge
   task automatic idle_cycles(int count);
     rc_valid = 1'b0;
-    repeat (count) @(negedge clk);
+    repeat (count) begin
+      pr_quad_x = (COORD_W - 2)'($urandom_range(1023));
+      @(negedge clk);
+    end
   endtask
 
   task automatic send_tile(int idle_percent);
@@ -592,6 +697,7 @@ module nbr_store_tb;
           rc_blk.y = 12'(b.y);
           rc_blk.wlog = 3'(b.wlog);
           rc_blk.hlog = 3'(b.hlog);
+          rc_blk.have_a = b.have_a;
           rc_row = 6'(row);
           rc_col = 6'(col);
           rc_last = row == h - 1 && col == w - LANES;
@@ -599,7 +705,13 @@ module nbr_store_tb;
             rc_data[SAMPLE_W*l +: SAMPLE_W] = 10'($urandom_range(1023));
           end
           rc_spare_above = 10'(b.spare_above);
-          rc_spare_left = 10'(b.spare_left);
+          // the block in preparation mostly lies under the columns that the beat has passed
+          if ($urandom_range(1) == 0) begin
+            pr_quad_x = (COORD_W - 2)'($urandom_range((b.x + col) / 4, b.x / 4));
+          end
+          else begin
+            pr_quad_x = (COORD_W - 2)'($urandom_range(1023));
+          end
           @(negedge clk);
         end
       end
@@ -643,6 +755,7 @@ module nbr_store_tb;
     rst = 1'b1;
     scan_en = 1'b0;
     rc_valid = 1'b0;
+    pr_quad_x = '0;
     gl_valid = 1'b0;
     gl_drop_spare = 1'b0;
     gl_plane = '0;
@@ -655,6 +768,7 @@ module nbr_store_tb;
     sweep_on = 1'b0;
     tile_width = 64;
     for (int i = 0; i < POSITIONS; i++) begin
+      spare_source[i] = FROM_NONE;
       history_head[i] = 0;
       for (int k = 0; k < HISTORY; k++) begin
         history_value[i][k] = 0;
@@ -682,6 +796,19 @@ module nbr_store_tb;
     if (dropped_valid == 0 || merge_drops == 0) begin
       errors++;
       $display("error: no response or merge met a valid spare under gl_drop_spare");
+    end
+    $display("line spares checked from the left column %0d, from the beat before %0d", source_checks[FROM_LEFT],
+             source_checks[FROM_BEAT]);
+    $display("row corner entries checked from the top row %0d, without have_a %0d, from the row above %0d",
+             source_checks[FROM_ABOVE], source_checks[FROM_NO_ABOVE], source_checks[FROM_ROW]);
+    $display("exports checked: line corner from the left column %0d, from a beat %0d; row corner from the top row %0d, without have_a %0d, from the row above %0d",
+             export_checks[FROM_LEFT], export_checks[FROM_BEAT], export_checks[FROM_ABOVE],
+             export_checks[FROM_NO_ABOVE], export_checks[FROM_ROW]);
+    for (int k = FROM_LEFT; k <= FROM_ROW; k++) begin
+      if (source_checks[k] == 0 || export_checks[k] == 0) begin
+        errors++;
+        $display("error: no store read or export checked a spare of source %0d", k);
+      end
     end
     $display("nbr_store: %0d checks, %0d errors", checks, errors);
     if (errors > 0) begin

@@ -50,6 +50,8 @@ module tb_out_if #(
   logic [WIDTH-1:0] expected [$];
   logic was_stuck = 1'b0;
   logic [WIDTH-1:0] stuck_data;
+  logic mark_last = 1'b0;
+  logic reset_edge = 1'b0;
 
   // With LAG 2 the source is a register loaded while the stall is low, as the reconstruction
   // register is; with LAG 1 it is a handshake on the inverted stall.
@@ -57,7 +59,7 @@ module tb_out_if #(
     always @(posedge clk) begin
       offer <= !stall && !rst && ($urandom_range(99) < offer_percent);
       counter <= counter + 1'b1;
-      in_data <= counter;
+      in_data <= counter | {mark_last, (WIDTH - 1)'(0)};
     end
     assign in_valid = offer;
   end else begin : g_handshake
@@ -65,7 +67,7 @@ module tb_out_if #(
     always @(posedge clk) begin
       if (!offer || !stall) begin
         offer <= !rst && ($urandom_range(99) < offer_percent);
-        data_q <= counter;
+        data_q <= counter | {mark_last, (WIDTH - 1)'(0)};
         counter <= counter + 1'b1;
       end
     end
@@ -99,6 +101,11 @@ module tb_out_if #(
       $error("last flag set on an idle port");
       errors++;
     end
+    if (reset_edge && out_data[WIDTH-1] !== 1'b0) begin
+      $error("last flag set after a clock edge with rst_n low");
+      errors++;
+    end
+    reset_edge <= !rst_n;
     was_stuck <= out_valid && !out_ready;
     stuck_data <= out_data;
     if (dut.skid_count > SKID) begin
@@ -130,17 +137,25 @@ module tb_out_if #(
       repeat (2000) @(posedge clk);
     end
 
-    // reset with a beat on the port that is not taken
+    // reset with a last beat on the port that is not taken
+    mark_last = 1'b1;
+    ready_percent = 100;
+    repeat (10) @(posedge clk);
     ready_percent = 0;
     repeat (10) @(posedge clk);
     @(negedge clk);
+    if (out_valid !== 1'b1 || out_data[WIDTH-1] !== 1'b1) begin
+      $error("no last beat held on the port before the reset");
+      errors++;
+    end
     rst_n = 1'b0;
     @(posedge clk);
     #1;
-    if (out_valid !== 1'b0) begin
-      $error("valid high after the first reset edge");
+    if (out_valid !== 1'b0 || out_data[WIDTH-1] !== 1'b0) begin
+      $error("valid %b, last flag %b after the first reset edge", out_valid, out_data[WIDTH-1]);
       errors++;
     end
+    mark_last = 1'b0;
     repeat (3) @(posedge clk);
     #1;
     if (out_valid !== 1'b0 || dut.out_data[WIDTH-1] !== 1'b0) begin

@@ -33,7 +33,6 @@ module tb_recon;
   logic rc_last;
   logic [LANES*SAMPLE_W-1:0] rc_data;
   logic [SAMPLE_W-1:0] rc_spare_above;
-  logic [SAMPLE_W-1:0] rc_spare_left;
 
   ipr_recon #(
     .LANES(LANES)
@@ -45,7 +44,6 @@ module tb_recon;
     .rn_blk(rn_blk),
     .rn_seq(rn_seq),
     .rn_spare_above(10'd5),
-    .rn_spare_left(10'd6),
     .rn_done(rn_done),
     .pd_credit(pd_credit),
     .pd_issue(pd_issue),
@@ -65,8 +63,7 @@ module tb_recon;
     .rc_col(rc_col),
     .rc_last(rc_last),
     .rc_data(rc_data),
-    .rc_spare_above(rc_spare_above),
-    .rc_spare_left(rc_spare_left)
+    .rc_spare_above(rc_spare_above)
   );
 
   // blocks, predictions and residuals the testbench holds
@@ -169,7 +166,7 @@ module tb_recon;
                index);
         errors++;
       end
-      if (rc_spare_above !== 10'd5 || rc_spare_left !== 10'd6 || rc_seq !== 2'd1 ||
+      if (rc_spare_above !== 10'd5 || rc_seq !== 2'd1 ||
           rc_blk !== blk) begin
         $error("beat %0d: block fields wrong", beats);
         errors++;
