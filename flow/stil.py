@@ -12,7 +12,6 @@ import scan_shift  # noqa: E402
 import scan_def  # noqa: E402
 
 MODELS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "models")
-LENGTHS = (1202, 1203)
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)\w*_ASAP7_75t_")
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -297,9 +296,11 @@ def main():
     chains, problems = scan_shift.trace_chains(ports, instances, order)
     if problems:
         sys.exit("stil: scan chains: " + "; ".join(problems[:5]))
-    odd = [f"chain {chain} has {length}" for chain, (length, _) in enumerate(chains) if length not in LENGTHS]
-    if odd:
-        sys.exit(f"stil: chain lengths other than {LENGTHS[0]} or {LENGTHS[1]}: " + "; ".join(odd))
+    # The chains are balanced within one flop, so a load takes the longest chain's length.
+    lengths = sorted({length for length, _ in chains})
+    if lengths[-1] - lengths[0] > 1:
+        sys.exit("stil: chains not balanced within one flop: " +
+                 "; ".join(f"chain {chain} has {length}" for chain, (length, _) in enumerate(chains)))
     hops, problems = hop_inversions(instances, order)
     problems += [f"chain {chain} has {sum(hops[chain])} inversions on the walk back, {inversions} traced"
                  for chain, (_, inversions) in enumerate(chains) if sum(hops[chain]) != inversions]
@@ -405,8 +406,8 @@ def main():
     lines += ["// Chains run from scan_in to scan_out through the SI pins, and each flop drives the next one",
               "// from QN. A ! marks a cell that holds the complement of the cell before it (of scan_in for",
               "// the first cell). ScanInversion 1 means scan_out shows the complement of the bit given at",
-              f"// scan_in one chain length earlier. Every load takes {max(LENGTHS):,} shifts, so a chain of",
-              f"// {LENGTHS[0]:,} flops takes one pad bit first.",
+              f"// scan_in one chain length earlier. Every load takes {lengths[-1]:,} shifts"
+              + (f", so a chain of {lengths[0]:,} flops takes one pad bit first." if len(lengths) > 1 else "."),
               "ScanStructures {"]
     for chain, flops in enumerate(order):
         length, inversions = chains[chain]
