@@ -12,12 +12,9 @@ repeated here.
 
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.05 GHz block,
 described below, and the 1.2 GHz grade (section "The 1.2 GHz grade"). Figures from the final layout
-or from sign-off are those of the release 2.2 candidates' sign-off runs: ``make signoff`` and ``make
-views`` on fresh clones with empty build folders, of commit ``dfd61f1`` for the 1.05 GHz block, whose
-layout ``fef9f15`` rebuilds byte for byte, and of ``fef9f15`` for the 1.2 GHz grade (run record
-"Release 2.2"), unless the text names another run. The release runs on fresh clones of the release
-commit ``3a86dac`` gave the same figures and final DEF and netlist files, and their views are the
-hand-off views (record "Release 2.2: sign-off and views on a clean checkout"). Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+or from sign-off are those of the release 2.3 candidates' sign-off runs: ``make signoff`` and ``make
+views`` on fresh clones of commit ``a24a718`` with empty build folders, one for each grade (run record
+"Release 2.3"), unless the text names another run. Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 
@@ -26,15 +23,15 @@ item                        value                             source
 =========================== ================================= ====================================
 die                         235.872 x 158.760 um              outline fixed at RTL freeze
 core                        231.552 x 154.440 um              ``flow/floorplan.tcl``
-synthesized cells           77,954                            sign-off size, synthesis of ``rtl/``
-placed cells                91,309                            final DEF, without fill and taps
+synthesized cells           78,772                            sign-off size, synthesis of ``rtl/``
+placed cells                90,892                            final DEF, without fill and taps
 spare cells                 2,170 in 70 clusters              ``make cell_classes``, section
                                                               "Spare cells and metal-only changes"
-scan flops                  19,244                            final netlist
-hold buffers                957, none on the SRAM inputs      ``make hold_classes``
-``scan_en`` tree buffers    911                               ``make cell_classes``
-SLVT, LVT, RVT cells        2,367 (2.6%), 17,636 (19.3%),     ``make vt_mix``
-                            71,306 (78.1%)
+scan flops                  19,390                            final netlist
+hold buffers                956, none on the SRAM inputs      ``make hold_classes``
+``scan_en`` tree buffers    918                               ``make clock_report``
+SLVT, LVT, RVT cells        2,571 (2.8%), 18,062 (19.9%),     ``make vt_mix``
+                            70,259 (77.3%)
 =========================== ================================= ====================================
 
 Views
@@ -173,30 +170,30 @@ views`` found every port's worst setup and hold slack from each Liberty view wit
 timing (``kolda_ipr_ports.rpt``), and flat timing of the views at each corner gave the final
 database's worst slack to the hundredth of a ps (``kolda_ipr_timing.rpt``).
 
-The grade's sign-off run (run record "Release 2.2") gives these figures, beside the 1.05 GHz
+The grade's sign-off run (run record "Release 2.3") gives these figures, beside the 1.05 GHz
 block's:
 
 =================================== ========================== ==========================
 figure                              1.05 GHz                   1.2 GHz
 =================================== ========================== ==========================
-setup at SS, TT, FF in ``func``     +11.3, +123.9, +173.9 ps   +11.0, +102.5, +145.9 ps
-hold at SS, TT, FF                  +28.8, +17.8, +11.1 ps     +25.6, +16.7, +9.7 ps
-``scan_en`` setup at SS, hold at FF +225.8, +99.9 ps           +91.0, +119.9 ps
-port register skew at SS            10.6 ps ``func``,          14.0 ps ``func``,
-                                    31.4 ps ``capture``,       21.2 ps ``capture``,
+setup at SS, TT, FF in ``func``     +13.1, +136.2, +183.0 ps   +5.1, +101.8, +145.6 ps
+hold at SS, TT, FF                  +27.1, +18.1, +10.6 ps     +21.9, +14.7, +9.0 ps
+``scan_en`` setup at SS, hold at FF +262.4, +107.7 ps          +98.7, +121.6 ps
+port register skew at SS            10.5 ps ``func``,          12.3 ps ``func``,
+                                    16.9 ps ``capture``,       23.6 ps ``capture``,
                                     limit 47.6 ps              limit 41.65 ps
-mean clock arrival at SS            309.0 ps                   288.5 ps
-insertion at SS, earliest to latest 205.5 to 337.0 ps          203.4 to 317.3 ps
-power, 8K60 workload at TT          34.0 mW (19.0 mW own)      38.2 mW (21.1 mW own)
+mean clock arrival at SS            303.9 ps                   291.2 ps
+insertion at SS, earliest to latest 214.9 to 330.2 ps          188.2 to 316.7 ps
+power, 8K60 workload at TT          33.4 mW (18.4 mW own)      38.6 mW (21.5 mW own)
 macro power in the IR analysis      3 and 1.5 mW, added        3.43 and 1.71 mW, added
-static IR drop                      0.88%                      1.00%
-SLVT, RVT cells                     2.6%, 78.1%                6.6%, 64.3%
-TT leakage, closure and recovery    227.21, 84.44 uW           425.70, 168.88 uW
-placed cells                        91,309                     93,367
+static IR drop                      0.86%                      0.99%
+SLVT, RVT cells                     2.8%, 77.3%                6.1%, 69.6%
+TT leakage, closure and recovery    229.01, 84.18 uW           426.78, 153.52 uW
+placed cells                        90,892                     93,687
 =================================== ========================== ==========================
 
 The mean clock arrival is the one that the top must balance its tree to, as in section "Clock", and
-it differs by 20.5 ps between the grades, so a top that swaps one block for the other must balance its
+it differs by 12.7 ps between the grades, so a top that swaps one block for the other must balance its
 tree again. The grade's scan chains, test protocol and SRAM views are those of the 1.05 GHz block,
 with the STIL capture table at 833 ps.
 
@@ -324,30 +321,31 @@ specification gives those figures as each macro's whole power, so the analysis c
 twice and its drop is on the safe side (``tb/pending``).
 
 Each SRAM macro is clocked only in a cycle that reads or writes it, from release 2.2 on. On the
-workload the six macros draw 1.43 mW of their own at 1.05 GHz, against the 15.0 mW that the IR
+workload the six macros draw 1.42 mW of their own at 1.05 GHz, against the 15.0 mW that the IR
 analysis gives them, and every macro lies within its own figure. The 1.2 GHz grade's macros draw
-1.52 mW, 0.73 mW of it at the clock pins against 17.14 mW. Release 2.1's macros drew 14.30 and 16.21 mW, within the same figures.
+1.52 mW, 0.73 mW of it at the clock pins, against 17.14 mW. Release 2.1's macros drew 14.30 and
+16.21 mW, within the same figures.
 
 =================================== ============ ============ ============ ====================================
-figure at TT, workload, mW          2.2, 1.05    2.2, 1.2     2.1, 1.05    source
+figure at TT, workload, mW          2.3, 1.05    2.3, 1.2     2.2, 1.05    source
                                     GHz          GHz          GHz
 =================================== ============ ============ ============ ====================================
-macros, own power                   1.43         1.52         14.30        ``make power_parts``, typical-only
+macros, own power                   1.42         1.52         1.43         ``make power_parts``, typical-only
                                                                            SRAM views
-of which clock pins                 0.64         0.73         13.52        the same
+of which clock pins                 0.64         0.73         0.64         the same
 of which leakage                    0.77         0.77         0.77         the same
-clock network (buffers, gates)      6.20         6.18         6.16         sign-off power
-registers                           6.74         7.97         6.92         sign-off power
-logic                               4.63         5.40         4.58         sign-off power
-block, own power                    18.99        21.06        31.97        ``make power_parts``
+clock network (buffers, gates)      5.23         6.19         6.20         sign-off power
+registers                           7.02         8.33         6.74         sign-off power
+logic                               4.76         5.47         4.63         sign-off power
+block, own power                    18.43        21.50        18.99        ``make power_parts``
 added ``macro_mw``                  15.00        17.14        15.00        the locked limits
-sign-off ``power_mw``               33.99        38.20        46.97        sign-off power
+sign-off ``power_mw``               33.43        38.64        33.99        sign-off power
 =================================== ============ ============ ============ ====================================
 
-Release 2.1's 1.2 GHz grade drew 54.08 mW by sign-off, 36.94 mW of its own, 16.21 mW of it in the
-macros. Cell leakage at TT after recovery is 84.44 uW at 1.05 GHz (release 2.0: 99.13 uW, release
-2.1: 122.58 uW) and 168.88 uW  at 1.2 GHz (release 2.1: 230.50 uW), spare cells included (``make
-vt_mix``).
+Release 2.2's 1.2 GHz grade drew 38.20 mW by sign-off, 21.06 mW of its own, and release 2.1's
+macros drew 14.30 mW at 1.05 GHz. Cell leakage at TT after recovery is 84.18 uW at 1.05 GHz
+(release 2.0: 99.13 uW, release 2.2: 84.44 uW) and 153.52 uW at 1.2 GHz (release 2.2: 168.88 uW),
+spare cells included (``make vt_mix``).
 
 Clock
 -----
@@ -487,10 +485,13 @@ bench                           what must hold                               rel
                                 control outputs known for 200 idle cycles                fail)
 =============================== ============================================ =========== =========== ===========
 
-Releases 1.4 and 2.0 pass both as release 1.3 does, and ``make reset_x`` also runs every bench run
-on the plain synthesis of the RTL (12 of 12 on the release 2.0 netlist and on its synthesis). Sign-off
-plants two faults that it must catch: the RTL without the line spare drop, whose synthesis fails 5 of
-12 runs, and six CfL corner registers with undriven D pins. The CfL corner register has no reset, but it is written at the first value of every
+Later releases pass both as release 1.3 does, and ``make reset_x`` also runs every bench run on the
+plain synthesis of the RTL. Its monitor also watches the edge unit's two corner candidate flops
+(``u_edge.line_ok`` and ``u_edge.row_ok``), which take a gathered spare's valid bit. From release 2.3
+on, an unknown valid bit that reached them would turn known again before the block is released, so
+no output would show it. Sign-off plants two faults that the bench must catch: the RTL without the
+line spare drop, whose synthesis fails 9 of 12 runs with ``u_edge.line_ok`` unknown, and six CfL
+corner registers with undriven D pins. The CfL corner register has no reset, but it is written at the first value of every
 capture group, before any CfL average reads it (specification, "CfL as built").
 
 In two-state simulation a stale spare gives no wrong sample either, because the line event of the
@@ -502,9 +503,9 @@ Scan
 ----
 
 Every flop except those inside the SRAM macros is a mux-D scan flop in one of 16 chains of
-1,202 to 1,203 flops. ``scan_en`` is the scan enable of every flop
+1,211 to 1,212 flops. ``scan_en`` is the scan enable of every flop
 and the test enable of every clock gate, so it opens every gate while high. It is held high for the
-whole shift, which runs at 200 MHz, and a full load takes 1,203 cycles. The six
+whole shift, which runs at 200 MHz, and a full load takes 1,212 cycles. The six
 macros are not in the chains, and the block has no memory test of its own.
 
 The chains are stitched after the clock tree, leaf by leaf (specification, "Test"). The flops are
@@ -541,7 +542,7 @@ Test protocol
 ~~~~~~~~~~~~~
 
 The block is tested through its 16 chains with the protocol of the specification's section "Test".
-The tester drives ``clk``, ``rst_n``, ``scan_en`` and the ports directly. A load or unload takes 1,203
+The tester drives ``clk``, ``rst_n``, ``scan_en`` and the ports directly. A load or unload takes 1,212
 shift cycles at 200 MHz with ``scan_en`` high, the inputs changing at the start of each 5 ns period,
 ``scan_out`` strobed at 1.0 ns and the clock high from 1.5 to 4.0 ns. Between them comes one capture procedure with
 ``scan_en`` low: stuck-at capture with one pulse at the shift rate, or at-speed launch off capture
@@ -672,30 +673,31 @@ Known limitations and open items
 =================================== ========================================== ===================================
 item                                figure                                     run
 =================================== ========================================== ===================================
-SRAM views typical only             SRAM paths, power and IR drop are          the release 2.2 candidates'
+SRAM views typical only             SRAM paths, power and IR drop are          the release 2.3 candidates'
                                     estimates, hold at FF into a line SRAM     sign-off runs
-                                    +45.3 ps (1.2 GHz: +39.3 ps), IR drop
-                                    0.88% (1.2 GHz: 1.00%)
+                                    +26.2 ps (1.2 GHz: +44.2 ps), IR drop
+                                    0.86% (1.2 GHz: 0.99%)
 narrow blocks                       1.949 samples a cycle, line reads held     ``+test=narrow``
                                     for up to about 400 cycles, no target
 palette and filter-intra rate       not measured                               ``+test=ext`` checks data only
 four-state gate-level bench         cannot fail on release 1.1's netlist for   ``make reset_x``
                                     B11: its AND partial products give 0 for
                                     an unknown tap and a weight of 0
-cell count                          77,954 synthesized and                     the release 2.2 candidates'
-                                    91,309 placed with 2,170 spare cells       sign-off runs
-                                    (1.2 GHz: 77,595 and 93,367), against
+cell count                          78,772 synthesized and                     the release 2.3 candidates'
+                                    90,892 placed with 2,170 spare cells       sign-off runs
+                                    (1.2 GHz: 80,679 and 93,687), against
                                     the 50,000 estimate and the 100,000
                                     ceiling
-global route                        21 gcells over the adjusted capacity       the release 2.2 candidates'
-                                    (1.2 GHz: 28), none past the reserve, 0    layouts
+global route                        33 gcells over the adjusted capacity       the release 2.3 candidates'
+                                    (1.2 GHz: 38), none past the reserve, 0    layouts
                                     router violations
-surviving mutants                   100% caught of all, 90% in control;        the release 2.2 candidates' runs
-                                    ``g_left_we[26].in_edge`` and ``s1_left``
-                                    stuck at 1 survive, not proved
-                                    unobservable (README, "Status")
-hold at FF                          +11.1 ps inside the block (1.2 GHz:        the release 2.2 candidates'
-                                    +9.7 ps); a top's flat timing may read     sign-off runs
+surviving mutants                   100% caught of all, 85% in control;        sign-off's mutant check on the
+                                    ``g_left_we[26].in_edge``,                 cases of ``aed4600``
+                                    ``g_left_we[57].in_edge`` and
+                                    ``s1_left`` stuck at 1 survive, not
+                                    proved unobservable (README, "Status")
+hold at FF                          +10.6 ps inside the block (1.2 GHz:        the release 2.3 candidates'
+                                    +9.0 ps); a top's flat timing may read     sign-off runs
                                     it a few ps worse
 Liberty views' derates              clock-to-output arcs carry no OCV          ``make views`` on the release 1.0
                                     derate: the top must derate the block's    to 2.0 layouts
@@ -704,9 +706,9 @@ Liberty views' derates              clock-to-output arcs carry no OCV          `
                                     release 1.0 layout, within 0.78 ps of
                                     flat timing with it on release 2.1,
                                     both grades)
-DRC and antenna                     the deck's rules on windows: 0 markers     the release 2.2 candidates'
-                                    in the judged rules, 55,778 (1.2 GHz:      sign-off runs
-                                    57,307) in rules that
+DRC and antenna                     the deck's rules on windows: 0 markers     the release 2.3 candidates'
+                                    in the judged rules, 55,478 (1.2 GHz:      sign-off runs
+                                    55,737) in rules that
                                     stock blocks also break, not judged;
                                     no antenna rules in the kit
 scan hand-off, narrowed             protocol, capture mode, timed ``scan_en``  the release 1.2 sign-off run and

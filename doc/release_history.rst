@@ -11,6 +11,71 @@ same two commands. Each section below gives what a release changed from the one 
 that signed it off and its results. What a top takes from the block is described in the
 integration notes.
 
+Release 2.3
+-----------
+
+Release 2.3 is the commit whose message begins "Release 2.3". It mends three faults of the RTL
+frozen at ``bc1f8a2``, so the RTL is frozen again at ``a24a718``, and both grades are laid out
+afresh from it by release 2.2's flow, unchanged, on the same outline, pins and abstract. No ECO was
+needed, and the metal-only ECO trial's patch and stage stay as they were (run record "Metal-only
+ECO trial on the spare cells"). Release 2.2 stays buildable at ``3a86dac``.
+
+Changes
+~~~~~~~
+
+* Corner spares. The line and row spares hold reconstructed samples only, never the fill of a
+  missing edge or a sample taken before the corner was reconstructed. Every bottom-row beat writes
+  the line spare of its column and every right-column beat that starts a row group the row spare,
+  and the edge unit takes the row spare before the line spare. Where a third block holds a block's
+  corner, the specification ("Function") gives the order that the design supports, which AV1's
+  decode order keeps (run record "Release 2.3"; design review, B30).
+* ``recon_last`` clears on the raw ``rst_n``, so it is low from the first edge of a reset (B31).
+* A CfL Cr block keeps the average that its group's Cb block registered (B32).
+* Verification. The testbench is the locked one that judges ``recon_last`` from the first reset
+  edge. The ``corner`` and ``stale`` cases carry the reported streams and the orders that make the
+  stored spares decide, the unit benches check the new spares, and the reset X bench also watches
+  the edge unit's two corner candidate flops, so that sign-off's fault ``line_spare_kept`` still
+  fails it.
+
+Results
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record``, ``make hold_classes`` and ``make views`` ran on fresh clones of
+``a24a718`` beside the project, with empty build folders, one for each grade. Both ended SIGNOFF
+PASS with 29 checks in the three modes and both faults caught. All eight project scripts passed at
+1.05 GHz and seven at 1.2 GHz, where the placed floorplan check fails on the synthesized
+utilization, 0.529 against the 0.52 +/- 0.005 that it holds (the grade's synthesis holds 12,823 um2
+of cells in release 2.0's outline). Every view was written with its checks passing at both grades,
+the 1.2 GHz port comparison included, and both abstract LEFs equal release 2.0's byte for byte. The
+first candidates, of ``7923b39``, failed sign-off's fault ``line_spare_kept`` before the reset X
+bench watched the corner flops (run record "Release 2.3").
+
+=========================================== ====================== ====================== ======================
+figure                                      release 2.2, 1.05 GHz  release 2.3, 1.05 GHz  release 2.3, 1.2 GHz
+=========================================== ====================== ====================== ======================
+period                                      952 ps                 952 ps                 833 ps
+setup at SS, ``func``                       +11.3 ps               +13.1 ps               +5.1 ps, TNS 0
+hold at SS, TT, FF                          +28.8, +17.8, +11.1 ps +27.1, +18.1, +10.6 ps +21.9, +14.7, +9.0 ps
+hold at FF into a line SRAM, estimate       +45.3 ps               +26.2 ps               +44.2 ps
+shift setup at SS                           +1,138.2 ps            +1,157.3 ps            +1,124.0 ps
+``scan_en`` setup at SS, hold at FF         +225.8, +99.9 ps       +262.4, +107.7 ps      +98.7, +121.6 ps
+port register skew, ``func``, ``capture``   10.6, 31.4 ps          10.5, 16.9 ps          12.3, 23.6 ps
+hold buffers, on line SRAM inputs           957, 0                 956, 0                 1,217, 0
+gcells over the adjusted capacity           21                     33                     38
+synthesized, placed cells                   77,954, 91,309         78,772, 90,892         80,679, 93,687
+SLVT, RVT                                   2.6%, 78.1%            2.8%, 77.3%            6.1%, 69.6%
+TT leakage at closure, after recovery       227.21, 84.44 uW       229.01, 84.18 uW       426.78, 153.52 uW
+macros' own power on the workload           1.43 mW                1.42 mW                1.52 mW
+sign-off power, without the added macro_mw  33.99, 18.99 mW        33.43, 18.43 mW        38.64, 21.50 mW
+IR drop                                     0.88%                  0.86%                  0.99%
+mutants caught, all and control             100%, 90%              100%, 85%              100%, 85%
+abstract LEF                                release 2.0's          release 2.0's          release 2.0's
+=========================================== ====================== ====================== ======================
+
+The candidates' own mutant check ran on the cases of ``a24a718`` (90%, 85%); the mutants row gives
+sign-off's mutant check on the cases of ``aed4600``. Release 2.2's 1.2 GHz grade had +11.0 ps of
+setup, 38.20 mW, 168.88 uW of leakage after recovery and 1,099 hold buffers.
+
 Release 2.2
 -----------
 

@@ -1008,8 +1008,8 @@ west to east. SDFH has only QN, so every hop inverts the shifted data.
 A hop between two leaves carries their skew, which the fast corner turns into hold buffers. With the
 chains stitched by location, 21% of the hops stayed within a leaf and 3,746 scan inputs were short
 of the 10 ps hold margin before repair. Stitched by leaf, 93% stay within one and 175 are short. The
-frozen RTL has 19,244 scan flops in chains of 1,202 and 1,203, so a full load takes 1,203 shift
-cycles, 6.0 us at 200 MHz.
+frozen RTL has 19,390 scan flops in chains of 1,211 and 1,212, so a full load takes 1,212 shift
+cycles, 6.1 us at 200 MHz.
 
 Test protocol
 ~~~~~~~~~~~~~
@@ -1027,7 +1027,7 @@ state                     ports
 test setup                ``clk`` low, ``rst_n`` 1, ``scan_en`` 1, every other input 0. No
                           initialisation sequence is needed.
 shift (load and unload)   ``scan_en`` 1, ``rst_n`` 1, functional inputs 0 (their value does not
-                          matter). 200 MHz, 1,203 cycles a load. A chain of 1,202 flops takes
+                          matter). 200 MHz, 1,212 cycles a load. A chain of 1,211 flops takes
                           one pad bit first.
 capture                   ``scan_en`` 0. ``rst_n`` and the functional inputs take the pattern's
                           values once the last shift edge has passed and hold them to the end of
@@ -1097,8 +1097,8 @@ Scan enable in capture
 and leaves every gate to its enable. ``shift`` sets it to 1, which selects every scan input and opens
 every gate, with the 5 ns period, 3,500 ps on ``scan_in`` and 1,000 ps on ``scan_out``. ``capture``
 leaves ``scan_en`` free at the functional period, 952 ps with 30 ps setup and 8 ps hold uncertainty
-and the functional derates, and times it from its pin to all 19,244 SE pins of the scan flops and
-the 570 SE pins of the clock gates.
+and the functional derates, and times it from its pin to all 19,390 SE pins of the scan flops and
+the 578 SE pins of the clock gates.
 
 Each transition of ``scan_en`` follows a clock edge, S for the fall and C for the rise, and the next
 clock edge comes at least three capture periods later. The constraints therefore give ``scan_en`` an
@@ -1480,7 +1480,7 @@ file            entry
 block that reads the block just before it (the neighbour loop), 2 for the first CfL block after its
 luma group, 0 for any other beat. A file without entries holds a single zero entry.
 
-The ``corner`` case holds 77 blocks in 3,136 output beats. Its first three short 10-bit streams
+The ``corner`` case holds 135 blocks in 3,576 output beats. Its first three short 10-bit streams
 depend on the exact cycle in which a neighbour's beat meets a gather. In the first, a tile starts where the
 previous tile left a line spare of column 8 with tag 4 and another value, and a 4x4 Paeth block at
 (8, 4) has its line read accepted one cycle before the bottom row of the 4x4 palette block above it is
@@ -1496,7 +1496,11 @@ without availability bits lies left of a filter-intra, Paeth or directional bloc
 inside the bottom row of the block above (in AV1's order, and with the DC block first, before the
 block above is reconstructed), a 64x64 palette block's right column holds the corner of a block
 whose block above lacks ``have_l``, and in two tiles a third block holds the corner, with the left
-neighbour after or before the block above. These run in luma and chroma.
+neighbour after or before the block above. These run in luma and chroma. In the last three tiles
+the stored spares decide: a DC block without bits is followed at once by a Paeth or filter-intra
+block to its right, long after the block above has left, so the corner comes from the line word
+whose other spare is valid under another tag, and in Cr the block above comes before the corner's
+block while the block on the left has ``have_a``, so only the row spare holds the corner.
 
 The ``stale`` case leaves line spares valid with the right tag under the blocks of a second tile over
 the same columns, in nine variants (luma and chroma, the block above starting in the column or left

@@ -66,6 +66,12 @@ dfd61f1, 1.2 GHz             SIGNOFF FAIL     +11.0    0            +9.7     28 
 fef9f15, 1.2 GHz             SIGNOFF PASS     +11.0    0            +9.7     28 gcells  0, 0  --
 3a86dac, 2.2, 1.05 GHz       SIGNOFF PASS     +11.3    0            +11.1    21 gcells  0, 0  --
 3a86dac, 2.2, 1.2 GHz        SIGNOFF PASS     +11.0    0            +9.7     28 gcells  0, 0  --
+7923b39, 1.05 GHz            SIGNOFF FAIL     +10.4    0            +11.0    38 gcells  0, 0  --
+                             (faults, record)
+7923b39, 1.2 GHz             sign-off         +2.7     0            --       36 gcells  --    --
+                             (stopped)
+a24a718, 1.05 GHz            SIGNOFF PASS     +13.1    0            +10.6    33 gcells  0, 0  --
+a24a718, 1.2 GHz             SIGNOFF PASS     +5.1     0            +9.0     38 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -140,3 +146,8 @@ builds that traced the 1.05 GHz block's leakage and hold buffers, the capture-mo
 the candidates of ``22bba1c``, ``dfd61f1`` and ``fef9f15`` are in ``release_2_2.rst``, and the release
 runs in ``release_2_2_signoff.rst``. The power reports that the release runs wrote are
 ``power_parts.rpt`` and ``power_parts_1200.rpt``.
+
+Release 2.3 mends three faults of release 2.2's RTL: a block's corner from a spare that held AV1's
+fill or an older sample, ``recon_last`` in reset and a CfL Cr block's average. The faults, their
+tests, the change of the reset X bench, the candidates of ``7923b39`` and ``a24a718`` and their
+figures are in ``release_2_3.rst``.
