@@ -14,7 +14,9 @@ The block comes in two speed grades of the same RTL, outline, pins and abstract:
 described below, and the 1.2 GHz grade (section "The 1.2 GHz grade"). Figures from the final layout
 or from sign-off are those of the release 2.3 candidates' sign-off runs: ``make signoff`` and ``make
 views`` on fresh clones of commit ``a24a718`` with empty build folders, one for each grade (run record
-"Release 2.3"), unless the text names another run. Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
+"Release 2.3"), unless the text names another run. The release runs on fresh clones of the release
+commit ``2d591e3`` gave the same figures and final DEF and netlist files, and their views are the
+hand-off views (record "Release 2.3: sign-off and views on a clean checkout"). Both layouts are built afresh from the RTL in ``rtl/`` (section "Release 2.0: a
 layout built afresh"). Every figure on a path through an SRAM, the power and the IR drop rests on
 the SRAMs' typical-only views and is an estimate.
 
@@ -691,8 +693,8 @@ cell count                          78,772 synthesized and                     t
 global route                        33 gcells over the adjusted capacity       the release 2.3 candidates'
                                     (1.2 GHz: 38), none past the reserve, 0    layouts
                                     router violations
-surviving mutants                   100% caught of all, 85% in control;        sign-off's mutant check on the
-                                    ``g_left_we[26].in_edge``,                 cases of ``aed4600``
+surviving mutants                   100% caught of all, 85% in control;        the release runs of ``2d591e3``
+                                    ``g_left_we[26].in_edge``,
                                     ``g_left_we[57].in_edge`` and
                                     ``s1_left`` stuck at 1 survive, not
                                     proved unobservable (README, "Status")

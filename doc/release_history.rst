@@ -14,7 +14,7 @@ integration notes.
 Release 2.3
 -----------
 
-Release 2.3 is the commit whose message begins "Release 2.3". It mends three faults of the RTL
+Release 2.3 is commit ``2d591e3``, whose message begins "Release 2.3". It mends three faults of the RTL
 frozen at ``bc1f8a2``, so the RTL is frozen again at ``a24a718``, and both grades are laid out
 afresh from it by release 2.2's flow, unchanged, on the same outline, pins and abstract. No ECO was
 needed, and the metal-only ECO trial's patch and stage stay as they were (run record "Metal-only
@@ -72,8 +72,10 @@ mutants caught, all and control             100%, 90%              100%, 85%    
 abstract LEF                                release 2.0's          release 2.0's          release 2.0's
 =========================================== ====================== ====================== ======================
 
-The candidates' own mutant check ran on the cases of ``a24a718`` (90%, 85%); the mutants row gives
-sign-off's mutant check on the cases of ``aed4600``. Release 2.2's 1.2 GHz grade had +11.0 ps of
+The candidates' own mutant check ran on the cases of ``a24a718`` (90%, 85%), and the mutants row
+gives the release runs'. The release runs, on two fresh clones of ``2d591e3`` beside the project,
+ended SIGNOFF PASS at both levels with the same figures and final DEF and netlist files, and ``make
+views`` gave the same results (run record "Release 2.3: sign-off and views on a clean checkout"). Release 2.2's 1.2 GHz grade had +11.0 ps of
 setup, 38.20 mW, 168.88 uW of leakage after recovery and 1,099 hold buffers.
 
 Release 2.2

@@ -72,6 +72,8 @@ fef9f15, 1.2 GHz             SIGNOFF PASS     +11.0    0            +9.7     28 
                              (stopped)
 a24a718, 1.05 GHz            SIGNOFF PASS     +13.1    0            +10.6    33 gcells  0, 0  --
 a24a718, 1.2 GHz             SIGNOFF PASS     +5.1     0            +9.0     38 gcells  0, 0  --
+2d591e3, 2.3, 1.05 GHz       SIGNOFF PASS     +13.1    0            +10.6    33 gcells  0, 0  --
+2d591e3, 2.3, 1.2 GHz        SIGNOFF PASS     +5.1     0            +9.0     38 gcells  0, 0  --
 ============================ ================ ======== ============ ======== ========== ===== =================
 
 The record of the first placement is in ``first_placement.rst``. ``placed.png`` shows the latest
@@ -150,4 +152,5 @@ runs in ``release_2_2_signoff.rst``. The power reports that the release runs wro
 Release 2.3 mends three faults of release 2.2's RTL: a block's corner from a spare that held AV1's
 fill or an older sample, ``recon_last`` in reset and a CfL Cr block's average. The faults, their
 tests, the change of the reset X bench, the candidates of ``7923b39`` and ``a24a718`` and their
-figures are in ``release_2_3.rst``.
+figures are in ``release_2_3.rst``, and the release runs of ``2d591e3`` in
+``release_2_3_signoff.rst``.

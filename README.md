@@ -8,7 +8,7 @@ own unit, adds the residuals and sends the reconstructed samples to the loop fil
 It is one flat level in ASAP7 with four 256x128 line SRAMs and two 64x64 CfL buffers, built in two
 speed grades from the same RTL, outline and pins: the 1.05 GHz block (952 ps at SS, level
 `kolda_ipr`, the default build) and the 1.2 GHz grade (833 ps at SS, level `kolda_ipr_1200`). The
-current release is 2.3 (the commit whose message begins "Release 2.3"), which mends three faults of release 2.2's RTL: a block's
+current release is 2.3 (commit 2d591e3), which mends three faults of release 2.2's RTL: a block's
 corner taken from a spare that held AV1's fill or an older sample, `recon_last` high for one cycle
 into a reset, and a CfL Cr block that took the next group's average.
 
@@ -57,7 +57,7 @@ are estimates.
 | CfL gap | at most 11 cycles | 9 | 9 | 9 | bench `+test=latency` |
 | 4-sample-wide blocks | none (known limit) | 1.949 samples a cycle | 1.949 | 1.949 | bench `+test=narrow` |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.2% branches | the same | the same | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 100%, 85%, three control survivors (sign-off's mutant check on the cases of aed4600) | the same | 100%, 90%, two survivors | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 100%, 85%, three control survivors (release runs of 2d591e3; the candidates, on the cases of a24a718, 90%, 85%) | the same | 100%, 90%, two survivors | sign-off mutants |
 | outline, pins and abstract | 1.5:1 at 52% starting utilization, die at most 37,448 um2, release 2.0's pins | die 235.872 x 158.760 um (37,447 um2), abstract LEF equal to release 2.0's byte for byte | the same die, abstract LEF equal to release 2.0's byte for byte | release 2.0's | sign-off goals; `make views` |
 | scan chains | 16, balanced within one flop | 1,211 to 1,212 flops, all shift | the same | 1,202 to 1,203 flops | `make scan_shift` |
 | cell count | about 50,000 | 78,772 synthesized, 90,892 placed with 2,170 spare cells | 80,679, 93,687 | 77,954, 91,309 / 77,595, 93,367 | sign-off size, placement |
@@ -97,7 +97,7 @@ constraints, whose only parameter is the period (`PERIOD_PS`). Sign-off runs
     make formal     # miter proofs of two mutant survivors (four end undecided, s1_left in a counterexample)
     make hold_classes cell_classes   # hold buffers by class, placed cells by class
 
-`make signoff` takes about 75 minutes for either grade: 10 to 15 minutes of synthesis, layout and the GDS at 8
+`make signoff` takes 75 to 110 minutes for either grade (83 and 111 minutes in release 2.3's runs, side by side and beside CI): 10 to 15 minutes of synthesis, layout and the GDS at 8
 threads from a clean checkout, most of it in leakage recovery, then sign-off at 4 cores in three
 modes and the project's own scripts. The two grades' runs went side by side (run record "Release
 2.3"). The scripts are the placed floorplan check on the final layout, which also
@@ -138,7 +138,10 @@ project scripts passed at 1.05 GHz and seven at 1.2 GHz, where the placed floorp
 the synthesized utilization: 0.529 against the 0.52 +/- 0.005 that it holds, because the grade's
 synthesis of the new RTL puts 12,823 um2 of cells in the outline fixed at release 2.0 (placed
 utilization 0.613, under 0.70). `make views` passed at both grades, the 1.2 GHz port comparison
-included, and both abstract LEFs equal release 2.0's (run record "Release 2.3").
+included, and both abstract LEFs equal release 2.0's (run record "Release 2.3"). The release runs of
+2d591e3 gave the same figures and final DEF and netlist files, their mutant check caught 100% and
+85% on the release's cases, and CI on 2d591e3 passed 13 of 13 steps in 876 s (run record "Release
+2.3: sign-off and views on a clean checkout").
 `tb/pending`, the one list of open items, holds one row of the project's own: the locked `[power]
 macro_mw`, which sign-off adds to each macro's own power where the specification gives it as the
 macro's whole power for the IR analysis (run record "Power on the workload, by part"). Release 2.2 (3a86dac), release 2.1 (1855cc2), release
