@@ -235,8 +235,8 @@ The corner ``(x - 1, y - 1)`` of a block with ``have_a`` and ``have_l`` has one 
 the bottom-right sample of a third block, neither the block that covers ``(x, y - 1)`` nor the one
 that covers ``(x - 1, y)``. Either the block that covers ``(x - 1, y)`` has ``have_a``, or the third
 block comes before the block that covers ``(x, y - 1)`` and no block between them reconstructs a
-sample of row ``y - 1`` (or of a row a multiple of 128, chroma 64, rows from it) right of column
-``x - 1``. AV1's decode order always keeps it (see "Neighbour stores and the corner").
+sample of row ``y - 1`` (or of a row a multiple of 128, chroma 64, rows from it). AV1's decode order
+always keeps it (see "Neighbour stores and the corner").
 The descriptors themselves may come in any order that keeps these rules. The scoreboard compares
 positions (see "Scoreboard") and relies on no decode order, so a block that reads no sample of a block
 in flight is never held back by one.
@@ -395,7 +395,7 @@ tag ``y``. Which spare holds the corner depends on the block that reconstructed 
 * A third block ``P`` that ends at column ``x - 1`` and row ``y - 1``. The row spare of ``L`` holds
   the corner if ``L`` has ``have_a``. The line spare of ``A`` holds it if ``P`` came before ``A`` and
   no block in between reconstructed a sample of row ``y - 1`` (or of a row 128, chroma 64, rows from
-  it) right of column ``x - 1``, because the left column then still held the corner.
+  it), because the left column then still held the corner.
 
 AV1's decode order meets one of these for every block, whatever its bits, and the same holds for
 orders that keep the rule in "Function". Note that the stores cannot keep every corner for every
@@ -1386,21 +1386,23 @@ The flow takes the gate off the clock before the tree is built and hangs it on t
 brings the pin nearest its target, through a buffer beside that net's driver. These figures rest on
 the typical-only SRAM views and are estimates.
 
-Cells and flops. Synthesis of the RTL with the units kept apart (``make cell_counts``) counts each
-unit's cells, macros included. The flat synthesis of the layout counts 1,691 fewer (77,664), because
-it merges logic across the units' boundaries.
+Cells and flops. The figures of this part are those of the release 2.3 RTL (frozen at ``a24a718``)
+and its 1.05 GHz layout from the release 2.3 sign-off run (run record "Release 2.3: sign-off and
+views on a clean checkout"). Synthesis of the RTL with the units kept apart (``make cell_counts``)
+counts each unit's cells, macros included, 79,992 in all. The flat synthesis of the layout counts
+1,214 fewer (78,772 cells and the six macros), because it merges logic across the units' boundaries.
 
 =========================================== ============ ============ =====================================
 unit                                        planned      as built     reason for the difference
 =========================================== ============ ============ =====================================
-edge unit with the first selection stage    26,000       49,887       raw edge buffer, and the selection
+edge unit with the first selection stage    26,000       49,677       raw edge buffer, and the selection
                                                                       windows' reads of both banks
-neighbour stores                            4,500        9,538        left column of 128 rows, row
+neighbour stores                            4,500        10,543       left column of 128 rows, row
                                                                       corner store
-lanes, CfL, control and ports               19,500       19,930       as planned
-synthesized cells, flat                     50,000       77,664
-placed cells                                58,000       90,117       hold, repair, trees and spare cells
-flops                                       11,500       19,244       see the flop groups
+lanes, CfL, control and ports               19,500       19,772       as planned
+synthesized cells, flat                     50,000       78,772
+placed cells                                58,000       90,892       hold, repair, trees and spare cells
+flops                                       11,500       19,390       see the flop groups
 =========================================== ============ ============ =====================================
 
 The edge unit filters each edge from a raw copy into the idle bank, never in place, because in-place
@@ -1409,30 +1411,31 @@ write and read muxes. Each of the eight selection windows reads 17 samples from 
 260-sample banks, which takes most of the unit's logic. The neighbour store's left column doubled to
 128 luma rows for 128 x 128 superblocks (design review, S1), and the row corner store keeps the
 top-left samples that neither store holds (R6, S3). The lanes, CfL unit, control and ports came out
-as planned: lanes 8,595, CfL 4,125, control 2,484, residual port 1,612, reconstruction 1,356,
-descriptor port 604, the two output ports 843 and the top 311.
+as planned: lanes 8,722, CfL 4,145, control 2,457, residual port 1,609, reconstruction 1,338,
+descriptor port 604, the two output ports 827 and the top 70.
 
 The placed cells of that layout, by class (``make cell_classes``):
 
 =========================================== ============ ==========================================
 class                                       cells        note
 =========================================== ============ ==========================================
-logic                                       54,643
-flops                                       19,244       every one a scan flop
-repair                                      9,740        buffers and resized logic of timing and
+logic                                       55,914
+flops                                       19,390       every one a scan flop
+repair                                      9,178        buffers and resized logic of timing and
                                                          electrical repair
-clock tree                                  1,536        with the four SRAM clock buffers (release 2.0)
-``scan_en`` tree                            911          section "Test"
-hold buffers                                975          none on the line SRAM inputs
-clock gates                                 570
-port buffers                                328
+clock tree                                  1,464        with the 14 buffers after the SRAM and
+                                                         channel clock gates
+``scan_en`` tree                            918          section "Test"
+hold buffers                                956          none on the line SRAM inputs
+clock gates                                 578
+port buffers                                324
 spare cells                                 2,170        section "Spare cells"
-placed cells                                90,117       the ceiling is 100,000
+placed cells                                90,892       the ceiling is 100,000
 taps and end caps                           4,573        not counted above
 =========================================== ============ ==========================================
 
 The planned 58,000 placed cells held 8,000 for hold buffers, repair and the clock tree. The layout
-spends 13,162 on them and the ``scan_en`` tree, mostly timing repair on the edge unit's paths, and
+spends 12,516 on them and the ``scan_en`` tree, mostly timing repair on the edge unit's paths, and
 2,170 on spare cells. The flop groups follow from
 the RTL:
 
@@ -1447,16 +1450,17 @@ selection windows (8 ports x 17 samples)    1,360        1,360
 line SRAM address, write and capture        1,060        944
 port FIFOs and skid buffers                              1,570
 lanes                                                    897
-CfL                                                      647
-control                                                  649
-reconstruction                                           466
-rest of the edge unit                                    827
-rest of the neighbour store                              209
+CfL                                                      648
+control                                                  609
+reconstruction                                           457
+rest of the edge unit                                    840
+rest of the neighbour store                              390
 reset register                                           1
 =========================================== ============ ==========================================
 
-Every figure of these tables comes from the RTL frozen for release 2.0 and its layout at the release
-2.0 sign-off run. ``LANES`` stays 4.
+At 1.2 GHz the same RTL synthesizes to 80,679 cells, and the layout of that grade's release 2.3
+sign-off run has 93,687 placed cells, with 10,783 of repair, 1,595 in the clock tree and 1,217 hold
+buffers, and the same flops. ``LANES`` stays 4.
 
 Test cases
 ----------

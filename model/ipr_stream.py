@@ -339,8 +339,7 @@ class StoreCheck:
     block with both neighbours must be one that the corner spares can keep: the block that
     last reconstructed it also covers (x, y - 1) or (x - 1, y), or the left neighbour starts
     in row y with its above row available, or it came before the block above and no block
-    in between reconstructed a sample of row y - 1 (modulo the left-column span) right of
-    column x - 1.
+    in between reconstructed a sample of row y - 1 (modulo the left-column span).
     """
 
     def __init__(self):
@@ -401,7 +400,7 @@ class StoreCheck:
         if corner_index > above_index:
             return False
         for between in self.placed[corner_index + 1:above_index]:
-            if between.plane != blk.plane or between.x + between.w <= x:
+            if between.plane != blk.plane:
                 continue
             if any((row - y + 1) % span == 0 for row in range(between.y, between.y + between.h)):
                 return False

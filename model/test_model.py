@@ -307,13 +307,15 @@ def test_store_check():
 
 
 def test_corner_rule():
-    """Orders in which a third block, the one at (0, 0), holds the corner of the block at (8, 8)."""
-    def faults(order):
+    """Orders in which a third block holds the corner of the block under test: the block at
+    (0, 0) for the block at (8, 8), or the block at (8, 0) for the block at (16, 8)."""
+    def faults(order, at=(8, 8)):
         words = [stream.Config(1, 1, 4096, 4095, 4095).encode()]
         for x, y, bits in order:
             words.append(stream.Block(0, x, y, 8, 8, ipr.MODE_DC, have_a=bits[0],
                                       have_l=bits[1]).encode())
-        words.append(stream.Block(0, 8, 8, 8, 8, ipr.MODE_PAETH, have_a=1, have_l=1).encode())
+        words.append(stream.Block(0, at[0], at[1], 8, 8, ipr.MODE_PAETH, have_a=1,
+                                  have_l=1).encode())
         model = stream.StreamModel()
         model.run(words, [stream.pack([0] * 4, 16)] * (16 * len(words) - 16), [])
         return [fault for fault in model.faults if fault.endswith("corner")]
@@ -329,6 +331,10 @@ def test_corner_rule():
           not faults([(0, 0, bare), (16, 8, bare), (8, 0, bare), (0, 8, bare)]))
     check("left neighbour with its above row",
           not faults([(8, 0, bare), (0, 0, bare), (0, 8, (1, 0))]))
+    check("corner before the block above, beside it",
+          not faults([(8, 0, bare), (16, 0, bare), (8, 8, bare)], at=(16, 8)))
+    check("row written left of the corner between corner and above",
+          faults([(8, 0, bare), (0, 0, bare), (16, 0, bare), (8, 8, bare)], at=(16, 8)))
 
 
 def prepared_spares(name):

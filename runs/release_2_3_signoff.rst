@@ -55,5 +55,15 @@ Vt-mix reports and power reports in ``runs/`` are these runs'.
 CI ran ``.ci/run`` with an empty HOME on a fresh clone of ``2d591e3`` beside the two runs and passed
 13 of 13 steps in 876 s.
 
+Sizes. After the release, ``make cell_counts`` ran on a clone of ``a79b636`` that used the 1.05 GHz
+run's build folder (a synthesis with the units kept apart; no layout stage ran again), and
+``flow/cell_classes.py``, the recipe of ``make cell_classes``, read each run's final DEF. They give the
+specification's "Cells and flops" tables. With the units kept apart synthesis counts 79,992 cells with
+the macros (edge unit 49,677, neighbour stores 10,543, lanes, CfL, control and ports 19,772), and the
+flat synthesis of the run 78,778 with the macros. The final DEFs hold 90,892 and 93,687 placed cells:
+logic 55,914 and 56,709, repair 9,178 and 10,783, clock tree 1,464 and 1,595, hold buffers 956 and
+1,217, port buffers 324 and 327, and at both grades 19,390 flops in the same groups, 918 ``scan_en``
+tree buffers, 578 clock gates and 2,170 spare cells.
+
 What was not run or checked: DRC on sign-off's windows only, as in every release, glitch power, and
 no top was built with either grade's views.
